@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 56000                      # twice the 28,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.75                 # slice share of the 2.5% rail budget
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 4.0
+
+# CLOCKS BY MODE
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]

@@ -1,0 +1,64 @@
+kind = "block"
+kit = "asap7"
+cells = 26000                      # twice the 13,000-cell estimate of the top's own logic
+
+[limits]
+ir_drop_pct = 1.75                 # top share of the 2.5% rail budget
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_256x32 = 2.5
+macro_mw.fakeregfile_128x64 = 3.0
+
+# CLOCKS BY MODE
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "sensor_clk"
+modes = ["func"]
+period_ns = 7.11104
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# PORTS BY INTERFACE
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# THROUGHPUT AND ACQUISITION
+[[goal]]
+figure = "bench_search_cycles"
+max = 44032
+
+[[goal]]
+figure = "bench_confirm_cycles"
+max = 2048
+
+[[goal]]
+figure = "bench_throughput_gbps"
+min = 288
