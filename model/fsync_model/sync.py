@@ -5,6 +5,7 @@ from .settings import Settings
 from .stream import BLOCK_ROWS
 
 PASS_CYCLES = 3 * BLOCK_ROWS
+RESTART_GAP = 16
 SEARCH_END = 1
 LOCK = 2
 CONFIRM_FAILED = 3
@@ -30,8 +31,9 @@ def lock_row(stream, block_a, pipeline=0):
 def run(stream, phases, settings=Settings(), pipeline=0, restart_delay=0):
     """Events until the stream runs out.
 
-    pipeline adds cycles to the passes and restart_delay rows to each restart, both
-    of which the RTL sets by its pipeline depth.
+    A search that does not confirm restarts RESTART_GAP rows after its last verdict.
+    pipeline adds cycles to the passes and restart_delay rows to the other restarts,
+    both of which the RTL sets by its pipeline depth.
     """
     rows = stream.rows
     events = []
@@ -39,8 +41,8 @@ def run(stream, phases, settings=Settings(), pipeline=0, restart_delay=0):
     while search.search_end_row(phases, start_row) < len(rows):
         found = search.search(rows, phases, start_row, settings)
         events.append(Event(SEARCH_END, found.end_row + 1, found))
-        start_row = found.end_row + 1 + restart_delay
         if found.outcome != search.OUTCOME_CONFIRM:
+            start_row = found.end_row + RESTART_GAP
             continue
 
         if confirm.block_a_row(found.best, found.end_row) + 3 * BLOCK_ROWS > len(rows):

@@ -82,9 +82,9 @@ def test_failures_count_in_the_second_iteration():
 
 @pytest.mark.parametrize("value", [0, 1])
 def test_constant_streams_never_confirm(value):
-    events = sync.run(stream.constant_stream(value, 3 * 32896 + 10), 4)
+    events = sync.run(stream.constant_stream(value, 3 * 32912 + 10), 4)
     assert [event.code for event in events] == [sync.SEARCH_END] * 3
-    assert [event.detail.best for event in events] == [0, 32896 % 256, 65792 % 256]
+    assert [event.detail.best for event in events] == [0, 32911 % 256, 65822 % 256]
     assert all(event.detail.outcome == search.OUTCOME_MARGIN for event in events)
 
 
