@@ -154,7 +154,8 @@ file 1 share cleared.
 The confirmation counts failures: the nonzero words that fail to decode in R2
 and in C2. With at most CONFIRM_LIMIT failures, lock is declared; otherwise
 the confirmation-failed event is sent and the search restarts at the first
-valid row after the decision.
+valid row after the decision. A restart by CONTROL also takes the first valid
+row after the write.
 
 At full rate confirmation takes at most 16 + 255 rows of wait, 768 rows of
 blocks and 3 x 256 cycles of passes plus pipelines, which is within 2,048
@@ -163,8 +164,9 @@ cycles of the search-end event.
 Lock and loss
 -------------
 
-Lock is declared at the end of C2. Let n_lock be the count of valid rows
-taken up to that cycle. From the first block of phase q whose row 0 has
+Lock is declared at the end of C2, and tx_lock rises. Let n_lock be the
+count of valid rows taken up to and including the first edge at which
+tx_lock is high. From the first block of phase q whose row 0 has
 n >= n_lock + 16,
 slots 0 and 1 alternate: slot 0 accumulates block j and evaluates block j+1,
 slot 1 accumulates block j+1 and evaluates block j+2, and so on, so every

@@ -2,7 +2,7 @@
 package fsync_pkg;
 
   // SIZING
-  localparam int PHASES = 3;              // slots that test candidates at once
+  localparam int PHASES = 4;              // slots that test candidates at once
   localparam int SYN_W = 19;              // {P, S3, S1}
   localparam int WINDOW_DELAY = 512;      // output delay in rows
 
