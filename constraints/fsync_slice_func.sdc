@@ -1,0 +1,14 @@
+# CLOCK
+create_clock -name clk -period 888.88 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Functional mode holds the scan controls low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS
+source constraints/fsync_slice_drivers.sdc
+
+source constraints/fsync_slice_ports.sdc

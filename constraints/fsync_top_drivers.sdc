@@ -1,0 +1,2 @@
+# Each input is driven by a register or buffer of the DSP.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

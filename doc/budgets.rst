@@ -1,0 +1,107 @@
+Port budgets
+============
+
+Every path across a slice boundary runs from a register of one level to a
+register of the other within one cycle of clk (888.88 ps, of which 27 ps are
+setup uncertainty). A budget splits that cycle between the two levels: the
+slice's constraints give the outside share as the port delay, and the top must
+reach the slice pin within it. Budgets count from the mean clock arrival at
+the registers (``at_mean_arrival``), so the tree latency of either level does
+not enter them.
+
+Slice budgets
+-------------
+
+One set of budgets serves all four placements, because the pin order is the
+same in each and the south slices are mirrored about x, so every slice shows
+the same edge to the spine.
+
+=========  ==========  ==========  =====================================
+direction  max (ps)    min (ps)    ports
+=========  ==========  ==========  =====================================
+input      400         0           every input but clk
+output     500         0           every output
+=========  ==========  ==========  =====================================
+
+Each input is driven by a BUFx4 and each output drives 3 fF with at most
+80 ps of transition.
+
+Inputs
+~~~~~~
+
+Every slice input comes from a top register beside its pins: the fan-out
+registers of cycle 2, the decoder's correction registers, and the combine
+register of cycle 5 for ``in_bcast``. Inside the slice each input goes
+straight to its port register, which stands in the band along the pin edge
+above its pin.
+
+* Outside, the path is the spine register's clock to output (60 to 70 ps at
+  SS), a buffer and the wire to the pin. The wire is a few microns for the
+  fan-out registers and up to 85 um for the broadcast, since the syndrome pins
+  sit in the middle of each slice edge, about 85 um from the spine centre in
+  every placement. Adding 30 ps of skew between the two levels' registers
+  (the sign-off bound at port registers), the outside needs at most about
+  200 ps.
+* Inside, the placed slice's timing model asks 27 to 56 ps of setup at the
+  pin (rst_n, behind its reset gates, 64 ps).
+
+The input budget of 400 ps leaves 462 ps inside, so both sides keep over
+200 ps in hand.
+
+Outputs
+~~~~~~~
+
+Every slice output comes from a register in the band along the pin edge and
+goes to a top register on the spine: the combine stage for ``out_partial``,
+the scheduler for ``out_verdict``, the decoder for ``out_syn`` and the output
+path for ``out_rd_data``.
+
+* Inside, the model gives 68 to 82 ps from clk to the pin at a light load.
+* Outside, the longest is ``out_partial``: up to 85 um of wire to the spine
+  centre, the scaling by alpha^(64k) and alpha^(192k) and the four-way XOR
+  (about seven gate levels, 180 ps at SS), setup and 30 ps of skew, about
+  330 ps in all.
+
+The output budget of 500 ps leaves 362 ps inside, so the slice keeps about
+270 ps in hand and the top about 170 ps on its longest output path.
+
+Hold
+~~~~
+
+Both minimum delays are 0. An input may then change right at the mean clock
+arrival, so the slice's port registers meet hold without help from the top's
+clock-to-output, and the top's registers check their own hold against the
+slice model's clock-to-output.
+
+Top budgets
+-----------
+
+The budgets on rx, tx and cfg are the specification's. The south edge is ours:
+the resets and the test controls come from the DSP's reset and test
+controller, which shares the control network of the configuration port, so
+they take its 445 ps.
+
+=========  ========================================  =========  ========
+edge       ports                                     input      output
+=========  ========================================  =========  ========
+west       rx_data, rx_valid                         400 ps
+east       tx_data, tx_valid, tx_block_start,                   310 ps
+           tx_lock
+north      cfg_in_data, cfg_in_valid, cfg_out_ready  445 ps
+north      cfg_in_ready, cfg_out_data, cfg_out_valid            445 ps
+south      rst_n, sensor_rst_n, test_mode, scan_en,  445 ps
+           scan_in
+south      scan_out                                             445 ps
+=========  ========================================  =========  ========
+
+All minimum delays are 0. Inputs are driven by a BUFx4 and outputs drive 5 fF.
+In shift mode the same budgets stand at a 5 ns clock.
+
+Outcome at placement
+--------------------
+
+At placement, with ideal clocks at SS, every slice port path meets its budget
+with at least 245 ps to spare (the functional scan output, then
+``out_rd_data`` at 251 ps). At the top, the paths into and out of the slices
+meet with over 120 ps to spare. The measured slacks of each run are in
+``runs/``.

@@ -1,0 +1,198 @@
+Floorplan
+=========
+
+The frame synchronizer is laid out as two levels. The column slice
+``fsync_slice`` is placed once and used four times as a macro in
+``fsync_top``, whose spine carries the row input, the combine stage, the
+scheduler, the decoder and the sensor. The flow scripts in ``flow/`` find
+every macro, pin and register by query, so the numbers below are the only
+settings, and they live in ``flow/fsync_slice.tcl`` and ``flow/fsync_top.tcl``.
+
+Slice
+-----
+
+Size
+~~~~
+
+The slice core is sized from the first synthesis of the slice with
+PHASES = 4 for 50% utilization at sign-off.
+
+==========================================  ============
+item                                        um2
+==========================================  ============
+standard cells after synthesis              4,368
+scan flops in place of plain flops (5,521)  +402
+clock tree, hold buffers, taps, repair      +715 (15%)
+four fakeram_256x64 (16.72 x 42 um each)    2,809
+total at sign-off                           8,294
+core for 50%                                16,589
+==========================================  ============
+
+The core is 2,890 sites by 394 rows (156.06 x 106.38 um, 16,602 um2), inside a
+margin of 0.54 um, so the slice outline is 157.14 x 107.46 um. Its width
+follows from the top's aspect ratio (see below), and its height is what is
+left for the area. At placement the slice reads 47.4% (5,056 um2 of cells), so
+the estimate leaves 2.6 points for the clock tree and hold repair.
+
+Window SRAMs
+~~~~~~~~~~~~
+
+The four SRAMs (one per bank) stand flush with the north edge, away from the
+pins, as two facing pairs: banks 0 and 1 at the west end, banks 2 and 3 at the
+east end. All SRAM pins lie on one edge (M4), so the first SRAM of each pair
+is mirrored (MY) and each pair turns its pins into a shared channel of 18 um.
+The channel holds the hold buffers that the SRAM inputs need and keeps rows of
+at least 14 um between the halos, which get taps. The halo is 2 um at the
+sides and 1 um at the bottom. The write bus and the read multiplexer then
+cover the north half, and the accumulators fill the rest of the core between
+the SRAMs and the pin edge.
+
+Pins and port registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin is on the south edge on M5, which faces the spine in all four
+placements once the south slices are mirrored about x. Row columns 0 to 31
+take the west third of the edge and columns 32 to 63 the east third, each
+``in_data`` bit beside its ``out_rd_data`` bit. The window controls, the slot
+ports, clock, reset and test ports and the syndrome group fill the middle at a
+pitch of three M5 tracks. The syndrome group (``in_bcast``, ``out_partial``,
+``out_syn``, ``out_verdict`` and the corrections) thus sits about 85 um from
+the spine centre in every placement.
+
+Every input is registered at the edge, and every output comes from a
+register. The registers next to the ports are held in a band of 20 rows
+(5.4 um) along the pin edge, split into eight stretches, each register in the
+stretch above its pin. This keeps the input pin loads at 1 to 4 fF (rst_n,
+which reaches 18 reset gates, 14 fF).
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rails. M5 straps of 0.12 um at a pitch of 5.4 um run the
+full height of the core and are the slice's supply pins. Over each SRAM the
+straps continue on the same lines and take the M4 supply bars by V4. Each SRAM
+has a grid of its own so that its straps line up with the cell grid; the
+grids keep one spacing apart, and the flow closes that 72 nm gap on every
+strap before it checks the grid. Nothing in the slice is above M5.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The four slices stand in two rows of two, with the spine between the rows
+across the full width:
+
+====  ===========  ============  ===========
+name  instance     position      orientation
+====  ===========  ============  ===========
+S0    u_slice0     north-west    R0
+S1    u_slice1     south-west    MX
+S2    u_slice2     north-east    R0
+S3    u_slice3     south-east    MX
+====  ===========  ============  ===========
+
+The channels between the slices of a row are 222 sites (11.988 um). The spine
+is 170 rows (45.9 um), enough for the 42 um score table with 1.95 um above and
+below it. With a margin of 0.54 um the die is
+
+  width = 2 x 157.14 + 11.988 + 1.08 = 327.348 um
+
+  height = 2 x 107.46 + 45.9 + 1.08 = 261.9 um
+
+which is 1.2499:1. The slice width was chosen as the value that gives 1.25:1
+for this spine and channel, rounded to whole sites.
+
+Spine
+~~~~~
+
+Rows enter at the west end, where the rx registers sit, and leave at the east
+end from the tx registers. The sensor stands at the centre of the spine, where
+the four slices meet. The score table (fakeram7_256x32) stands west of it,
+midway between the sensor and the middle of the west slices' edges, where
+their verdict pins are, and is mirrored so that its pins face east to the
+scheduler. The decoder's two fakeregfile_128x64 stand back to back east of it,
+midway between the sensor and the middle of the east slices' edges, file 0
+with its pins west and file 1 with its pins east, with the decoder around
+them. The combine stage is placed by timing between the syndrome pins of the
+four slices, which is the spine centre.
+
+Sensor keep-out
+~~~~~~~~~~~~~~~
+
+The sensor (12 x 14 um) has a halo of 4 um. The keep-out, 20 x 22 um, is a
+placement blockage and a routing blockage on each of M1 to M4, both taken from
+the macro as placed. The rows are cut 4.1 um from the sensor at the sides and
+4.27 um above and below, because row ends snap outward to the site grid and an
+end cap must not fall inside the blockage. That leaves 11.95 um of spine above
+and below the keep-out for the east-west traffic on the lower layers; the rest
+crosses it on M5 and up.
+
+M7 share of the DSP
+~~~~~~~~~~~~~~~~~~~
+
+The DSP routes over our outline on one third of the M7 tracks. The floorplan
+blocks 50 of every 150 M7 tracks (3.2 um in every 9.6 um) over the full height,
+before any routing: 35 blockages, 1,715 of 5,115 tracks (33.5%).
+
+Pins
+~~~~
+
+========  =============================================  =====  ==================
+edge      ports                                          layer  stretch
+========  =============================================  =====  ==================
+west      rx_data, rx_valid                              M4     spine
+east      tx_data, tx_valid, tx_block_start, tx_lock     M4     spine
+north     cfg_in_*, cfg_out_*                            M5     north channel
+south     clk, rst_n, sensor_rst_n, test_mode, scan_en,  M5     south channel
+          scan_in, scan_out
+========  =============================================  =====  ==================
+
+On the west and east edges the bits of the north slices (S0, S2) take the
+north half of the spine and those of the south slices (S1, S3) the south half.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rails of the spine and channels. M5 (0.12 um, pitch
+5.4 um) and M6 (0.288 um, pitch 10.8 um) straps cover the spine and channels.
+M7 straps (0.544 um) run in the middle of the tracks that the DSP leaves, at
+the DSP period of 9.6 um, and M8 and M9 (1.6 um, pitches 21.6 and 19.2 um)
+form the mesh. Each slice gets a macro grid of M6 and M7 straps that take its
+M5 supply pins and reach the M8 mesh; its M7 straps keep to the same free
+tracks. The score table, the register files and the sensor have M4 supply
+bars, which M5 straps over them take by V4 and hand to the M6 straps. The
+M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
+
+Scan
+----
+
+Every flop is swapped for the scan flop of the same drive and threshold after
+the power grid (SDFH has only QN, so each chain inverts at every flop). The
+chains are stitched by location after a first global placement: the flops are
+split by x, and each chain snakes through its part in vertical bands of 10 um.
+
+* The slice has two chains of 2,760 and 2,761 flops, chain 0 in the west half
+  and chain 1 in the east half, both starting at their scan_in pin in the
+  middle of the pin edge.
+* The top has eight chains. Chain 2k+j runs from scan_in[2k+j] through one
+  eighth of the top's flops (the west four eighths feed S0 and S1), a lockup
+  latch that is open while clk is low, and chain j of slice k, whose scan_out
+  already drives scan_out[2k+j].
+
+Routing layers
+--------------
+
+The slice routes signals on M2 to M5 and the top on M2 to M7; M1 holds the cell
+pins and rails. The top's supply reaches M9.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed DEF of each level and the flow's
+settings to these rules: utilization, sensor keep-out (empty halo, placement
+and M1 to M4 blockages), pin sides, macro positions and orientations, channel
+widths, outline aspect, the M7 share, scan flops and chains, and the routing
+layers. ``make check-floorplan-fails`` breaks copies of the placed designs on
+purpose and passes only if the check fails on each.

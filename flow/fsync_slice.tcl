@@ -1,0 +1,48 @@
+# MACROS
+set sram_master fakeram_256x64
+set macro_lefs [list $kit/lef/$sram_master.lef]
+set macro_libs [list $kit/lib/NLDM/$sram_master.lib]
+
+# FLOORPLAN
+# Core of 2,890 sites by 394 rows (156.06 x 106.38 um) inside a margin of two
+# rows, as doc/floorplan.rst derives it.
+set core_sites 2890
+set core_rows 394
+set core_margin 0.54
+
+# Four window SRAMs as two facing pairs flush with the far (north) core edge,
+# one pair at each end, so that each pair shares one pin channel.
+set sram_channel 18.0
+set macro_halo_x 2.0
+set macro_halo_y 1.0
+
+# PINS
+# Every signal pin sits on the south edge, which faces the spine.
+set pin_layer M5
+set pin_depth 0.5
+set control_pin_pitch 0.144
+
+# Port registers stay in a band of 20 rows (5.4 um) along the pin edge, cut
+# into eight stretches of about 18 um.
+set port_band_rows 20
+set port_band_stretches 8
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 5.4
+set strap_offset 1.35
+
+# ROUTING
+# Signals keep to M5 and below, and M1 holds the cell pins and rails.
+set signal_layers M2-M5
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains 2

@@ -1,0 +1,37 @@
+include = "signoff/fsync_slice.limits.toml"
+design = "designs/fsync_slice.json"
+
+[files]
+synth = "build/fsync_slice/synth.v"
+def = "build/fsync_slice/final.def"
+gds = "build/fsync_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fsync_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsync_slice_shift.sdc"]
+
+# PORT BUDGETS
+# One set for all four placements, derived in doc/budgets.rst.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"

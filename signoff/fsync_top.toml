@@ -1,0 +1,71 @@
+include = "signoff/fsync_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fsync_top/synth.v"
+def = "build/fsync_top/final.def"
+gds = "build/fsync_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fsync_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsync_top_shift.sdc"]
+
+# PORT BUDGETS
+# The row ports keep their functional budgets in scan shift too.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fsync_slice"
+lef = "build/fsync_slice/views/fsync_slice.lef"
+gds = "build/fsync_slice/final.gds"
+lib = { slow = "build/fsync_slice/views/fsync_slice_SS.lib", typical = "build/fsync_slice/views/fsync_slice_TT.lib", fast = "build/fsync_slice/views/fsync_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
+model = ["sim/thermal_droop_sensor_pkg.sv", "sim/thermal_droop_sensor.sv"]
+
+# POWER
+[power]
+macro_mw.thermal_droop_sensor = 0.4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
