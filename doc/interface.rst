@@ -151,9 +151,11 @@ sensor_rst_n   64 cycles    resets the sensor interface only: a conversion in fl
                             lasts. Rows, lock and packets go on.
 =============  ===========  =========================================================
 
-No port accepts a transfer while the logic behind it is in reset. A row with
-rx_valid at the first edge at which rst_n is sampled high is row 0.
-cfg_in_ready is high from that edge on, so a request in that cycle is taken.
+No port accepts a transfer while the logic behind it is in reset. Let E be
+the first edge at which rst_n is sampled high after a reset. A row with
+rx_valid at E is row 0. cfg_in_ready comes from a register, so it is still
+low at E and rises just after it. A request held from E on is therefore
+taken at the edge after E, the first at which the port is out of reset.
 
 Shared resources
 ----------------
