@@ -90,24 +90,90 @@ slice: place-slice views-slice
 top: place-top
 
 # SLICE VIEWS
-# The abstract and one timing model a corner, each from a session of its own,
-# for the top's placement.
+# The abstract and one timing model a corner of the routed slice, each from a
+# session of its own, for the top.
 CORNERS = SS TT FF
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)/fsync_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib)
 
-build/fsync_slice/views.sum: FORCE build/fsync_slice/place.odb
-	$(call stamp,build/fsync_slice/place.odb $(call level_constraints,fsync_slice) $(FLOW_COMMON) flow/fsync_slice.tcl flow/views.tcl,$(PNR_VERSION),$(THREADS))
+build/fsync_slice/views.sum: FORCE build/fsync_slice/final.odb
+	$(call stamp,build/fsync_slice/final.odb $(call level_constraints,fsync_slice) $(FLOW_COMMON) flow/fsync_slice.tcl flow/routed_views.tcl,$(PNR_VERSION),$(THREADS))
 
 $(SLICE_VIEWS)/fsync_slice.lef: build/fsync_slice/views.sum
 	@mkdir -p $(@D)
-	LEVEL=fsync_slice BUILD=build/fsync_slice VIEW=abstract $(PNR) flow/views.tcl > build/fsync_slice/views_abstract.log 2>&1 \
+	LEVEL=fsync_slice BUILD=build/fsync_slice VIEW=abstract $(PNR) flow/routed_views.tcl > build/fsync_slice/views_abstract.log 2>&1 \
 	    || { tail -25 build/fsync_slice/views_abstract.log; exit 1; }
 
 $(SLICE_VIEWS)/fsync_slice_%.lib: build/fsync_slice/views.sum
 	@mkdir -p $(@D)
-	LEVEL=fsync_slice BUILD=build/fsync_slice VIEW=timing CORNER=$* $(PNR) flow/views.tcl > build/fsync_slice/views_$*.log 2>&1 \
+	LEVEL=fsync_slice BUILD=build/fsync_slice VIEW=timing CORNER=$* $(PNR) flow/routed_views.tcl > build/fsync_slice/views_$*.log 2>&1 \
 	    || { tail -25 build/fsync_slice/views_$*.log; exit 1; }
+
+# CLOSING STAGES
+# Clock tree, routing and the final database of level $(1), flavour $(2), with
+# the macro views of both repair corners in $(3), the drawn cells of the GDS in
+# $(4), the macro LEFs in $(5) and the blocks' GDS in $(6). The final stage
+# writes the DEF beside the database.
+CLOSING_COMMON = flow/settings.tcl flow/open_corners.tcl flow/report.tcl
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The kit has no layout of its fake memories, and the sensor is a black box.
+GDS_EMPTY = fakeram.*|fakeregfile.*|thermal_droop_sensor
+
+define closing_rules
+.PHONY: cts-$(2) route-$(2) final-$(2)
+cts-$(2): build/$(1)/cts.odb
+route-$(2): build/$(1)/route.odb
+final-$(2): build/$(1)/final.gds
+
+build/$(1)/cts.sum: FORCE build/$(1)/place.odb $(3)
+	$$(call stamp,build/$(1)/place.odb $(3) $(call level_constraints,$(1)) $(CLOSING_COMMON) flow/$(1).tcl flow/$(1)_closing.tcl flow/cts.tcl tools/pnr_hooks.tcl,$(PNR_VERSION),$(THREADS))
+
+build/$(1)/cts.odb: build/$(1)/cts.sum
+	$$(call layout_stage,$(1),flow/cts.tcl,cts)
+	@cat build/$(1)/cts.figures
+
+build/$(1)/route.sum: FORCE build/$(1)/cts.odb
+	$$(call stamp,build/$(1)/cts.odb $(3) $(call level_constraints,$(1)) $(CLOSING_COMMON) flow/$(1).tcl flow/$(1)_closing.tcl flow/route.tcl,$(PNR_VERSION),$(THREADS))
+
+build/$(1)/route.odb: build/$(1)/route.sum
+	$$(call layout_stage,$(1),flow/route.tcl,route)
+	@cat build/$(1)/global_route.figures
+
+build/$(1)/final.sum: FORCE build/$(1)/route.odb
+	$$(call stamp,build/$(1)/route.odb $(3) $(call level_constraints,$(1)) $(CLOSING_COMMON) flow/$(1).tcl flow/$(1)_closing.tcl flow/final.tcl,$(PNR_VERSION),$(THREADS))
+
+build/$(1)/final.odb: build/$(1)/final.sum
+	$$(call layout_stage,$(1),flow/final.tcl,final)
+	@cat build/$(1)/final.figures
+
+build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $(4)
+	GDS_TECH=$(KIT)/KLayout/asap7.lyt GDS_LEFS="$(KIT_LEFS) $(5)" GDS_CELLS="$(KIT_GDS) $(6)" \
+	$(PYTHON) flow/gds.py $(1) build/$(1)/final.def $$@ '$(GDS_EMPTY)' > build/$(1)/gds.log 2>&1 \
+	    || { tail -25 build/$(1)/gds.log; exit 1; }
+
+build/$(1)/final.png: build/$(1)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(5)" PICTURE_DEF=build/$(1)/final.def PICTURE_OUT=$$@ \
+	openroad -no_init -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -25 build/$(1)/picture.log; exit 1; }
+endef
+
+SLICE_CORNER_LIBS = $(SLICE_MACRO_LIBS)
+TOP_CORNER_LIBS = $(TOP_MACRO_LIBS) views/thermal_droop_sensor_ff.lib $(SLICE_VIEWS)/fsync_slice_FF.lib
+$(eval $(call closing_rules,fsync_slice,slice,$(SLICE_CORNER_LIBS),$(KIT_GDS),$(SLICE_MACRO_LEFS),))
+$(eval $(call closing_rules,fsync_top,top,$(TOP_CORNER_LIBS),$(KIT_GDS) build/fsync_slice/final.gds,$(TOP_MACRO_LEFS),build/fsync_slice/final.gds))
+
+# PICTURES
+.PHONY: picture
+picture: build/fsync_slice/final.png build/fsync_top/final.png
+
+# SIGN-OFF
+# The slice first, since the top's run asks for the slice's pass on the same
+# GDS. The top runs even when the slice fails, so that both reports stand.
+.PHONY: signoff
+signoff: build/fsync_slice/final.gds build/fsync_top/final.gds
+	signoff run -j $(THREADS) signoff/fsync_slice.toml; slice=$$?; \
+	signoff run -j $(THREADS) signoff/fsync_top.toml && exit $$slice
 
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.
@@ -139,11 +205,52 @@ early-slice: build/fsync_slice/place.odb
 early-top: build/fsync_top/place.odb
 	signoff run signoff/fsync_top.toml --early build/fsync_top/place.def
 
+# TESTBENCH IN THE SIMULATOR
+# Every run of tb/runs.txt, four-state, with the memory, clock gate and sensor
+# models of sim/ in place of the kit's views and the sensor's black box.
+BENCH_FILES = rtl/fsync_pkg.sv $(filter-out rtl/fsync_pkg.sv rtl/thermal_droop_sensor.sv,$(TOP_RTL)) \
+              sim/thermal_droop_sensor_pkg.sv $(filter-out sim/thermal_droop_sensor_pkg.sv,$(sort $(wildcard sim/*.sv))) \
+              tb/fsync_tb_pkg.sv tb/fsync_tb.sv
+BENCH_PERIOD = +period_ns=0.88888
+
+.PHONY: sim
+sim:
+	@mkdir -p build/sim
+	@printf '%s\n' $(BENCH_FILES) > build/sim/files.f
+	@passed=0; failed=0; index=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; index=$$((index + 1)); \
+	  log=build/sim/run$$index.log; \
+	  if $(SIM) -f build/sim/files.f --top fsync_tb $$args $(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "sim: pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "sim: FAIL  $$args (see $$log)"; grep -m5 -E 'ERROR|FAIL' $$log; \
+	  fi; \
+	done < tb/runs.txt; \
+	echo "sim: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# MODEL
+.PHONY: model-test cases
+model-test:
+	python3 -m pytest -q tests/model
+
+cases:
+	python3 model/generate_cases.py
+
+# SIGN-OFF OF THE SOURCES
+# The lock, the design description, the bench in Verilator and the mutants,
+# for each level, each in a folder of its own.
+SOURCE_CHECKS ?= lock,design,bench,mutants
+.PHONY: signoff-sources
+signoff-sources:
+	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
+	signoff run signoff/fsync_slice.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
+
 # INTEGRATION
-# The simulation and model targets come with the testbench and the model.
 .PHONY: test ci
 test: sim model-test
-ci: test check-floorplan check-floorplan-fails equiv-slice early
+ci: test signoff-sources check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top
 clean-slice:

@@ -151,7 +151,11 @@ sensor_rst_n   64 cycles    resets the sensor interface only: a conversion in fl
                             lasts. Rows, lock and packets go on.
 =============  ===========  =========================================================
 
-No port accepts a transfer while the logic behind it is in reset. Let E be
+Reset acts at the first edge at which rst_n is sampled low. A request beat
+offered at that edge is dropped with everything pending, even though
+cfg_in_ready, which comes from a register, is still high in that cycle. From
+the next edge on, cfg_in_ready is low. No port accepts a transfer while the
+logic behind it is in reset. Let E be
 the first edge at which rst_n is sampled high after a reset. A row with
 rx_valid at E is row 0. cfg_in_ready comes from a register, so it is still
 low at E and rises just after it. A request held from E on is therefore

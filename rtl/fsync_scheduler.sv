@@ -162,7 +162,12 @@ module fsync_scheduler
 
     assign plan_accum[s] = accum_block[s];
     assign plan_eval[s] = scoring && eval_block[s] && !slot_col_255[s];
-    assign plan_h[18*s +: 18] = h_col;
+    // The clear that starts a search or a block comes before h_col is loaded.
+    if (s == 0) begin : g_start_h
+      assign plan_h[18*s +: 18] = (search_ready || block_ready) ? HColZero : h_col;
+    end else begin : g_step_h
+      assign plan_h[18*s +: 18] = h_col;
+    end
     assign plan_col[8*s +: 8] = step[7:0];
   end
 

@@ -1,0 +1,86 @@
+{
+  "top": "fsync_slice",
+  "files": [
+    "rtl/fsync_pkg.sv",
+    "rtl/fsync_clock_gate.sv",
+    "rtl/fsync_sram_256x64.sv",
+    "rtl/fsync_slice.sv",
+    "rtl/fsync_slice_accum.sv",
+    "rtl/fsync_slice_rowsyn.sv",
+    "rtl/fsync_slice_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.88888,
+      "target_ns": 0.88888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fsync_tb",
+    "files": [
+      "rtl/fsync_bch_decoder.sv",
+      "rtl/fsync_cfg.sv",
+      "rtl/fsync_combine.sv",
+      "rtl/fsync_confirm.sv",
+      "rtl/fsync_gf_antilog.sv",
+      "rtl/fsync_gf_log.sv",
+      "rtl/fsync_input.sv",
+      "rtl/fsync_lock.sv",
+      "rtl/fsync_output.sv",
+      "rtl/fsync_regfile_128x64.sv",
+      "rtl/fsync_rsyn_store.sv",
+      "rtl/fsync_scheduler.sv",
+      "rtl/fsync_score_table.sv",
+      "rtl/fsync_sensor_if.sv",
+      "rtl/fsync_sram_256x32.sv",
+      "rtl/fsync_top.sv",
+      "rtl/thermal_droop_sensor.sv",
+      "tb/fsync_tb_pkg.sv",
+      "tb/fsync_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=review +seed=1",
+      "+test=ber +seed=1",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=noise +seed=1",
+      "+test=loss +seed=1",
+      "+test=decisions +seed=1",
+      "+test=sensor +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fsync_model",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fsync_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2593 @@
+module fsync_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fsync_tb_pkg::*;
+
+  // SIZES AND BOUNDS
+  localparam int PHASES = fsync_pkg::PHASES;
+  localparam int SPACING = 256 / PHASES;
+  localparam int SLOT0_COUNT = 256 - (PHASES - 1) * SPACING;
+  // The last verdict of any slot ends the search: slot 0 for PHASES = 3, the last slot for PHASES = 4.
+  localparam int SEARCH_ROWS = (511 * SLOT0_COUNT > (PHASES - 1) * SPACING + 511 * SPACING)
+                               ? 511 * SLOT0_COUNT : (PHASES - 1) * SPACING + 511 * SPACING;
+  localparam int RESTART_ROWS = 16;          // a search that does not confirm restarts at n_end + 16
+  localparam int SEARCH_CYCLES_MAX = 44032;
+  localparam int CONFIRM_CYCLES_MAX = 2048;
+  localparam real THROUGHPUT_MIN_GBPS = 288.0;
+  localparam int VERDICT_CYCLES = 10;
+  localparam int EVENT_CYCLES = 8;
+  localparam int READ_CYCLES = 8;
+  localparam int PIPELINE_SLACK = 240;
+  localparam int LOSS_EVENT_CYCLES = 64;
+  // Start to result: up to one sensor_clk period to reach the sensor, the model's six periods of conversion,
+  // one period back, and the register and polling delays.
+  localparam int SENSOR_CYCLES = 96;
+  localparam int MAX_ERRORS_SHOWN = 30;
+
+  // REGISTER MAP
+  localparam int ADDR_ID = 'h000;
+  localparam int ADDR_CONTROL = 'h001;
+  localparam int ADDR_STATUS = 'h002;
+  localparam int ADDR_THRESHOLD = 'h003;
+  localparam int ADDR_MARGIN = 'h004;
+  localparam int ADDR_CONFIRM_LIMIT = 'h005;
+  localparam int ADDR_LOSS_THRESHOLD = 'h006;
+  localparam int ADDR_LOSS_COUNT = 'h007;
+  localparam int ADDR_SENSOR_CONTROL = 'h008;
+  localparam int ADDR_SENSOR_RESULT = 'h009;
+  localparam int ADDR_SCORE = 'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4653_0001;
+
+  // EVENT CODES
+  localparam int EVENT_SEARCH_END = 1;
+  localparam int EVENT_LOCK = 2;
+  localparam int EVENT_CONFIRM_FAILED = 3;
+  localparam int EVENT_LOSS = 4;
+  localparam int EVENT_CONFIRM_OUTCOME = 5;   // lock or failure, settled when the event arrives
+
+  // STREAM KINDS
+  localparam int STREAM_CODE = 0;
+  localparam int STREAM_RANDOM = 1;
+  localparam int STREAM_ZEROS = 2;
+  localparam int STREAM_ONES = 3;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        sensor_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  wire  [7:0]  scan_out;
+  row_t        rx_data = '0;
+  logic        rx_valid = 1'b0;
+  wire  [255:0] tx_data;
+  wire         tx_valid;
+  wire         tx_block_start;
+  wire         tx_lock;
+  logic [31:0] cfg_in_data = 32'd0;
+  logic        cfg_in_valid = 1'b0;
+  wire         cfg_in_ready;
+  wire  [31:0] cfg_out_data;
+  wire         cfg_out_valid;
+  logic        cfg_out_ready = 1'b1;
+
+  fsync_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sensor_rst_n   (sensor_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .tx_block_start (tx_block_start),
+    .tx_lock        (tx_lock),
+    .cfg_in_data    (cfg_in_data),
+    .cfg_in_valid   (cfg_in_valid),
+    .cfg_in_ready   (cfg_in_ready),
+    .cfg_out_data   (cfg_out_data),
+    .cfg_out_valid  (cfg_out_valid),
+    .cfg_out_ready  (cfg_out_ready)
+  );
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int    seed = 1;
+  real   period_ns = 0.88888;
+  int    cycle = 0;                       // rising edges so far
+  int    watchdog_cycles = 100000;
+  int    error_count = 0;
+  bit    run_over = 1'b0;
+
+  // Clock edges are placed on the absolute grid so the mean period stays exact at 1 ps resolution.
+  initial begin
+    longint half_count;
+    half_count = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      half_count++;
+      #((half_count * period_ns / 2.0) - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  // EVENTS
+  typedef struct {
+    int          code;
+    logic [31:0] data;
+    int          earliest;
+    int          latest;
+    int          busy_base;
+    int          origin_edge;
+  } expected_event_t;
+
+  expected_event_t expected_events [$];
+  int event_count [6];
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS_SHOWN) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // RESET STATE
+  int  core_reset_left = 0;               // further edges with rst_n low
+  int  sensor_reset_left = 0;
+  int  reset_first_edge = 1;              // first edge of the latest rst_n pulse
+  int  reset_release_edge = -1;           // first edge with rst_n high after it
+  int  sensor_reset_first_edge = 1;
+
+  // STREAM STATE
+  int      stream_kind = STREAM_CODE;
+  int      pending_phase = -1;            // phase applied at the next row taken
+  int      switch_row = -1;
+  int      switch_kind = STREAM_CODE;
+  int      switch_phase = 0;
+  int      code_index = 0;                // block index of the next code row
+  planes_t code_previous = '0;
+  planes_t code_current = '0;
+  int      generated_index = -1;          // block index of the row being driven, -1 for no code
+  real     error_rate = 0.0;
+  int      error_skip = 0;
+  row_t    error_mask [int];              // directed errors by row number
+  real     gap_rate = 0.0;
+  int      gap_left = 0;
+  bit      rx_hold = 1'b0;                // the test holds rows back
+  bit      restart_hold = 1'b0;           // rows wait for an expected restart
+  int      release_countdown = 0;
+  bit      release_starts_search = 1'b0;
+  int      hold_after_row = -1;
+
+  // ROW RECORD
+  int   rows_in = 0;                      // number of the next row taken
+  row_t ring [1024];
+  int   edge_row [16];
+  int   true_phase = -1;
+
+  // REGISTER COPIES
+  int reg_threshold = 16;
+  int reg_margin = 8;
+  int reg_confirm_limit = 64;
+  int reg_loss_threshold = 8;
+  int reg_loss_count = 4;
+
+  // STATUS MODEL
+  int status_state = 0;
+  int status_phase = 0;
+  int status_best = 0;
+  int status_searches = 0;
+  int status_version = 0;
+  bit status_phase_known = 1'b1;
+  bit control_busy = 1'b0;
+
+  // SEARCH MODEL
+  bit      search_start_pending = 1'b0;
+  int      search_next_row = -1;          // row of a scheduled restart
+  bit      search_active = 1'b0;
+  int      search_first_row = 0;
+  int      search_first_edge = 0;
+  int      search_end_row = 0;
+  int      slot_base [4];
+  int      slot_count [4];
+  planes_t slot_planes [4];
+  int      slot_score [4];
+  int      candidate_score [256];
+  int      candidate_search [256];        // number of the search that last scored the candidate
+  int      search_number = 0;
+  int      completion_order [256];
+  int      completions = 0;
+  int      last_best = -1;
+  int      last_best_score = -1;
+  int      last_runner_score = -1;
+  int      last_outcome = -1;
+  int      searches_modelled = 0;
+  int      outcome_history [$];
+  int      finished_number = 0;           // number of the last search the model finished
+
+  // SCORE TABLE MODEL
+  int table_new [256];
+  int table_old [256];
+  bit table_new_known [256];
+  bit table_old_known [256];
+  int table_write_edge [256];
+  int table_new_seen_edge [256];
+
+  // CONFIRMATION MODEL
+  bit confirm_active = 1'b0;
+  int confirm_phase = 0;
+  int confirm_first_row = 0;
+  int confirm_failures = -1;
+  int confirm_b_edge = 0;
+  bit hold_after_confirm = 1'b0;
+  int confirmations = 0;
+
+  // LOCKED MODEL
+  bit      locked_start_pending = 1'b0;
+  bit      locked_active = 1'b0;
+  int      lock_phase = 0;
+  int      lock_rows = 0;
+  int      locked_first_row = 0;
+  planes_t locked_planes [2];
+  int      locked_score = 0;
+  int      low_run = 0;
+  int      pair_count = 0;
+  int      loss_row = -1;
+
+  // LOCK OUTPUT CHECK
+  logic lock_level = 1'b0;
+  bit   lock_window_open = 1'b0;
+  logic lock_window_target = 1'b1;
+  int   lock_window_earliest = 0;
+  int   lock_window_latest = 0;
+  int   lock_fall_edge = -1;
+  int   lock_rises = 0;
+  int   lock_rises_before = 0;                // lock rises when the last search ended
+  int   lock_events_before = 0;
+  int   search_end_header_edge = -1;
+  int   confirm_cycles = -1;
+  int   last_search_cycles = -1;
+
+  // THROUGHPUT
+  bit  throughput_on = 1'b0;
+  int  throughput_rows = 0;
+  real throughput_start_ns = 0.0;
+  real throughput_last_ns = 0.0;
+
+  // CONFIGURATION DRIVER
+  typedef struct {
+    logic [31:0] header;
+    bit          has_data;
+    logic [31:0] data;
+    int          ticket;
+  } request_t;
+
+  localparam int TICKETS = 1 << 16;
+  request_t    request_queue [$];
+  request_t    driver_request;
+  int          driver_phase = 0;          // 0 idle, 1 header, 2 data
+  bit          cfg_in_took = 1'b0;
+  real         cfg_gap_rate = 0.0;
+  real         cfg_ready_rate = 1.0;
+  int          ticket_count = 0;
+  byte         ticket_state [TICKETS];    // 0 queued, 1 taken, 2 answered, 3 dropped
+  logic [31:0] ticket_data [TICKETS];
+  int          ticket_take_edge [TICKETS];
+  int          ticket_data_edge [TICKETS];
+  int          ticket_ready_base [TICKETS];
+  int          ticket_event_base [TICKETS];
+  int          ticket_status_base [TICKETS];
+  int          ticket_address [TICKETS];
+  bit          ticket_write [TICKETS];
+  logic [31:0] ticket_write_data [TICKETS];
+  int          response_queue [$];
+
+  // CONFIGURATION MONITOR
+  bit          out_offered = 1'b0;
+  int          out_offer_edge = 0;
+  bit          out_in_packet = 1'b0;
+  bit          out_is_event = 1'b0;
+  logic [31:0] out_header = 32'd0;
+  int          out_header_edge = 0;
+  int          out_ticket = -1;
+  int          busy_total = 0;
+  int          ready_low_total = 0;
+  int          event_busy_total = 0;
+  int          reads_timed = 0;
+  int          score_reads_near = 0;      // SCORE reads taken near their entry's update
+
+  // SENSOR EXPECTATIONS
+  int sensor_results_seen = 0;
+  int sensor_start_edge = 0;              // edge of the data beat of the last start
+  int sensor_latency_max = 0;
+
+  // INITIAL STATE
+  initial begin
+    for (int i = 0; i < 16; i++) begin
+      edge_row[i] = -1;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      ring[i] = '0;
+    end
+    for (int c = 0; c < 256; c++) begin
+      table_new[c] = 0;
+      table_old[c] = 0;
+      table_new_known[c] = 1'b0;
+      table_old_known[c] = 1'b0;
+      table_write_edge[c] = -1000000;
+      table_new_seen_edge[c] = -1;
+      candidate_score[c] = 0;
+      candidate_search[c] = -1;
+      completion_order[c] = 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_base[s] = 0;
+      slot_count[s] = 0;
+      slot_planes[s] = '0;
+      slot_score[s] = 0;
+    end
+    locked_planes[0] = '0;
+    locked_planes[1] = '0;
+    for (int i = 0; i < 6; i++) begin
+      event_count[i] = 0;
+    end
+    driver_request = '{header: 32'd0, has_data: 1'b0, data: 32'd0, ticket: -1};
+  end
+
+  function automatic void end_run();
+    if (run_over) begin
+      return;
+    end
+    run_over = 1'b1;
+    if (expected_events.size() != 0) begin
+      fail($sformatf("run ended with %0d expected events missing, first code %0d", expected_events.size(),
+                     expected_events[0].code));
+    end
+    $display("SUMMARY test %s cycles %0d errors %0d searches %0d locks %0d timed reads %0d score reads near updates %0d",
+             test_name, cycle, error_count, searches_modelled, lock_rises, reads_timed, score_reads_near);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // RANDOM HELPERS
+  function automatic real uniform();
+    return (real'($urandom) + 1.0) / 4294967296.0;
+  endfunction
+
+  function automatic row_t random_row();
+    row_t row;
+    for (int w = 0; w < 8; w++) begin
+      row[32 * w +: 32] = $urandom;
+    end
+    return row;
+  endfunction
+
+  function automatic int geometric_skip(input real rate);
+    real draw;
+    draw = $ln(uniform()) / $ln(1.0 - rate);
+    if (draw > 1.0e9) begin
+      return 1000000000;
+    end
+    return 1 + int'($floor(draw));
+  endfunction
+
+  // PLANE HELPERS
+  function automatic syn_t plane_column(input planes_t planes, input int r);
+    syn_t sum;
+    for (int j = 0; j < 19; j++) begin
+      sum[j] = planes[j][r];
+    end
+    return sum;
+  endfunction
+
+  // CODE SELF TEST
+  // The bench's own encoder and decoder are checked against the direct sums before any traffic.
+  function automatic void code_self_test();
+    planes_t previous;
+    row_t block_previous [256];
+    row_t row;
+    syn_t syndrome;
+    decode_t result;
+    int positions [3];
+    previous = '0;
+    for (int k = 0; k < 256; k++) begin
+      block_previous[k] = random_row();
+      for (int j = 0; j < 19; j++) begin
+        if (h_col[k][j]) begin
+          previous[j] = previous[j] ^ block_previous[k];
+        end
+      end
+    end
+    for (int r = 0; r < 256; r += 17) begin
+      syn_t column_part;
+      column_part = '0;
+      for (int k = 0; k < 256; k++) begin
+        if (block_previous[k][r]) begin
+          column_part = column_part ^ h_col[k];
+        end
+      end
+      check(column_part == plane_column(previous, r), "bench self test: column planes disagree with direct sum");
+      row = encode_row(random_row(), column_part);
+      check(row_syndrome(row) == row_syndrome_slow(row), "bench self test: byte tables disagree with direct sum");
+      check((row_syndrome_slow(row) ^ column_part) == '0, "bench self test: encoded row has a nonzero syndrome");
+      // Decoder on one, two and three errors of this codeword
+      for (int count = 1; count <= 3; count++) begin
+        syndrome = '0;
+        for (int e = 0; e < count; e++) begin
+          bit fresh;
+          fresh = 1'b0;
+          while (!fresh) begin
+            positions[e] = $urandom_range(0, 511);
+            fresh = 1'b1;
+            for (int f = 0; f < e; f++) begin
+              if (positions[f] == positions[e]) begin
+                fresh = 1'b0;
+              end
+            end
+          end
+          if (positions[e] < 256) begin
+            syndrome = syndrome ^ h_col[positions[e]];
+          end else begin
+            syndrome = syndrome ^ h_row[positions[e] - 256];
+          end
+        end
+        result = decode(syndrome);
+        if (count == 3) begin
+          check(!result.ok, "bench self test: three errors decoded");
+        end else if (count == 1) begin
+          check(result.ok && result.count == 1 && int'(result.first) == positions[0],
+                $sformatf("bench self test: single error at %0d decoded wrongly", positions[0]));
+        end else begin
+          int low;
+          int high;
+          low = (positions[0] < positions[1]) ? positions[0] : positions[1];
+          high = (positions[0] < positions[1]) ? positions[1] : positions[0];
+          check(result.ok && result.count == 2 && int'(result.first) == low && int'(result.second) == high,
+                $sformatf("bench self test: errors at %0d and %0d decoded wrongly", low, high));
+        end
+      end
+    end
+  endfunction
+
+  // The reference model's generated tables must agree with the bench's own.
+  logic [18:0] case_h_col [256];
+  logic [18:0] case_h_row [256];
+  logic [18:0] case_check_bits [19];
+
+  task automatic tables_cross_check();
+    $readmemh("tests/cases/h_col.hex", case_h_col);
+    $readmemh("tests/cases/h_row.hex", case_h_row);
+    $readmemh("tests/cases/check_bits.hex", case_check_bits);
+    for (int k = 0; k < 256; k++) begin
+      check(case_h_col[k] === h_col[k], $sformatf("h_col(%0d) of the case file %h differs from %h", k, case_h_col[k],
+                                                  h_col[k]));
+      check(case_h_row[k] === h_row[k], $sformatf("h_row(%0d) of the case file %h differs from %h", k, case_h_row[k],
+                                                  h_row[k]));
+    end
+    // Line i of the file gives check bit 237 + i as the parity of the masked target syndrome.
+    for (int i = 0; i < 19; i++) begin
+      logic [18:0] line;
+      for (int j = 0; j < 19; j++) begin
+        line[j] = solve_column[j][i];
+      end
+      check(case_check_bits[i] === line, $sformatf("check bit %0d of the case file %h differs from %h", i,
+                                                   case_check_bits[i], line));
+    end
+  endtask
+
+  // CYCLE ENGINE
+  // Inputs change at the falling edge. Tests wait on engine_done, so they act between the engine and the next edge.
+  event engine_done;
+
+  always @(negedge clk) begin
+    if (!run_over) begin
+      drive_cycle();
+    end
+    ->engine_done;
+  end
+
+  task automatic step(input int count = 1);
+    repeat (count) begin
+      @(engine_done);
+      if (error_count > MAX_ERRORS_SHOWN) begin
+        $display("ERROR cycle %0d: too many failures, run stopped", cycle);
+        end_run();
+      end
+    end
+  endtask
+
+  function automatic void drive_cycle();
+    int next_edge;
+    next_edge = cycle + 1;
+
+    // Resets
+    if (core_reset_left > 0) begin
+      if (rst_n) begin
+        reset_begin(next_edge);
+      end
+      rst_n = 1'b0;
+      core_reset_left--;
+    end else begin
+      if (!rst_n) begin
+        reset_release_edge = next_edge;
+        search_start_pending = 1'b1;
+      end
+      rst_n = 1'b1;
+    end
+    if (sensor_reset_left > 0) begin
+      if (sensor_rst_n) begin
+        sensor_reset_first_edge = next_edge;
+      end
+      sensor_rst_n = 1'b0;
+      sensor_reset_left--;
+    end else begin
+      sensor_rst_n = 1'b1;
+    end
+
+    drive_rows(next_edge);
+    drive_cfg();
+    cfg_out_ready = (cfg_ready_rate >= 1.0) ? 1'b1 : (uniform() < cfg_ready_rate);
+  endfunction
+
+  function automatic void reset_begin(input int edge_number);
+    reset_first_edge = edge_number;
+    reset_release_edge = -1;
+
+    // Configuration traffic is dropped
+    if (driver_phase != 0) begin
+      ticket_state[driver_request.ticket] = 3;
+    end
+    driver_phase = 0;
+    cfg_in_took = 1'b0;
+    foreach (request_queue[i]) begin
+      ticket_state[request_queue[i].ticket] = 3;
+    end
+    request_queue.delete();
+    foreach (response_queue[i]) begin
+      ticket_state[response_queue[i]] = 3;
+    end
+    response_queue.delete();
+    out_in_packet = 1'b0;
+    out_offered = 1'b0;
+    expected_events.delete();
+
+    // Models restart
+    search_start_pending = 1'b0;
+    search_next_row = -1;
+    switch_row = -1;
+    search_active = 1'b0;
+    confirm_active = 1'b0;
+    locked_active = 1'b0;
+    locked_start_pending = 1'b0;
+    restart_hold = 1'b0;
+    release_countdown = 0;
+    hold_after_row = -1;
+    rows_in = 0;
+    error_mask.delete();
+    for (int c = 0; c < 256; c++) begin
+      table_new_known[c] = 1'b0;
+      table_old_known[c] = 1'b0;
+      table_write_edge[c] = -1000000;
+      table_new_seen_edge[c] = -1;
+    end
+
+    // Registers and status
+    reg_threshold = 16;
+    reg_margin = 8;
+    reg_confirm_limit = 64;
+    reg_loss_threshold = 8;
+    reg_loss_count = 4;
+    status_state = 0;
+    status_phase = 0;
+    status_phase_known = 1'b1;
+    status_best = 0;
+    status_searches = 0;
+    status_version++;
+    control_busy = 1'b0;
+
+    // Lock output falls
+    lock_level = 1'b0;
+    lock_window_open = 1'b0;
+    throughput_on = 1'b0;
+  endfunction
+
+  task automatic pulse_resets(input int core_cycles, input int sensor_cycles);
+    core_reset_left = core_cycles;
+    sensor_reset_left = sensor_cycles;
+  endtask
+
+  // ROW SOURCE
+  function automatic row_t next_stream_row();
+    row_t row;
+    generated_index = -1;
+    case (stream_kind)
+      STREAM_CODE: begin
+        if (code_index == 0) begin
+          code_previous = code_current;
+          code_current = '0;
+        end
+        row = encode_row(random_row(), plane_column(code_previous, code_index));
+        for (int j = 0; j < 19; j++) begin
+          if (h_col[code_index][j]) begin
+            code_current[j] = code_current[j] ^ row;
+          end
+        end
+        generated_index = code_index;
+        code_index = (code_index + 1) % 256;
+      end
+      STREAM_RANDOM: row = random_row();
+      STREAM_ZEROS: row = '0;
+      default: row = '1;
+    endcase
+    return row;
+  endfunction
+
+  // A fresh stream starts at the next row taken, which gets index (n - phase) mod 256.
+  function automatic void start_code_stream(input int phase);
+    pending_phase = phase;
+  endfunction
+
+  function automatic int choose_phase(input int avoid = -1);
+    int phase;
+    phase = $urandom_range(0, 255);
+    while (phase == avoid) begin
+      phase = $urandom_range(0, 255);
+    end
+    return phase;
+  endfunction
+
+  // The stream changes kind, or starts afresh at a phase, at a given row.
+  function automatic void schedule_stream(input int row, input int kind, input int phase = 0);
+    switch_row = row;
+    switch_kind = kind;
+    switch_phase = phase;
+  endfunction
+
+  function automatic void drive_rows(input int next_edge);
+    bit valid;
+    row_t row;
+    int n;
+
+    if (release_countdown > 0) begin
+      release_countdown--;
+      if (release_countdown == 0) begin
+        restart_hold = 1'b0;
+        if (release_starts_search) begin
+          search_start_pending = 1'b1;
+        end
+      end
+    end
+
+    valid = !rx_hold && !restart_hold;
+    if (valid && gap_rate > 0.0) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        valid = 1'b0;
+      end else if (uniform() < gap_rate) begin
+        gap_left = $urandom_range(0, 6);
+        valid = 1'b0;
+      end
+    end
+
+    edge_row[next_edge % 16] = -1;
+    if (!valid) begin
+      rx_valid = 1'b0;
+      rx_data = {rx_data[254:0], rx_data[255]} ^ {8{32'h9e37_79b9}};
+      return;
+    end
+
+    if (rst_n && switch_row == rows_in) begin
+      if (switch_kind == STREAM_CODE) begin
+        pending_phase = switch_phase;
+      end else begin
+        stream_kind = switch_kind;
+      end
+      switch_row = -1;
+    end
+    if (rst_n && pending_phase >= 0) begin
+      stream_kind = STREAM_CODE;
+      code_index = mod256(rows_in - pending_phase);
+      code_previous = '0;
+      code_current = '0;
+      pending_phase = -1;
+    end
+    row = next_stream_row();
+    rx_valid = 1'b1;
+    if (!rst_n) begin
+      rx_data = row;
+      return;
+    end
+
+    n = rows_in;
+    if (error_rate > 0.0) begin
+      while (error_skip < 256) begin
+        row[error_skip] = ~row[error_skip];
+        error_skip += geometric_skip(error_rate);
+      end
+      error_skip -= 256;
+    end
+    if (error_mask.exists(n)) begin
+      row = row ^ error_mask[n];
+      error_mask.delete(n);
+    end
+    rx_data = row;
+    if (generated_index >= 0) begin
+      true_phase = mod256(n - generated_index);
+    end else begin
+      true_phase = -1;
+    end
+    take_row(n, row, next_edge);
+  endfunction
+
+  function automatic void take_row(input int n, input row_t row, input int edge_number);
+    syn_t syndrome;
+    ring[n % 1024] = row;
+    edge_row[edge_number % 16] = n;
+    rows_in = n + 1;
+
+    if (search_start_pending || n == search_next_row) begin
+      start_search(n, edge_number);
+    end
+    if (locked_start_pending) begin
+      int first;
+      first = lock_rows + 16;
+      locked_first_row = first + mod256(lock_phase - first);
+      locked_start_pending = 1'b0;
+      locked_active = 1'b1;
+      low_run = 0;
+      pair_count = 0;
+    end
+    if (search_active || locked_active) begin
+      syndrome = row_syndrome(row);
+    end
+    if (search_active) begin
+      search_row(n, row, syndrome, edge_number);
+    end
+    if (confirm_active) begin
+      confirm_row(n, edge_number);
+    end
+    if (locked_active) begin
+      locked_row(n, row, syndrome, edge_number);
+    end
+    if (n == hold_after_row) begin
+      restart_hold = 1'b1;
+      hold_after_row = -1;
+    end
+  endfunction
+
+  // SEARCH MODEL
+  function automatic void start_search(input int n, input int edge_number);
+    search_start_pending = 1'b0;
+    search_next_row = -1;
+    search_active = 1'b1;
+    search_first_row = n;
+    search_first_edge = edge_number;
+    search_end_row = n + SEARCH_ROWS - 1;
+    search_number++;
+    for (int s = 0; s < PHASES; s++) begin
+      slot_base[s] = n + s * SPACING;
+      slot_count[s] = (s == 0) ? SLOT0_COUNT : SPACING;
+      slot_score[s] = 0;
+    end
+    completions = 0;
+  endfunction
+
+  function automatic void search_row(input int n, input row_t row, input syn_t syndrome, input int edge_number);
+    for (int s = 0; s < PHASES; s++) begin
+      int offset;
+      int turn;
+      int position;
+      offset = n - slot_base[s];
+      if (offset < 0) begin
+        continue;
+      end
+      turn = offset / 511;
+      if (turn >= slot_count[s]) begin
+        continue;
+      end
+      position = offset % 511;
+      if (position < 256) begin
+        if (position == 0) begin
+          slot_planes[s] = '0;
+          slot_score[s] = 0;
+        end
+        for (int j = 0; j < 19; j++) begin
+          if (h_col[position][j]) begin
+            slot_planes[s][j] = slot_planes[s][j] ^ row;
+          end
+        end
+      end else begin
+        if (syndrome == plane_column(slot_planes[s], position - 256)) begin
+          slot_score[s]++;
+        end
+        if (position == 510) begin
+          complete_candidate(mod256(slot_base[s] - turn), slot_score[s], edge_number);
+        end
+      end
+    end
+    if (n == search_end_row) begin
+      finish_search(edge_number);
+    end
+  endfunction
+
+  function automatic void complete_candidate(input int candidate, input int score, input int edge_number);
+    candidate_score[candidate] = score;
+    candidate_search[candidate] = search_number;
+    completion_order[completions] = candidate;
+    completions++;
+    table_old[candidate] = table_new[candidate];
+    table_old_known[candidate] = table_new_known[candidate];
+    table_new[candidate] = score;
+    table_new_known[candidate] = 1'b1;
+    table_write_edge[candidate] = edge_number;
+    table_new_seen_edge[candidate] = -1;
+  endfunction
+
+  function automatic void finish_search(input int edge_number);
+    expected_event_t expected;
+    int best;
+    int best_score;
+    int runner;
+    int outcome;
+    search_active = 1'b0;
+    searches_modelled++;
+    if (completions != 256) begin
+      fail($sformatf("bench: search model completed %0d candidates", completions));
+      return;
+    end
+    best = completion_order[0];
+    best_score = candidate_score[best];
+    for (int i = 1; i < completions; i++) begin
+      if (candidate_score[completion_order[i]] > best_score) begin
+        best = completion_order[i];
+        best_score = candidate_score[best];
+      end
+    end
+    runner = 0;
+    for (int i = 0; i < completions; i++) begin
+      if (completion_order[i] != best && candidate_score[completion_order[i]] > runner) begin
+        runner = candidate_score[completion_order[i]];
+      end
+    end
+    if (best_score < reg_threshold) begin
+      outcome = 1;
+    end else if (best_score - runner < reg_margin) begin
+      outcome = 2;
+    end else begin
+      outcome = 0;
+    end
+    last_best = best;
+    last_best_score = best_score;
+    last_runner_score = runner;
+    last_outcome = outcome;
+    outcome_history.push_back(outcome);
+    finished_number = search_number;
+
+    expected.code = EVENT_SEARCH_END;
+    expected.data = {6'd0, 2'(outcome), 8'(runner), 8'(best_score), 8'(best)};
+    expected.earliest = edge_number + 1;
+    expected.latest = edge_number + VERDICT_CYCLES + EVENT_CYCLES;
+    expected.busy_base = busy_total;
+    expected.origin_edge = search_first_edge;
+    expected_events.push_back(expected);
+
+    if (outcome == 0) begin
+      int first;
+      first = search_end_row + 16;
+      confirm_active = 1'b1;
+      confirm_phase = best;
+      confirm_first_row = first + mod256(best - first);
+      confirm_failures = -1;
+    end else begin
+      search_next_row = search_end_row + RESTART_ROWS;
+    end
+  endfunction
+
+  // CONFIRMATION MODEL
+  function automatic int confirm_reference(input int first_row);
+    planes_t block_a;
+    planes_t block_b;
+    syn_t r_syndrome [256];
+    syn_t c_syndrome [256];
+    decode_t result;
+    int failures;
+    block_a = '0;
+    block_b = '0;
+    for (int k = 0; k < 256; k++) begin
+      for (int j = 0; j < 19; j++) begin
+        if (h_col[k][j]) begin
+          block_a[j] = block_a[j] ^ ring[(first_row + k) % 1024];
+        end
+      end
+    end
+    for (int r = 0; r < 256; r++) begin
+      row_t row_b;
+      row_b = ring[(first_row + 256 + r) % 1024];
+      r_syndrome[r] = plane_column(block_a, r) ^ row_syndrome(row_b);
+      for (int j = 0; j < 19; j++) begin
+        if (h_col[r][j]) begin
+          block_b[j] = block_b[j] ^ row_b;
+        end
+      end
+    end
+    for (int c = 0; c < 256; c++) begin
+      c_syndrome[c] = plane_column(block_b, c) ^ row_syndrome(ring[(first_row + 512 + c) % 1024]);
+    end
+
+    failures = 0;
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      for (int r = 0; r < 256; r++) begin
+        if (r_syndrome[r] != '0) begin
+          result = decode(r_syndrome[r]);
+          if (!result.ok) begin
+            failures += iteration;
+          end else begin
+            r_syndrome[r] = '0;
+            if (result.count >= 1 && result.first >= 256) begin
+              c_syndrome[result.first - 256] ^= h_col[r];
+            end
+            if (result.count == 2 && result.second >= 256) begin
+              c_syndrome[result.second - 256] ^= h_col[r];
+            end
+          end
+        end
+      end
+      for (int c = 0; c < 256; c++) begin
+        if (c_syndrome[c] != '0) begin
+          result = decode(c_syndrome[c]);
+          if (!result.ok) begin
+            failures += iteration;
+          end else begin
+            c_syndrome[c] = '0;
+            if (result.count >= 1 && result.first < 256) begin
+              r_syndrome[result.first[7:0]] ^= h_row[c];
+            end
+            if (result.count == 2 && result.second < 256) begin
+              r_syndrome[result.second[7:0]] ^= h_row[c];
+            end
+          end
+        end
+      end
+    end
+    return failures;
+  endfunction
+
+  function automatic void confirm_row(input int n, input int edge_number);
+    expected_event_t expected;
+    int earliest;
+    int latest;
+    if (n == confirm_first_row + 511) begin
+      confirm_b_edge = edge_number;
+    end
+    if (n != confirm_first_row + 767) begin
+      return;
+    end
+    confirm_active = 1'b0;
+    confirmations++;
+    confirm_failures = confirm_reference(confirm_first_row);
+
+    // Four passes follow B(b) and three follow B(c)
+    earliest = confirm_b_edge + 1024;
+    if (edge_number + 513 > earliest) begin
+      earliest = edge_number + 513;
+    end
+    latest = confirm_b_edge + 1024;
+    if (edge_number + 768 > latest) begin
+      latest = edge_number + 768;
+    end
+    latest += PIPELINE_SLACK;
+
+    expected.code = EVENT_CONFIRM_OUTCOME;
+    expected.data = 32'd0;
+    expected.earliest = earliest;
+    expected.latest = latest;
+    expected.busy_base = busy_total;
+    expected.origin_edge = edge_number;
+    expected_events.push_back(expected);
+
+    lock_window_open = 1'b1;
+    lock_window_target = 1'b1;
+    lock_window_earliest = earliest;
+    lock_window_latest = latest;
+    if (hold_after_confirm || confirm_failures > reg_confirm_limit) begin
+      restart_hold = 1'b1;
+    end
+  endfunction
+
+  // LOCKED MODEL
+  function automatic void locked_row(input int n, input row_t row, input syn_t syndrome, input int edge_number);
+    int offset;
+    int block;
+    int index;
+    int current;
+    if (n < locked_first_row) begin
+      return;
+    end
+    offset = n - locked_first_row;
+    block = offset / 256;
+    index = offset % 256;
+    current = block % 2;
+    if (index == 0) begin
+      locked_planes[current] = '0;
+      locked_score = 0;
+    end
+    if (block >= 1 && index <= 254) begin
+      if (syndrome == plane_column(locked_planes[1 - current], index)) begin
+        locked_score++;
+      end
+    end
+    for (int j = 0; j < 19; j++) begin
+      if (h_col[index][j]) begin
+        locked_planes[current][j] = locked_planes[current][j] ^ row;
+      end
+    end
+    if (block >= 1 && index == 254) begin
+      pair_count++;
+      if (locked_score < reg_loss_threshold) begin
+        low_run++;
+      end else begin
+        low_run = 0;
+      end
+      if (low_run >= ((reg_loss_count == 0) ? 1 : reg_loss_count)) begin
+        expected_event_t expected;
+        expected.code = EVENT_LOSS;
+        expected.data = {24'd0, 8'(lock_phase)};
+        expected.earliest = edge_number + 1;
+        expected.latest = edge_number + LOSS_EVENT_CYCLES;
+        expected.busy_base = busy_total;
+        expected.origin_edge = edge_number;
+        expected_events.push_back(expected);
+        lock_window_open = 1'b1;
+        lock_window_target = 1'b0;
+        lock_window_earliest = edge_number + 1;
+        lock_window_latest = edge_number + LOSS_EVENT_CYCLES;
+        locked_active = 1'b0;
+        loss_row = n;
+        hold_after_row = n + 1;
+      end
+    end
+  endfunction
+
+  // CONFIGURATION DRIVER
+  function automatic int new_ticket(input int address, input bit write, input logic [31:0] value);
+    int ticket;
+    ticket = ticket_count;
+    ticket_count++;
+    if (ticket_count >= TICKETS) begin
+      fail("bench: ticket space exhausted");
+      ticket_count = 0;
+    end
+    ticket_state[ticket] = 0;
+    ticket_data[ticket] = 32'd0;
+    ticket_take_edge[ticket] = -1;
+    ticket_data_edge[ticket] = -1;
+    ticket_address[ticket] = address;
+    ticket_write[ticket] = write;
+    ticket_write_data[ticket] = value;
+    return ticket;
+  endfunction
+
+  function automatic int request_read(input int address, input logic [1:0] opcode = 2'b01,
+                                      input logic [13:0] ignored = 14'd0);
+    request_t request;
+    request.ticket = new_ticket(address, 1'b0, 32'd0);
+    request.header = {opcode, ignored, 16'(address)};
+    request.has_data = 1'b0;
+    request.data = 32'd0;
+    request_queue.push_back(request);
+    return request.ticket;
+  endfunction
+
+  function automatic int request_write(input int address, input logic [31:0] value,
+                                       input logic [13:0] ignored = 14'd0);
+    request_t request;
+    request.ticket = new_ticket(address, 1'b1, value);
+    request.header = {2'b10, ignored, 16'(address)};
+    request.has_data = 1'b1;
+    request.data = value;
+    request_queue.push_back(request);
+    return request.ticket;
+  endfunction
+
+  function automatic void drive_cfg();
+    if (!rst_n) begin
+      cfg_in_valid = 1'b0;
+      return;
+    end
+    if (cfg_in_took) begin
+      cfg_in_took = 1'b0;
+      if (driver_phase == 1 && driver_request.has_data) begin
+        driver_phase = 2;
+      end else begin
+        driver_phase = 0;
+      end
+      cfg_in_valid = 1'b0;
+    end
+    if (driver_phase == 0 && request_queue.size() > 0) begin
+      driver_request = request_queue.pop_front();
+      driver_phase = 1;
+    end
+    if (driver_phase == 0) begin
+      cfg_in_valid = 1'b0;
+      cfg_in_data = {cfg_in_data[30:0], cfg_in_data[31]} ^ 32'h5a5a_c3c3;
+      return;
+    end
+    // Gaps go only before a beat is offered, never into one
+    if (!cfg_in_valid && cfg_gap_rate > 0.0 && uniform() < cfg_gap_rate) begin
+      cfg_in_data = ~cfg_in_data;
+      return;
+    end
+    cfg_in_valid = 1'b1;
+    cfg_in_data = (driver_phase == 1) ? driver_request.header : driver_request.data;
+  endfunction
+
+  // MONITOR
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!run_over) begin
+      monitor_edge();
+    end
+  end
+
+  function automatic void monitor_edge();
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      end_run();
+      return;
+    end
+
+    if (!rst_n) begin
+      if (cycle > reset_first_edge && cfg_in_ready !== 1'b0) begin
+        fail("cfg_in_ready is not low during reset");
+      end
+      if (cfg_in_valid && cfg_in_ready) begin
+        fail("bench: request offered at an edge with rst_n low");
+      end
+      if (cycle > reset_first_edge && cfg_out_valid !== 1'b0) begin
+        fail("cfg_out_valid is not low during reset");
+      end
+      out_offered = 1'b0;
+    end else begin
+      // cfg_in_ready is registered, so a request held from the release edge is taken at the edge after it.
+      if (cycle == reset_release_edge + 1 && cfg_in_ready !== 1'b1) begin
+        fail("cfg_in_ready is not high at the edge after the first edge with rst_n high");
+      end
+      monitor_cfg_in();
+      monitor_cfg_out();
+    end
+    monitor_tx();
+    monitor_lock();
+    monitor_missing_events();
+  endfunction
+
+  function automatic void monitor_cfg_in();
+    if ($isunknown(cfg_in_ready)) begin
+      fail("cfg_in_ready is unknown");
+      return;
+    end
+    if (!(cfg_in_valid && cfg_in_ready)) begin
+      return;
+    end
+    cfg_in_took = 1'b1;
+    if (driver_phase == 2) begin
+      ticket_data_edge[driver_request.ticket] = cycle;
+    end
+    if (driver_phase == 1) begin
+      int ticket;
+      ticket = driver_request.ticket;
+      ticket_state[ticket] = 1;
+      ticket_take_edge[ticket] = cycle;
+      ticket_ready_base[ticket] = ready_low_total;
+      ticket_event_base[ticket] = event_busy_total;
+      ticket_status_base[ticket] = (expected_events.size() == 0 && !control_busy) ? status_version : -1;
+      response_queue.push_back(ticket);
+    end
+  endfunction
+
+  function automatic void monitor_cfg_out();
+    bit event_beat;
+    if ($isunknown(cfg_out_valid)) begin
+      fail("cfg_out_valid is unknown");
+      return;
+    end
+    event_beat = out_in_packet ? out_is_event : (cfg_out_valid && cfg_out_data[31:30] == 2'b11);
+
+    // Busy accounting for the event and read bounds
+    if (!cfg_out_ready) begin
+      ready_low_total++;
+    end
+    if (!cfg_out_ready || response_queue.size() > 0 || (out_in_packet && !out_is_event)) begin
+      busy_total++;
+    end
+    if ((cfg_out_valid && event_beat) || (out_in_packet && out_is_event)) begin
+      event_busy_total++;
+    end
+
+    if (!cfg_out_valid) begin
+      return;
+    end
+    if (!out_offered) begin
+      out_offered = 1'b1;
+      out_offer_edge = cycle;
+    end
+    if (!cfg_out_ready) begin
+      return;
+    end
+    out_offered = 1'b0;
+    // A score entry that no search has written since reset holds no defined value.
+    if ($isunknown(cfg_out_data) && !(out_in_packet && unwritten_score(out_is_event ? -1 : out_ticket))) begin
+      if (out_in_packet && !out_is_event && out_ticket >= 0) begin
+        fail($sformatf("cfg_out_data is unknown in the response for address %h: %h", ticket_address[out_ticket],
+                       cfg_out_data));
+      end else begin
+        fail($sformatf("cfg_out_data is unknown in a beat: %h", cfg_out_data));
+      end
+    end
+    if (!out_in_packet) begin
+      take_out_header(cfg_out_data, out_offer_edge);
+    end else begin
+      out_in_packet = 1'b0;
+      if (out_is_event) begin
+        handle_event(int'(out_header[27:24]), cfg_out_data, out_header_edge);
+      end else if (out_ticket >= 0) begin
+        handle_response(out_ticket, cfg_out_data);
+      end
+    end
+  endfunction
+
+  function automatic bit unwritten_score(input int ticket);
+    int address;
+    if (ticket < 0) begin
+      return 1'b0;
+    end
+    address = ticket_address[ticket] - ADDR_SCORE;
+    if (address < 0 || address >= 256) begin
+      return 1'b0;
+    end
+    return !table_new_known[address]
+           || (!table_old_known[address] && ticket_take_edge[ticket] < table_write_edge[address] + VERDICT_CYCLES + 22);
+  endfunction
+
+  function automatic void take_out_header(input logic [31:0] header, input int offer_edge);
+    out_in_packet = 1'b1;
+    out_header = header;
+    out_header_edge = offer_edge;
+    out_ticket = -1;
+    if (header[31:30] == 2'b11) begin
+      out_is_event = 1'b1;
+      if (header[29:28] != 2'b00 || header[23:0] != 24'd0) begin
+        fail($sformatf("event header has nonzero reserved bits: %h", header));
+      end
+      return;
+    end
+    out_is_event = 1'b0;
+    if (response_queue.size() == 0) begin
+      fail($sformatf("response header %h with no request outstanding", header));
+      return;
+    end
+    out_ticket = response_queue.pop_front();
+    if (header[31:30] != (ticket_write[out_ticket] ? 2'b10 : 2'b01)) begin
+      fail($sformatf("response header %h has the wrong type for a %s of %h", header,
+                     ticket_write[out_ticket] ? "write" : "read", ticket_address[out_ticket]));
+    end
+    if (header[29:16] != 14'd0) begin
+      fail($sformatf("response header %h has nonzero bits 29:16", header));
+    end
+    if (header[15:0] != 16'(ticket_address[out_ticket])) begin
+      fail($sformatf("response header %h carries address %h, expected %h", header, header[15:0],
+                     16'(ticket_address[out_ticket])));
+    end
+    if (!ticket_write[out_ticket] && ready_low_total == ticket_ready_base[out_ticket]) begin
+      int allowed;
+      allowed = READ_CYCLES + (event_busy_total - ticket_event_base[out_ticket]);
+      reads_timed++;
+      if (offer_edge - ticket_take_edge[out_ticket] > allowed) begin
+        fail($sformatf("read response of %h left %0d cycles after the request, bound %0d",
+                       ticket_address[out_ticket], offer_edge - ticket_take_edge[out_ticket], allowed));
+      end
+    end
+  endfunction
+
+  // RESPONSE CHECKS
+  function automatic bit status_quiet(input int ticket);
+    return ticket_status_base[ticket] == status_version && expected_events.size() == 0 && !control_busy;
+  endfunction
+
+  function automatic logic [31:0] status_expected();
+    return {8'(status_searches), 8'(status_best), 8'(status_phase), 6'd0, 2'(status_state)};
+  endfunction
+
+  function automatic void check_status(input int ticket, input logic [31:0] value);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    if (value[7:2] != 6'd0) begin
+      fail($sformatf("STATUS %h has nonzero bits 7:2", value));
+    end
+    if (!status_quiet(ticket)) begin
+      return;
+    end
+    expected = status_expected();
+    mask = status_phase_known ? 32'hffff_ffff : 32'hffff_00ff;
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("STATUS reads %h, expected %h (mask %h)", value, expected, mask));
+    end
+  endfunction
+
+  function automatic void check_score(input int ticket, input int candidate, input logic [31:0] value);
+    int take;
+    int write_edge;
+    int score;
+    if (value[31:8] != 24'd0) begin
+      fail($sformatf("SCORE %0d reads %h with nonzero bits 31:8", candidate, value));
+    end
+    if (!table_new_known[candidate]) begin
+      return;
+    end
+    take = ticket_take_edge[ticket];
+    write_edge = table_write_edge[candidate];
+    score = int'(value[7:0]);
+    if (take >= write_edge + VERDICT_CYCLES + 22) begin
+      if (score != table_new[candidate]) begin
+        fail($sformatf("SCORE %0d reads %0d, expected %0d (written near edge %0d, read at %0d)", candidate, score,
+                       table_new[candidate], write_edge, take));
+      end
+    end else if (take <= write_edge - READ_CYCLES - 4) begin
+      if (table_old_known[candidate] && score != table_old[candidate]) begin
+        fail($sformatf("SCORE %0d reads %0d before its update, expected %0d", candidate, score,
+                       table_old[candidate]));
+      end
+    end else begin
+      score_reads_near++;
+      if (score == table_new[candidate]) begin
+        if (table_new_seen_edge[candidate] < 0) begin
+          table_new_seen_edge[candidate] = take;
+        end
+      end else if (table_old_known[candidate] && score == table_old[candidate]) begin
+        if (table_new_seen_edge[candidate] >= 0 && take > table_new_seen_edge[candidate]) begin
+          fail($sformatf("SCORE %0d went back to its old value %0d after reading the new %0d", candidate, score,
+                         table_new[candidate]));
+        end
+      end else if (table_old_known[candidate]) begin
+        fail($sformatf("SCORE %0d reads %0d near its update, expected %0d or %0d", candidate, score,
+                       table_old[candidate], table_new[candidate]));
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] rw_mask(input int address);
+    return (address == ADDR_CONFIRM_LIMIT) ? 32'h0000_03ff : 32'h0000_00ff;
+  endfunction
+
+  function automatic int rw_value(input int address);
+    case (address)
+      ADDR_THRESHOLD: return reg_threshold;
+      ADDR_MARGIN: return reg_margin;
+      ADDR_CONFIRM_LIMIT: return reg_confirm_limit;
+      ADDR_LOSS_THRESHOLD: return reg_loss_threshold;
+      default: return reg_loss_count;
+    endcase
+  endfunction
+
+  function automatic void set_rw_value(input int address, input int value);
+    case (address)
+      ADDR_THRESHOLD: reg_threshold = value;
+      ADDR_MARGIN: reg_margin = value;
+      ADDR_CONFIRM_LIMIT: reg_confirm_limit = value;
+      ADDR_LOSS_THRESHOLD: reg_loss_threshold = value;
+      default: reg_loss_count = value;
+    endcase
+  endfunction
+
+  function automatic void handle_response(input int ticket, input logic [31:0] value);
+    int address;
+    logic [31:0] expected;
+    bit exact;
+    ticket_data[ticket] = value;
+    ticket_state[ticket] = 2;
+    address = ticket_address[ticket];
+    exact = 1'b1;
+    expected = 32'd0;
+
+    if (address >= ADDR_THRESHOLD && address <= ADDR_LOSS_COUNT) begin
+      if (ticket_write[ticket]) begin
+        set_rw_value(address, int'(ticket_write_data[ticket] & rw_mask(address)));
+      end
+      expected = 32'(rw_value(address));
+    end else if (address == ADDR_ID) begin
+      expected = ID_VALUE;
+    end else if (address == ADDR_CONTROL) begin
+      expected = 32'd0;
+    end else if (address == ADDR_STATUS) begin
+      exact = 1'b0;
+      check_status(ticket, value);
+    end else if (address == ADDR_SENSOR_CONTROL) begin
+      exact = 1'b0;
+      if ((value & ~32'h8000_00f6) != 32'd0 || (!ticket_write[ticket] && value[31])) begin
+        fail($sformatf("SENSOR_CONTROL %s response %h has reserved bits set", ticket_write[ticket] ? "write" : "read",
+                       value));
+      end
+    end else if (address == ADDR_SENSOR_RESULT) begin
+      exact = 1'b0;
+      if (value[30:18] != 13'd0) begin
+        fail($sformatf("SENSOR_RESULT %h has nonzero bits 30:18", value));
+      end
+    end else if (address >= ADDR_SCORE && address < ADDR_SCORE + 256) begin
+      exact = 1'b0;
+      check_score(ticket, address - ADDR_SCORE, value);
+    end
+    if (exact && value !== expected) begin
+      fail($sformatf("%s of address %h returned %h, expected %h", ticket_write[ticket] ? "write" : "read", address,
+                     value, expected));
+    end
+  endfunction
+
+  // EVENT CHECKS
+  function automatic void release_rows(input bit restart);
+    if (!restart_hold) begin
+      return;
+    end
+    release_countdown = $urandom_range(2, 5);
+    release_starts_search = restart;
+  endfunction
+
+  function automatic void handle_event(input int code, input logic [31:0] value, input int header_edge);
+    expected_event_t expected;
+    int expected_code;
+    logic [31:0] expected_data;
+    int latest;
+    if (code >= 1 && code <= 4) begin
+      event_count[code]++;
+    end
+    if (expected_events.size() == 0) begin
+      fail($sformatf("unexpected event code %0d data %h", code, value));
+      return;
+    end
+    expected = expected_events.pop_front();
+    expected_code = expected.code;
+    expected_data = expected.data;
+    if (expected.code == EVENT_CONFIRM_OUTCOME) begin
+      expected_code = (confirm_failures <= reg_confirm_limit) ? EVENT_LOCK : EVENT_CONFIRM_FAILED;
+      expected_data = {6'd0, 10'(confirm_failures), 8'd0, 8'(confirm_phase)};
+    end
+    if (code != expected_code || value !== expected_data) begin
+      fail($sformatf("event code %0d data %h, expected code %0d data %h", code, value, expected_code, expected_data));
+    end
+    if (header_edge < expected.earliest) begin
+      fail($sformatf("event code %0d offered at edge %0d, before the earliest edge %0d", code, header_edge,
+                     expected.earliest));
+    end
+    latest = expected.latest + (busy_total - expected.busy_base) + 2;
+    if (header_edge > latest) begin
+      fail($sformatf("event code %0d offered at edge %0d, after the latest edge %0d", code, header_edge, latest));
+    end
+    status_version++;
+
+    case (expected_code)
+      EVENT_SEARCH_END: begin
+        status_searches++;
+        status_best = int'(expected_data[15:8]);
+        search_end_header_edge = header_edge;
+        last_search_cycles = header_edge - expected.origin_edge;
+        lock_rises_before = lock_rises;
+        lock_events_before = event_count[EVENT_LOCK];
+        if (expected_data[25:24] == 2'd0) begin
+          status_state = 1;
+          status_phase = int'(expected_data[7:0]);
+          status_phase_known = 1'b1;
+        end else begin
+          status_state = 0;
+          status_phase_known = 1'b0;
+        end
+      end
+      EVENT_LOCK: begin
+        status_state = 2;
+        release_rows(1'b0);
+      end
+      EVENT_CONFIRM_FAILED: begin
+        status_state = 0;
+        status_phase_known = 1'b0;
+        if (lock_window_open && lock_window_target) begin
+          lock_window_open = 1'b0;
+        end
+        release_rows(1'b1);
+      end
+      default: begin
+        status_state = 0;
+        status_phase_known = 1'b0;
+        release_rows(1'b1);
+      end
+    endcase
+  endfunction
+
+  function automatic void monitor_missing_events();
+    int latest;
+    if (expected_events.size() == 0) begin
+      return;
+    end
+    latest = expected_events[0].latest + (busy_total - expected_events[0].busy_base) + 200;
+    if (cycle > latest) begin
+      fail($sformatf("expected event code %0d (data %h) did not arrive by edge %0d", expected_events[0].code,
+                     expected_events[0].data, latest));
+      void'(expected_events.pop_front());
+    end
+  endfunction
+
+  // ROW OUTPUT CHECKS
+  function automatic void monitor_tx();
+    int n;
+    bit expect_valid;
+    bit expect_start;
+    if (cycle <= reset_first_edge + 8 || reset_release_edge < 0) begin
+      return;
+    end
+    n = edge_row[(cycle - 8) % 16];
+    expect_valid = (n >= 512);
+    if (tx_valid !== expect_valid) begin
+      fail($sformatf("tx_valid is %b, expected %b (input row %0d eight cycles ago)", tx_valid, expect_valid, n));
+      return;
+    end
+    if (expect_valid && tx_data !== ring[(n - 512) % 1024]) begin
+      row_t difference;
+      difference = tx_data ^ ring[(n - 512) % 1024];
+      fail($sformatf("tx_data of row %0d differs from the input in %0d bits", n - 512, $countones(difference)));
+    end
+    expect_start = expect_valid && (tx_lock === 1'b1) && mod256(n - 512 - lock_phase) == 0;
+    if (tx_block_start !== expect_start) begin
+      fail($sformatf("tx_block_start is %b, expected %b (output row %0d, lock %b, phase %0d)", tx_block_start,
+                     expect_start, n - 512, tx_lock, lock_phase));
+    end
+    if (throughput_on && tx_lock === 1'b1 && tx_valid === 1'b1) begin
+      throughput_rows++;
+      throughput_last_ns = $realtime;
+    end
+  endfunction
+
+  function automatic void monitor_lock();
+    if (cycle <= reset_first_edge + 8) begin
+      return;
+    end
+    if (tx_lock === lock_level) begin
+      if (lock_window_open && cycle > lock_window_latest) begin
+        lock_window_open = 1'b0;
+        if (!lock_window_target) begin
+          fail($sformatf("tx_lock did not fall by edge %0d", lock_window_latest));
+        end else if (confirm_failures >= 0 && confirm_failures <= reg_confirm_limit) begin
+          fail($sformatf("tx_lock did not rise by edge %0d (confirmation of phase %0d, %0d failures)",
+                         lock_window_latest, confirm_phase, confirm_failures));
+        end
+      end
+      return;
+    end
+    if ($isunknown(tx_lock)) begin
+      fail("tx_lock is unknown");
+      return;
+    end
+    if (lock_window_open && tx_lock == lock_window_target && cycle >= lock_window_earliest
+        && cycle <= lock_window_latest) begin
+      lock_window_open = 1'b0;
+      lock_level = tx_lock;
+      if (tx_lock) begin
+        lock_rose();
+      end else begin
+        lock_fall_edge = cycle;
+      end
+      return;
+    end
+    if (lock_window_open && tx_lock == lock_window_target) begin
+      fail($sformatf("tx_lock went to %b at edge %0d, outside %0d to %0d", tx_lock, cycle, lock_window_earliest,
+                     lock_window_latest));
+    end else begin
+      fail($sformatf("tx_lock went to %b unexpectedly", tx_lock));
+    end
+    lock_level = tx_lock;
+    lock_window_open = 1'b0;
+  endfunction
+
+  function automatic void lock_rose();
+    if (confirm_failures > reg_confirm_limit) begin
+      fail($sformatf("tx_lock rose with %0d confirmation failures over the limit %0d", confirm_failures,
+                     reg_confirm_limit));
+    end
+    lock_rises++;
+    lock_phase = confirm_phase;
+    lock_rows = rows_in;
+    locked_start_pending = 1'b1;
+    confirm_cycles = cycle - search_end_header_edge;
+    throughput_rows = 0;
+    throughput_start_ns = $realtime;
+    throughput_last_ns = $realtime;
+    throughput_on = 1'b1;
+  endfunction
+
+  // TEST HELPERS
+  task automatic wait_ticket(input int ticket, input int timeout = 3000);
+    int limit;
+    limit = cycle + timeout;
+    while (ticket_state[ticket] < 2) begin
+      if (cycle > limit) begin
+        fail($sformatf("no response to the request for address %h within %0d cycles", ticket_address[ticket],
+                       timeout));
+        end_run();
+      end
+      step();
+    end
+  endtask
+
+  task automatic read_register(input int address, output logic [31:0] value);
+    int ticket;
+    ticket = request_read(address);
+    wait_ticket(ticket);
+    value = ticket_data[ticket];
+  endtask
+
+  task automatic write_register(input int address, input logic [31:0] value, output logic [31:0] response);
+    int ticket;
+    ticket = request_write(address, value);
+    wait_ticket(ticket);
+    response = ticket_data[ticket];
+  endtask
+
+  task automatic wait_events(input int code, input int target, input int timeout, input string what);
+    int limit;
+    limit = cycle + timeout;
+    while (event_count[code] < target) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: event code %0d not seen within %0d cycles", what, code, timeout));
+        end_run();
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_rows(input int target);
+    while (rows_in < target) begin
+      step();
+    end
+  endtask
+
+  task automatic wait_idle_cfg();
+    while (request_queue.size() > 0 || driver_phase != 0 || response_queue.size() > 0 || out_in_packet) begin
+      step();
+    end
+  endtask
+
+  function automatic void check_value(input string what, input logic [31:0] value, input logic [31:0] expected);
+    if (value !== expected) begin
+      fail($sformatf("%s: read %h, expected %h", what, value, expected));
+    end
+  endfunction
+
+  // Random register traffic that leaves every setting as it is.
+  function automatic void random_request();
+    int choice;
+    int address;
+    choice = $urandom_range(0, 99);
+    if (choice < 35) begin
+      void'(request_read(ADDR_SCORE + $urandom_range(0, 255)));
+    end else if (choice < 70) begin
+      logic [1:0] opcode;
+      case ($urandom_range(0, 2))
+        0: opcode = 2'b00;
+        1: opcode = 2'b01;
+        default: opcode = 2'b11;
+      endcase
+      void'(request_read($urandom_range(0, 9), opcode, 14'($urandom)));
+    end else if (choice < 80) begin
+      address = $urandom_range(ADDR_THRESHOLD, ADDR_LOSS_COUNT);
+      void'(request_write(address, (32'($urandom) & ~rw_mask(address)) | 32'(rw_value(address)), 14'($urandom)));
+    end else if (choice < 90) begin
+      address = ($urandom_range(0, 1) == 0) ? $urandom_range(10, 255) : $urandom_range(512, 65535);
+      void'(request_read(address));
+    end else begin
+      case ($urandom_range(0, 3))
+        0: address = ADDR_ID;
+        1: address = ADDR_STATUS;
+        2: address = ADDR_SCORE + $urandom_range(0, 255);
+        default: address = ($urandom_range(0, 1) == 0) ? $urandom_range(10, 255) : $urandom_range(512, 65535);
+      endcase
+      void'(request_write(address, $urandom, 14'($urandom)));
+    end
+  endfunction
+
+  // Reads of one candidate's score around the edge of its last verdict.
+  task automatic score_reads_around(input int candidate, input int write_edge);
+    while (cycle < write_edge - 6) begin
+      step();
+    end
+    while (cycle < write_edge + 26) begin
+      if (request_queue.size() == 0) begin
+        void'(request_read(ADDR_SCORE + candidate));
+      end
+      step();
+    end
+  endtask
+
+  // Edge of the last verdict of a candidate, for a search at full rate from row n_s.
+  function automatic int full_rate_write_edge(input int slot, input int turn);
+    return search_first_edge + slot * SPACING + 511 * turn + 510;
+  endfunction
+
+  task automatic read_all_scores(input bit error_free);
+    int tickets [256];
+    for (int c = 0; c < 256; c++) begin
+      tickets[c] = request_read(ADDR_SCORE + c);
+    end
+    wait_ticket(tickets[255], 6000);
+    if (error_free) begin
+      if (true_phase < 0) begin
+        fail("bench: no true phase known for the score check");
+        return;
+      end
+      check_value($sformatf("SCORE of the true phase %0d", true_phase), ticket_data[tickets[true_phase]], 32'd255);
+      for (int c = 0; c < 256; c++) begin
+        if (c != true_phase && ticket_data[tickets[c]] > 32'd4) begin
+          fail($sformatf("SCORE %0d of a wrong phase is %0d on an error-free stream", c, ticket_data[tickets[c]]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_status_now(input int state, input int phase, input int best, input int searches,
+                                  input bit phase_known = 1'b1);
+    logic [31:0] value;
+    logic [31:0] mask;
+    read_register(ADDR_STATUS, value);
+    mask = phase_known ? 32'hffff_ffff : 32'hffff_00ff;
+    check_value("STATUS", value & mask, {8'(searches), 8'(best), 8'(phase), 6'd0, 2'(state)} & mask);
+  endtask
+
+  // Waits for the end of the running search, or of the next one when none runs, and for its event.
+  task automatic expect_search_end(input string what, input int number = -1);
+    int target;
+    int limit;
+    target = (number >= 0) ? number : (search_active ? search_number : search_number + 1);
+    limit = cycle + 2 * SEARCH_ROWS + 4000;
+    while (finished_number < target || pending_search_end()) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: no search end within %0d cycles", what, 2 * SEARCH_ROWS + 4000));
+        end_run();
+      end
+      step();
+    end
+  endtask
+
+  function automatic bit pending_search_end();
+    foreach (expected_events[i]) begin
+      if (expected_events[i].code == EVENT_SEARCH_END) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic expect_lock(input string what);
+    int rises;
+    int events;
+    int limit;
+    rises = lock_rises_before + 1;
+    events = lock_events_before + 1;
+    limit = cycle + 5000;
+    while (lock_rises < rises || event_count[EVENT_LOCK] < events) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: no lock and lock event within 5000 cycles", what));
+        end_run();
+      end
+      step();
+    end
+  endtask
+
+  task automatic control_restart();
+    logic [31:0] response;
+    rx_hold = 1'b1;
+    step(3);
+    control_busy = 1'b1;
+    status_version++;
+    if (lock_level) begin
+      lock_window_open = 1'b1;
+      lock_window_target = 1'b0;
+      lock_window_earliest = cycle + 1;
+      lock_window_latest = cycle + 64;
+    end
+    write_register(ADDR_CONTROL, 32'h0000_0001, response);
+    search_active = 1'b0;
+    search_next_row = -1;
+    confirm_active = 1'b0;
+    locked_active = 1'b0;
+    locked_start_pending = 1'b0;
+    throughput_on = 1'b0;
+    status_state = 0;
+    status_phase_known = 1'b0;
+    status_version++;
+    control_busy = 1'b0;
+    search_start_pending = 1'b1;
+    step($urandom_range(1, 4));
+    rx_hold = 1'b0;
+  endtask
+
+  // Errors at column 255 of rows 0 to count-1 of a block lower its pair score to 255 - count.
+  function automatic void lower_pair_score(input int block_row0, input int count);
+    for (int r = 0; r < count; r++) begin
+      row_t mask;
+      mask = '0;
+      mask[255] = 1'b1;
+      error_mask[block_row0 + r] = mask;
+    end
+  endfunction
+
+  function automatic int next_block_row(input int phase, input int from_row);
+    return from_row + mod256(phase - from_row);
+  endfunction
+
+  // SENSOR HELPERS
+  task automatic set_sensor_values(input int temperature, input int droop);
+    thermal_droop_sensor_pkg::temperature_code = 10'(temperature);
+    thermal_droop_sensor_pkg::droop_code = 8'(droop);
+  endtask
+
+  task automatic sensor_start(input int mode, output logic [31:0] response);
+    int ticket;
+    ticket = request_write(ADDR_SENSOR_CONTROL, {24'd0, 4'(mode), 3'd0, 1'b1});
+    wait_ticket(ticket);
+    response = ticket_data[ticket];
+    if (!response[31]) begin
+      sensor_start_edge = ticket_data_edge[ticket];
+    end
+  endtask
+
+  // Polls until the sensor is idle and returns the result, which must be new.
+  task automatic sensor_wait_result(input int mode, input int temperature, input int droop, input string what);
+    logic [31:0] value;
+    int limit;
+    int ticket;
+    int latency;
+    limit = cycle + 600;
+    value = 32'h2;
+    while (value[1]) begin
+      ticket = request_read(ADDR_SENSOR_CONTROL);
+      wait_ticket(ticket);
+      value = ticket_data[ticket];
+      if (cycle > limit) begin
+        fail($sformatf("%s: sensor still busy after 600 cycles", what));
+        return;
+      end
+    end
+    latency = ticket_take_edge[ticket] - sensor_start_edge;
+    if (latency > sensor_latency_max) begin
+      sensor_latency_max = latency;
+    end
+    if (latency > SENSOR_CYCLES) begin
+      fail($sformatf("%s: sensor idle only %0d cycles after the start, bound %0d", what, latency, SENSOR_CYCLES));
+    end
+    read_register(ADDR_SENSOR_RESULT, value);
+    check_value($sformatf("%s: SENSOR_RESULT", what), value,
+                {1'b1, 13'd0, 8'(droop), 10'(temperature + mode)});
+    read_register(ADDR_SENSOR_RESULT, value);
+    check_value($sformatf("%s: SENSOR_RESULT read again", what), value, {14'd0, 8'(droop), 10'(temperature + mode)});
+    sensor_results_seen++;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int true_q;
+    logic [31:0] value;
+    int id_ticket;
+    int sensor_ticket;
+    watchdog_cycles = SEARCH_ROWS + 8000;
+    start_code_stream(choose_phase());
+
+    // Request in the first cycle after reset
+    id_ticket = request_read(ADDR_ID);
+    sensor_ticket = request_read(ADDR_SENSOR_CONTROL);
+    wait_ticket(id_ticket);
+    cfg_ready_rate = 0.75;
+    cfg_gap_rate = 0.2;
+    check(ticket_take_edge[id_ticket] == reset_release_edge + 1,
+          $sformatf("the request offered from the first edge after reset was taken at edge %0d, released at %0d",
+                    ticket_take_edge[id_ticket], reset_release_edge));
+    wait_ticket(sensor_ticket);
+    check(ticket_data[sensor_ticket][2] == 1'b1, "SENSOR_CONTROL does not show the interface in reset after rst_n");
+    check(search_first_edge == reset_release_edge, "row 0 was not taken at the first edge after reset");
+
+    register_checks();
+
+    // Random traffic and score reads that meet the scheduler's writes
+    for (int burst = 0; burst < 6; burst++) begin
+      int slot;
+      int turn;
+      int write_edge;
+      slot = burst % PHASES;
+      turn = 2 + burst * 12;
+      write_edge = full_rate_write_edge(slot, turn);
+      while (cycle < write_edge - 200) begin
+        if (request_queue.size() == 0 && $urandom_range(0, 9) == 0) begin
+          random_request();
+        end
+        step();
+      end
+      score_reads_around(mod256(search_first_row + slot * SPACING - turn), write_edge);
+    end
+    while (rows_in < search_end_row - 600) begin
+      if (request_queue.size() == 0 && $urandom_range(0, 19) == 0) begin
+        random_request();
+      end
+      step();
+    end
+
+    // Quiet configuration port for the figure
+    cfg_ready_rate = 1.0;
+    cfg_gap_rate = 0.0;
+    wait_idle_cfg();
+    true_q = true_phase;
+    check_status_now(0, 0, 0, 0);
+    expect_search_end("workload search");
+    check(last_best == true_q && last_outcome == 0, $sformatf("bench: model chose %0d (outcome %0d), true phase %0d",
+                                                               last_best, last_outcome, true_q));
+    check(candidate_score[true_q] == 255, "bench: model scores the true phase below 255");
+    $display("FIGURE search_cycles %0d", last_search_cycles);
+    check(last_search_cycles <= SEARCH_CYCLES_MAX, $sformatf("search took %0d cycles, bound %0d", last_search_cycles,
+                                                            SEARCH_CYCLES_MAX));
+    check_status_now(1, true_q, 255, 1);
+    read_all_scores(1'b1);
+
+    expect_lock("workload confirmation");
+    $display("FIGURE confirm_cycles %0d", confirm_cycles);
+    check(confirm_cycles <= CONFIRM_CYCLES_MAX, $sformatf("confirmation took %0d cycles, bound %0d", confirm_cycles,
+                                                         CONFIRM_CYCLES_MAX));
+    check(lock_phase == true_q, "locked phase is not the true phase");
+    check_status_now(2, true_q, 255, 1);
+
+    // Sensor reset alone while locked
+    step(300);
+    pulse_resets(0, 64);
+    step(10);
+    read_register(ADDR_SENSOR_CONTROL, value);
+    check(value[2] == 1'b1, "SENSOR_CONTROL does not show sensor_rst_n");
+    read_register(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT in sensor reset", value, 32'd0);
+    step(70);
+    read_register(ADDR_SENSOR_CONTROL, value);
+    check(value[2] == 1'b0, "SENSOR_CONTROL still shows reset after sensor_rst_n ended");
+
+    // Locked blocks at full rate
+    cfg_ready_rate = 0.8;
+    for (int i = 0; i < 1700; i++) begin
+      if (request_queue.size() == 0 && $urandom_range(0, 15) == 0) begin
+        random_request();
+      end
+      step();
+    end
+    wait_idle_cfg();
+    step(20);
+    check(lock_level == 1'b1 && pair_count >= 4, $sformatf("lock held for %0d scored pairs", pair_count));
+    check(event_count[EVENT_SEARCH_END] == 1 && event_count[EVENT_LOCK] == 1 && event_count[EVENT_LOSS] == 0,
+          "workload events are not one search end and one lock");
+    begin
+      real gbps;
+      gbps = 256.0 * throughput_rows / (throughput_last_ns - throughput_start_ns);
+      $display("FIGURE throughput_gbps %0.3f", gbps);
+      check(throughput_rows > 2000, $sformatf("only %0d locked rows for the throughput figure", throughput_rows));
+      check(gbps >= THROUGHPUT_MIN_GBPS, $sformatf("throughput %0.3f Gb/s below %0.1f", gbps, THROUGHPUT_MIN_GBPS));
+    end
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] value;
+    int tickets [20];
+    int address;
+
+    // Reset values
+    tickets[0] = request_read(ADDR_ID);
+    tickets[1] = request_read(ADDR_CONTROL);
+    tickets[2] = request_read(ADDR_THRESHOLD, 2'b00, 14'h3fff);
+    tickets[3] = request_read(ADDR_MARGIN, 2'b11, 14'h1234);
+    tickets[4] = request_read(ADDR_CONFIRM_LIMIT);
+    tickets[5] = request_read(ADDR_LOSS_THRESHOLD);
+    tickets[6] = request_read(ADDR_LOSS_COUNT);
+    tickets[7] = request_read(ADDR_SENSOR_RESULT);
+    tickets[8] = request_read(ADDR_STATUS);
+    tickets[9] = request_read('h00a);
+    tickets[10] = request_read('h0ff);
+    tickets[11] = request_read('h200);
+    tickets[12] = request_read('h1103);
+    tickets[13] = request_read('hffff);
+    tickets[14] = request_read('h8001);
+    wait_ticket(tickets[14]);
+    check_value("ID", ticket_data[tickets[0]], ID_VALUE);
+    check_value("CONTROL", ticket_data[tickets[1]], 32'd0);
+    check_value("THRESHOLD reset", ticket_data[tickets[2]], 32'd16);
+    check_value("MARGIN reset", ticket_data[tickets[3]], 32'd8);
+    check_value("CONFIRM_LIMIT reset", ticket_data[tickets[4]], 32'd64);
+    check_value("LOSS_THRESHOLD reset", ticket_data[tickets[5]], 32'd8);
+    check_value("LOSS_COUNT reset", ticket_data[tickets[6]], 32'd4);
+    check_value("SENSOR_RESULT reset", ticket_data[tickets[7]], 32'd0);
+    check_value("STATUS reset", ticket_data[tickets[8]], 32'd0);
+    for (int i = 9; i <= 14; i++) begin
+      check_value("unused address", ticket_data[tickets[i]], 32'd0);
+    end
+
+    // Writes and read-back
+    for (address = ADDR_THRESHOLD; address <= ADDR_LOSS_COUNT; address++) begin
+      logic [31:0] written;
+      written = $urandom;
+      write_register(address, written, value);
+      check_value($sformatf("write response of %h", address), value, written & rw_mask(address));
+      read_register(address, value);
+      check_value($sformatf("read-back of %h", address), value, written & rw_mask(address));
+    end
+    write_register(ADDR_ID, 32'hffff_ffff, value);
+    check_value("write response of ID", value, ID_VALUE);
+    write_register('h0ab, 32'hffff_ffff, value);
+    check_value("write response of an unused address", value, 32'd0);
+    read_register('h0ab, value);
+    check_value("read of an unused address after a write", value, 32'd0);
+    write_register(ADDR_CONTROL, 32'hffff_fffe, value);
+    check_value("write response of CONTROL", value, 32'd0);
+    write_register(ADDR_STATUS, 32'hffff_ffff, value);
+    read_register(ADDR_STATUS, value);
+    check_value("STATUS after a write", value, 32'd0);
+
+    // SENSOR_CONTROL once the sensor interface has left reset
+    while (cycle < reset_release_edge + 70) begin
+      step();
+    end
+    read_register(ADDR_SENSOR_CONTROL, value);
+    check_value("SENSOR_CONTROL reset", value, 32'd0);
+
+    // Settings for the rest of the search, all within reach of an error-free stream
+    write_register(ADDR_THRESHOLD, 32'($urandom_range(0, 255)), value);
+    write_register(ADDR_MARGIN, 32'($urandom_range(0, 200)), value);
+    write_register(ADDR_CONFIRM_LIMIT, 32'($urandom_range(0, 1023)), value);
+    write_register(ADDR_LOSS_THRESHOLD, 32'($urandom_range(0, 255)), value);
+    write_register(ADDR_LOSS_COUNT, 32'($urandom_range(0, 255)), value);
+  endtask
+
+  // The directed case of the reference model: phase, error positions in B(b) and the rows it expects.
+  int case_phase = -1;
+  int case_n_end = -1;
+  int case_block_b = -1;
+  int case_error_rows [$];
+  int case_error_columns [$];
+
+  task automatic read_review_case();
+    int file;
+    string line;
+    string key;
+    string suffix;
+    int value;
+    file = $fopen("tests/cases/review_case_1.txt", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/review_case_1.txt");
+      return;
+    end
+    suffix = $sformatf("_phases%0d", PHASES);
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s %d", key, value) != 2) begin
+        continue;
+      end
+      if (key == "phase") begin
+        case_phase = value;
+      end else if (key == "error_row") begin
+        case_error_rows.push_back(value);
+      end else if (key == "error_column") begin
+        case_error_columns.push_back(value);
+      end else if (key == {"n_end", suffix}) begin
+        case_n_end = value;
+      end else if (key == {"block_b", suffix}) begin
+        case_block_b = value;
+      end
+    end
+    $fclose(file);
+    if (case_phase < 0 || case_n_end < 0 || case_block_b < 0 || case_error_rows.size() == 0
+        || case_error_rows.size() != case_error_columns.size()) begin
+      fail("tests/cases/review_case_1.txt lacks the phase, errors, n_end or block_b of this PHASES");
+    end
+  endtask
+
+  function automatic void add_case_errors(input int block_row0);
+    foreach (case_error_rows[i]) begin
+      row_t mask;
+      mask = error_mask.exists(block_row0 + case_error_rows[i]) ? error_mask[block_row0 + case_error_rows[i]] : '0;
+      mask[case_error_columns[i]] = 1'b1;
+      error_mask[block_row0 + case_error_rows[i]] = mask;
+    end
+  endfunction
+
+  task automatic test_review();
+    logic [31:0] value;
+    int number;
+    int ticket;
+    int first_row;
+    watchdog_cycles = 2 * SEARCH_ROWS + 10000;
+    read_review_case();
+    start_code_stream($urandom_range(0, 255));
+
+    // rst_n alone in mid-traffic, with a row and a request at the first edge after it
+    wait_rows(1200 + $urandom_range(0, 400));
+    write_register(ADDR_THRESHOLD, 32'd77, value);
+    for (int i = 0; i < 4; i++) begin
+      void'(request_read(ADDR_SCORE + i));
+    end
+    step(2);
+    pulse_resets($urandom_range(4, 9), 0);
+    start_code_stream(case_phase);
+    step(1);
+    ticket = request_read(ADDR_THRESHOLD);
+    wait_ticket(ticket);
+    check(ticket_take_edge[ticket] == reset_release_edge + 1,
+          $sformatf("the request offered from the first edge after rst_n was taken at edge %0d, released at %0d",
+                    ticket_take_edge[ticket], reset_release_edge));
+    check(search_first_edge == reset_release_edge && search_first_row == 0,
+          "row 0 was not taken at the first edge after rst_n");
+    check_value("THRESHOLD after rst_n", ticket_data[ticket], 32'd16);
+
+    // Directed errors in B(b)
+    while (!search_active) begin
+      step();
+    end
+    number = search_number;
+    wait_rows(search_end_row + 1);
+    if (!confirm_active) begin
+      fail("bench: the review search did not go to confirmation");
+      return;
+    end
+    first_row = confirm_first_row + 256;
+    check(search_end_row == case_n_end && first_row == case_block_b,
+          $sformatf("bench: n_end %0d and B(b) at row %0d, the reference case has %0d and %0d", search_end_row,
+                    first_row, case_n_end, case_block_b));
+    add_case_errors(first_row);
+    expect_search_end("review search", number);
+    expect_lock("review confirmation");
+    check(error_mask.size() == 0, "bench: review errors were not all driven");
+    check(confirm_failures == 0, $sformatf("bench: reference decode leaves %0d failures", confirm_failures));
+    check(lock_phase == true_phase, "review case locked at a wrong phase");
+
+    // The same errors with two more in each R word's B(a) part, so that a lost C1 correction fails in R2
+    step(600);
+    control_restart();
+    while (!search_active) begin
+      step();
+    end
+    number = search_number;
+    wait_rows(search_end_row + 1);
+    if (!confirm_active) begin
+      fail("bench: the second review search did not go to confirmation");
+      return;
+    end
+    add_case_errors(confirm_first_row + 256);
+    for (int i = 0; i < 2; i++) begin
+      row_t mask;
+      mask = '0;
+      mask[case_error_rows[0]] = 1'b1;
+      error_mask[confirm_first_row + 50 + 100 * i] = mask;
+      mask = '0;
+      mask[case_error_rows[case_error_rows.size() - 1]] = 1'b1;
+      error_mask[confirm_first_row + 100 + 100 * i] = mask;
+    end
+    expect_search_end("second review search", number);
+    expect_lock("second review confirmation");
+    check(error_mask.size() == 0, "bench: second review errors were not all driven");
+    check(confirm_failures == 0, $sformatf("bench: reference decode leaves %0d failures", confirm_failures));
+
+    // rst_n while locked
+    step(600);
+    pulse_resets(4, 0);
+    step(20);
+    check_status_now(0, 0, 0, 0);
+    step(100);
+  endtask
+
+  task automatic test_ber();
+    logic [31:0] value;
+    int failures_first;
+    watchdog_cycles = 2 * SEARCH_ROWS + 12000;
+    start_code_stream(choose_phase());
+    error_rate = 0.0032;
+    hold_after_confirm = 1'b1;
+
+    // First search and a failed confirmation at the limit below the failures
+    expect_search_end("near-threshold search");
+    check(last_best == true_phase && last_outcome == 0, "near-threshold search did not choose the true phase");
+    $display("NOTE true phase score %0d runner-up %0d", last_best_score, last_runner_score);
+    check(last_best_score >= 20 && last_best_score <= 110, "bench: error rate does not give a near-threshold score");
+    while (confirm_failures < 0) begin
+      step();
+    end
+    failures_first = confirm_failures;
+    $display("NOTE confirmation failures %0d", failures_first);
+    if (failures_first == 0) begin
+      fail("bench: no confirmation failures to test the limit with");
+      return;
+    end
+    write_register(ADDR_CONFIRM_LIMIT, 32'(failures_first - 1), value);
+    wait_events(EVENT_CONFIRM_FAILED, 1, 2000, "confirmation over the limit");
+    check(lock_rises == 0, "locked although the failures exceeded the limit");
+
+    // Second search locks at the limit equal to the failures
+    expect_search_end("second near-threshold search");
+    check(last_best == true_phase && last_outcome == 0, "second search did not choose the true phase");
+    while (confirm_failures < 0 || confirmations < 2) begin
+      step();
+    end
+    $display("NOTE confirmation failures %0d", confirm_failures);
+    write_register(ADDR_CONFIRM_LIMIT, 32'(confirm_failures), value);
+    expect_lock("confirmation at the limit");
+    check(lock_phase == true_phase, "near-threshold stream locked at a wrong phase");
+    step(1200);
+    check_status_now(2, true_phase, last_best_score, 2);
+  endtask
+
+  task automatic test_gaps();
+    watchdog_cycles = SEARCH_ROWS * 5 / 4 + 10000;
+    start_code_stream(choose_phase());
+    error_rate = 0.0002;
+    gap_rate = 0.06;
+    cfg_gap_rate = 0.3;
+    cfg_ready_rate = 0.6;
+    while (event_count[EVENT_SEARCH_END] == 0) begin
+      if (request_queue.size() == 0 && $urandom_range(0, 12) == 0) begin
+        random_request();
+      end
+      step();
+    end
+    check(last_best == true_phase && last_outcome == 0, "search with gaps did not choose the true phase");
+    read_all_scores(1'b0);
+    expect_lock("confirmation with gaps");
+    for (int i = 0; i < 1600; i++) begin
+      if (request_queue.size() == 0 && $urandom_range(0, 12) == 0) begin
+        random_request();
+      end
+      step();
+    end
+    wait_idle_cfg();
+    check(lock_level == 1'b1 && pair_count >= 3, "lock not held with gaps");
+
+    // Restart by CONTROL while locked
+    control_restart();
+    step(200);
+    check(lock_level == 1'b0 && lock_fall_edge > 0, "tx_lock did not fall on a restart");
+    check_status_now(0, 0, last_best_score, 1, 1'b0);
+  endtask
+
+  task automatic test_noise();
+    int first_number;
+    int zeros_end;
+    watchdog_cycles = 3 * SEARCH_ROWS + 14000;
+    stream_kind = STREAM_RANDOM;
+    cfg_ready_rate = 0.9;
+
+    // Restart by CONTROL during the first search
+    wait_rows(1000 + $urandom_range(0, 600));
+    first_number = search_number;
+    control_restart();
+
+    // Random bits, then zeros, then a real phase, each from its restart row on
+    wait_search_number(first_number + 1);
+    schedule_stream(search_end_row + RESTART_ROWS, STREAM_ZEROS);
+    wait_search_number(first_number + 2);
+    zeros_end = search_end_row;
+    schedule_stream(search_end_row + RESTART_ROWS, STREAM_CODE, choose_phase());
+    wait_rows(zeros_end + 1);
+    read_all_scores(1'b0);
+    wait_search_number(first_number + 3);
+    expect_search_end("real stream after the zeros");
+    expect_lock("real stream after noise");
+    step(800);
+    check(outcome_history.size() == 3 && outcome_history[0] == 1 && outcome_history[1] == 2
+          && outcome_history[2] == 0, "outcomes of the random, zero and real searches are not 1, 2 and 0");
+    check(lock_rises == 1 && lock_phase == true_phase, "lock after noise is wrong");
+  endtask
+
+  task automatic test_loss();
+    int first_phase;
+    int block_row;
+    int pattern [7] = '{56, 56, 55, 56, 56, 56, 56};
+    int number;
+    logic [31:0] value;
+    watchdog_cycles = 3 * SEARCH_ROWS + 16000;
+    start_code_stream(choose_phase());
+    expect_search_end("first search");
+    expect_lock("first lock");
+    first_phase = lock_phase;
+
+    // Pair scores around the loss threshold: two low, one at it, then four low
+    write_register(ADDR_LOSS_THRESHOLD, 32'd200, value);
+    write_register(ADDR_LOSS_COUNT, 32'd4, value);
+    block_row = next_block_row(first_phase, rows_in + 700);
+    for (int i = 0; i < 7; i++) begin
+      lower_pair_score(block_row + 256 * i, pattern[i]);
+    end
+    wait_events(EVENT_LOSS, 1, 4000, "loss after four low pairs");
+    check(loss_row == block_row + 256 * 6 + 254, $sformatf("bench: loss expected at row %0d, modelled at %0d",
+                                                           block_row + 256 * 6 + 254, loss_row));
+
+    // All ones, then a new phase
+    stream_kind = STREAM_ONES;
+    number = search_number;
+    step(LOSS_EVENT_CYCLES + 8);
+    check(lock_level == 1'b0, "tx_lock still high after the loss event");
+    wait_search_number(number + 1);
+    schedule_stream(search_end_row + RESTART_ROWS, STREAM_CODE, choose_phase(first_phase));
+    wait_search_number(number + 2);
+    check(outcome_history.size() == 2 && outcome_history[1] == 2, "all-one stream search did not end with outcome 2");
+    expect_search_end("search at a new phase");
+    check(last_best == true_phase && last_outcome == 0 && true_phase != first_phase,
+          "new phase not chosen after the loss");
+    expect_lock("lock at a new phase");
+
+    // LOSS_COUNT of 0 acts as 1
+    write_register(ADDR_LOSS_COUNT, 32'd0, value);
+    write_register(ADDR_LOSS_THRESHOLD, 32'd255, value);
+    block_row = next_block_row(true_phase, rows_in + 700);
+    lower_pair_score(block_row, 1);
+    wait_events(EVENT_LOSS, 2, 3000, "loss at a single low pair");
+    check(loss_row == block_row + 254, "loss with LOSS_COUNT 0 is not at the first low pair");
+    step(50);
+    check_status_now(0, 0, last_best_score, 3, 1'b0);
+  endtask
+
+  task automatic test_sensor();
+    logic [31:0] value;
+    int mode;
+    int temperature;
+    int droop;
+    int early_starts;
+    watchdog_cycles = 40000;
+    early_starts = 0;
+    stream_kind = STREAM_RANDOM;
+    set_sensor_values(300, 40);
+
+    // In reset for 64 cycles after rst_n
+    step(12);
+    sensor_start(3, value);
+    check(value[31] == 1'b1 && value[2] == 1'b1, $sformatf("start in sensor reset not refused: %h", value));
+    read_register(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after reset", value, 32'd0);
+    step(80);
+
+    // Starts, modes and a start refused while busy
+    for (int i = 0; i < 4; i++) begin
+      mode = (i == 0) ? 0 : (i == 1) ? 15 : $urandom_range(0, 15);
+      temperature = $urandom_range(0, 1008);
+      droop = $urandom_range(0, 255);
+      set_sensor_values(temperature, droop);
+      sensor_start(mode, value);
+      check(value[31] == 1'b0, $sformatf("start refused while idle: %h", value));
+      check(value[1] == 1'b1 && int'(value[7:4]) == mode, $sformatf("start response %h lacks busy or mode %0d", value,
+                                                                     mode));
+      sensor_start(mode ^ 5, value);
+      check(value[31] == 1'b1 && value[1] == 1'b1, $sformatf("start while busy not refused: %h", value));
+      sensor_wait_result(mode, temperature, droop, "conversion");
+    end
+
+    // sensor_rst_n alone in mid-conversion, with a start offered around the first cycle after it
+    for (int delay = 0; delay < 64; delay += 7) begin
+      int release_edge;
+      int ticket;
+      int lead;
+      set_sensor_values(500, 17);
+      sensor_start(9, value);
+      check(value[31] == 1'b0, "start refused before sensor_rst_n");
+      step(delay);
+      pulse_resets(0, 64);
+      step(1);
+      release_edge = sensor_reset_first_edge + 64;
+      step(6);
+      read_register(ADDR_SENSOR_RESULT, value);
+      check_value("SENSOR_RESULT in sensor_rst_n", value, 32'd0);
+      sensor_start(4, value);
+      check(value[31] == 1'b1 && value[2] == 1'b1, $sformatf("start in sensor_rst_n not refused: %h", value));
+      set_sensor_values(200 + delay, 99);
+      wait_idle_cfg();
+      lead = delay % 4;
+      while (cycle < release_edge - 2 - lead) begin
+        step();
+      end
+      ticket = request_write(ADDR_SENSOR_CONTROL, {24'd0, 4'd6, 3'd0, 1'b1});
+      wait_ticket(ticket);
+      sensor_start_edge = ticket_data_edge[ticket];
+      if (ticket_data_edge[ticket] >= release_edge) begin
+        if (ticket_data_edge[ticket] <= release_edge + 2) begin
+          early_starts++;
+        end
+        check(ticket_data[ticket][31] == 1'b0, $sformatf("start taken %0d cycles after sensor_rst_n refused: %h",
+                                                         ticket_data_edge[ticket] - release_edge, ticket_data[ticket]));
+        check(ticket_data_edge[ticket] <= release_edge + 4, "bench: start after sensor_rst_n not in its first cycles");
+      end
+      read_register(ADDR_SENSOR_RESULT, value);
+      check_value("SENSOR_RESULT right after sensor_rst_n", value, 32'd0);
+      if (ticket_data[ticket][31] == 1'b0) begin
+        sensor_wait_result(6, 200 + delay, 99, "conversion after sensor_rst_n");
+      end
+    end
+
+    // rst_n alone in mid-conversion: the interface stays in reset and the result is dropped
+    for (int delay = 0; delay < 64; delay += 9) begin
+      set_sensor_values(321, 12);
+      sensor_start(1, value);
+      check(value[31] == 1'b0, "start refused before rst_n");
+      step(delay);
+      pulse_resets(4, 0);
+      step(30);
+      sensor_start(2, value);
+      check(value[31] == 1'b1 && value[2] == 1'b1, $sformatf("start within 64 cycles after rst_n not refused: %h", value));
+      while (cycle < reset_release_edge + 70) begin
+        step();
+      end
+      read_register(ADDR_SENSOR_CONTROL, value);
+      check(value[2:1] == 2'b00, $sformatf("sensor interface busy or in reset 70 cycles after rst_n: %h", value));
+      read_register(ADDR_SENSOR_RESULT, value);
+      check_value("SENSOR_RESULT after rst_n in mid-conversion", value, 32'd0);
+      set_sensor_values(123 + delay, 45);
+      sensor_start(7, value);
+      check(value[31] == 1'b0, "start after rst_n refused");
+      sensor_wait_result(7, 123 + delay, 45, "conversion after rst_n");
+    end
+
+    // Both resets together at their least lengths, from each cycle after a start's data beat to past its result
+    for (int delay = 0; delay < 84; delay++) begin
+      int ticket;
+      set_sensor_values(100 + delay, delay);
+      wait_idle_cfg();
+      ticket = request_write(ADDR_SENSOR_CONTROL, {24'd0, 4'(delay % 16), 3'd0, 1'b1});
+      while (ticket_data_edge[ticket] < 0) begin
+        step();
+      end
+      if (delay > 4) begin
+        void'(request_write(ADDR_THRESHOLD, 32'd99));
+      end
+      step(delay);
+      if (ticket_state[ticket] == 2) begin
+        check(ticket_data[ticket][31] == 1'b0, "start refused before the joint reset");
+      end
+      pulse_resets(4, 64);
+      step(6);
+      read_register(ADDR_SENSOR_CONTROL, value);
+      check(value[2] == 1'b1, "sensor interface not in reset after the joint reset");
+      sensor_start(2, value);
+      check(value[31] == 1'b1, "start during the sensor reset not refused");
+      read_register(ADDR_THRESHOLD, value);
+      check_value("THRESHOLD after the joint reset", value, 32'd16);
+      while (cycle < reset_release_edge + 68) begin
+        step();
+      end
+      read_register(ADDR_SENSOR_RESULT, value);
+      check_value($sformatf("SENSOR_RESULT after the joint reset %0d cycles into a conversion", delay), value, 32'd0);
+      read_register(ADDR_SENSOR_CONTROL, value);
+      check(value[2:1] == 2'b00, $sformatf("sensor interface busy or in reset after the joint reset: %h", value));
+      set_sensor_values(700 - delay, 255 - delay);
+      sensor_start(15 - delay % 16, value);
+      check(value[31] == 1'b0, "start after the joint reset refused");
+      sensor_wait_result(15 - delay % 16, 700 - delay, 255 - delay, "conversion after the joint reset");
+    end
+    check(early_starts >= 3, $sformatf("only %0d starts were taken in the first cycles after sensor_rst_n", early_starts));
+    check(sensor_results_seen >= 4 + 8 + 80, $sformatf("only %0d sensor results were checked", sensor_results_seen));
+    $display("NOTE longest start to idle %0d cycles", sensor_latency_max);
+  endtask
+
+  // Waits until the true phase is scored in the running search and returns its score.
+  task automatic wait_true_score(output int score);
+    int phase;
+    while (!search_active || pending_phase >= 0 || true_phase < 0) begin
+      step();
+    end
+    phase = true_phase;
+    while (candidate_search[phase] != search_number) begin
+      if (!search_active) begin
+        fail("bench: the search ended before the true phase was scored");
+        end_run();
+      end
+      step();
+    end
+    score = candidate_score[phase];
+  endtask
+
+  task automatic wait_search_number(input int target);
+    while (search_number < target) begin
+      step();
+    end
+  endtask
+
+  function automatic int runner_so_far();
+    int runner;
+    runner = 0;
+    for (int i = 0; i < completions; i++) begin
+      if (completion_order[i] != true_phase && candidate_score[completion_order[i]] > runner) begin
+        runner = candidate_score[completion_order[i]];
+      end
+    end
+    return runner;
+  endfunction
+
+  task automatic test_decisions();
+    logic [31:0] value;
+    int score;
+    int runner;
+    watchdog_cycles = 3 * SEARCH_ROWS + 12000;
+    start_code_stream(choose_phase());
+    error_rate = 0.0032;
+
+    // THRESHOLD one above the best score
+    wait_true_score(score);
+    write_register(ADDR_THRESHOLD, 32'(score + 1), value);
+    expect_search_end("search below THRESHOLD");
+    check(last_outcome == 1 && last_best_score == score, $sformatf("bench: outcome %0d best %0d, expected 1 and %0d",
+                                                                    last_outcome, last_best_score, score));
+
+    // THRESHOLD at the best score, MARGIN one above the lead
+    wait_true_score(score);
+    runner = runner_so_far();
+    write_register(ADDR_THRESHOLD, 32'(score), value);
+    write_register(ADDR_MARGIN, 32'(score - runner + 1), value);
+    expect_search_end("search below MARGIN");
+    check(last_outcome == 2, $sformatf("bench: outcome %0d, expected 2", last_outcome));
+
+    // Both at the boundary
+    wait_true_score(score);
+    while (completions < 252) begin
+      step();
+    end
+    runner = runner_so_far();
+    write_register(ADDR_THRESHOLD, 32'(score), value);
+    write_register(ADDR_MARGIN, 32'(score - runner), value);
+    write_register(ADDR_CONFIRM_LIMIT, 32'd1023, value);
+    expect_search_end("search at both boundaries");
+    if (last_runner_score != runner) begin
+      $display("NOTE runner-up rose to %0d after the margin was set", last_runner_score);
+    end else begin
+      check(last_outcome == 0, $sformatf("bench: outcome %0d at both boundaries", last_outcome));
+      expect_lock("lock at the decision boundaries");
+      check(lock_phase == true_phase, "boundary decision locked at a wrong phase");
+      step(600);
+      check_status_now(2, true_phase, score, 3);
+    end
+  endtask
+
+  // MAIN
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!code_init()) begin
+      fail("bench: the check columns do not form a full-rank system");
+      end_run();
+    end
+    code_self_test();
+    tables_cross_check();
+
+    // Power-on reset: both resets at their least lengths from the start state
+    core_reset_left = 3;
+    sensor_reset_left = 63;
+    reset_begin(1);
+    sensor_reset_first_edge = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "review": test_review();
+      "ber": test_ber();
+      "gaps": test_gaps();
+      "noise": test_noise();
+      "loss": test_loss();
+      "sensor": test_sensor();
+      "decisions": test_decisions();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    step(40);
+    end_run();
+  end
+
+endmodule
