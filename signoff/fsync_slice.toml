@@ -29,6 +29,19 @@ load_ff = 3
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The top's memories and sensor, which the slice's bench runs around it.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+model = ["sim/thermal_droop_sensor_pkg.sv", "sim/thermal_droop_sensor.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
