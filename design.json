@@ -66,7 +66,8 @@
       "+test=noise +seed=1",
       "+test=loss +seed=1",
       "+test=decisions +seed=1",
-      "+test=sensor +seed=1"
+      "+test=sensor +seed=1",
+      "+test=corrections +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2557,6 +2557,166 @@ module fsync_tb;
     end
   endtask
 
+  // R1 CORRECTION PATTERN
+  // R word r carries B(b) errors at columns e and e + 1 with e = r + shift - 1, so that every column from 1 to 254
+  // takes one correction on each port. The spare word r = -shift carries column 0 as its second position, behind a
+  // B(a) error, or a lone error at column 255. Row c of B(c) adds two errors to C word c, which then holds exactly
+  // two errors after a working R1 and three when one of its corrections is lost.
+  localparam int CORRECTION_ROUNDS = 4;
+  localparam int PAIR_CANDIDATES = 24;
+  localparam int SPARE_ROW_A = 128;
+  bit fault_seen [256][2][19][2];               // column, port, mask bit, stuck value
+
+  function automatic int correction_word(input int column, input int port, input int shift, input bit spare_column0);
+    if (port == 1) begin
+      if (column >= 1) begin
+        return mod256(column - shift);
+      end
+      return spare_column0 ? mod256(-shift) : -1;
+    end
+    if (column <= 254) begin
+      return mod256(column + 1 - shift);
+    end
+    return spare_column0 ? -1 : mod256(-shift);
+  endfunction
+
+  function automatic void add_error(input int row, input int column);
+    row_t mask;
+    mask = error_mask.exists(row) ? error_mask[row] : '0;
+    mask[column] = 1'b1;
+    error_mask[row] = mask;
+  endfunction
+
+  // Counts the wrong mask bits of a column's corrections that a pair of B(c) errors would show, which are those whose
+  // one-bit change of C word c no longer decodes.
+  function automatic int pair_gain(input syn_t syndrome, input int column, input int shift, input bit spare_column0,
+                                   input bit mark);
+    int gain;
+    int word;
+    decode_t result;
+    gain = 0;
+    for (int b = 0; b < 19; b++) begin
+      result = decode(syndrome ^ (syn_t'(1) << b));
+      if (result.ok) begin
+        continue;
+      end
+      for (int port = 0; port < 2; port++) begin
+        word = correction_word(column, port, shift, spare_column0);
+        if (word >= 0 && !fault_seen[column][port][b][!h_col[word][b]]) begin
+          gain++;
+          if (mark) begin
+            fault_seen[column][port][b][!h_col[word][b]] = 1'b1;
+          end
+        end
+      end
+    end
+    return gain;
+  endfunction
+
+  function automatic void add_correction_pattern(input int block_a, input int shift, input bit spare_column0,
+                                                 input int round);
+    int block_b;
+    int block_c;
+    int spare;
+    block_b = block_a + 256;
+    block_c = block_a + 512;
+    spare = mod256(-shift);
+
+    // Two errors in every R word
+    for (int e = 0; e < 255; e++) begin
+      add_error(block_b + mod256(e + 1 - shift), e);
+      add_error(block_b + mod256(e + 1 - shift), e + 1);
+    end
+    if (spare_column0) begin
+      add_error(block_a + SPARE_ROW_A, spare);
+      add_error(block_b + spare, 0);
+    end else begin
+      add_error(block_b + spare, 255);
+    end
+
+    // Two errors in every C word, the pair that shows the most wrong mask bits not yet shown
+    for (int c = 0; c < 256; c++) begin
+      int best_first;
+      int best_second;
+      int best_gain;
+      int first;
+      int second;
+      int gain;
+      best_first = 0;
+      best_second = 1;
+      best_gain = -1;
+      for (int t = 0; t < PAIR_CANDIDATES; t++) begin
+        first = (5 * c + 37 * t + 71 * round) % 254;
+        second = (first + 1 + (11 * c + 23 * t + 13 * round) % 253) % 254;
+        gain = pair_gain(h_row[first] ^ h_row[second], c, shift, spare_column0, 1'b0);
+        if (gain > best_gain) begin
+          best_gain = gain;
+          best_first = first;
+          best_second = second;
+        end
+      end
+      void'(pair_gain(h_row[best_first] ^ h_row[best_second], c, shift, spare_column0, 1'b1));
+      add_error(block_c + c, best_first);
+      add_error(block_c + c, best_second);
+    end
+  endfunction
+
+  task automatic test_corrections();
+    int shifts [CORRECTION_ROUNDS] = '{6, 12, 18, 24};
+    int number;
+    int phase;
+    int faults;
+    watchdog_cycles = CORRECTION_ROUNDS * (SEARCH_ROWS + 3000) + 10000;
+
+    // Phase 0 is slot 0's first candidate of the search after reset
+    start_code_stream(0);
+    for (int round = 0; round < CORRECTION_ROUNDS; round++) begin
+      if (round > 0) begin
+        step(600);
+        phase = (round == 2) ? mod256(rows_in) : choose_phase(true_phase);
+        start_code_stream(phase);
+        control_restart();
+      end
+      while (!search_active) begin
+        step();
+      end
+      number = search_number;
+      if (round == 0) begin
+        check(search_first_row == 0 && search_first_edge == reset_release_edge,
+              "bench: the first correction search does not start at row 0");
+      end
+      wait_rows(search_end_row + 1);
+      if (!confirm_active) begin
+        fail($sformatf("bench: correction search %0d did not go to confirmation", round));
+        return;
+      end
+      check(confirm_phase == true_phase, $sformatf("correction search %0d chose %0d, true phase %0d", round,
+                                                   confirm_phase, true_phase));
+      if (round != 1 && round != 3) begin
+        check(true_phase == mod256(search_first_row), "bench: the true phase is not slot 0's first candidate");
+      end
+      add_correction_pattern(confirm_first_row, shifts[round], round % 2 == 0, round);
+      expect_search_end($sformatf("correction search %0d", round), number);
+      expect_lock($sformatf("correction confirmation %0d", round));
+      check(error_mask.size() == 0, "bench: correction errors were not all driven");
+      check(confirm_failures == 0, $sformatf("bench: reference decode leaves %0d failures", confirm_failures));
+      check(lock_phase == true_phase, $sformatf("correction confirmation %0d locked at a wrong phase", round));
+    end
+
+    faults = 0;
+    for (int c = 0; c < 256; c++) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int b = 0; b < 19; b++) begin
+          faults += fault_seen[c][port][b][0] + fault_seen[c][port][b][1];
+        end
+      end
+    end
+    // Bit 18 of h_col is always 1, so only its stuck-at-0 counts
+    $display("NOTE wrong mask bits shown %0d of %0d", faults, 256 * 2 * 36);
+    step(600);
+    check_status_now(2, true_phase, 255, CORRECTION_ROUNDS);
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2584,6 +2744,7 @@ module fsync_tb;
       "loss": test_loss();
       "sensor": test_sensor();
       "decisions": test_decisions();
+      "corrections": test_corrections();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(40);
