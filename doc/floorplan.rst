@@ -181,6 +181,64 @@ split by x, and each chain snakes through its part in vertical bands of 10 um.
   latch that is open while clk is low, and chain j of slice k, whose scan_out
   already drives scan_out[2k+j].
 
+Clock tree
+----------
+
+Both levels build their tree from the clk pin with a BUFx16f root and BUFx4 to
+BUFx12f buffers (LVT), bounded to 25 ps of skew and 55 ps of slew at the
+register pins at SS. The estimate of the platform prices clock wires at
+51 ohm/um, so the flow estimates them on M5 (19 ohm/um), where the trunks run.
+
+* The window SRAMs of the slice, and the score table and the register files
+  of the top, are sinks of the register tree. Each has a leaf buffer of its
+  own, which reaches its clock pin at the latency of the registers around it.
+  Taking the memories off the clock net before the tree and hanging them on
+  the nearest register leaf afterwards, as tried first on the slice, left the
+  SRAMs up to 80 um from that leaf and clocked them 140 ps after the
+  registers.
+* At the top the slices are sinks with the insertion delay of their timing
+  views, which are written from the routed slice with its tree propagated
+  (221 ps at SS, 166 ps at TT and 134 ps at FF for a sharp clock edge).
+* The clock gates of the slice banks, of the window output and of the sensor
+  interface are taken in by the tree, which balances their branches against
+  the rest.
+* scan_en gets a buffer tree to every scan flop before the clock tree, and
+  every switching input a buffer at its pin.
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the mean clock arrival at the registers, and setup and
+hold are repaired at SS and FF together, with 10 ps in hand for each.
+
+Routing and power
+-----------------
+
+Global routing keeps the kit's adjustment of 0.25 on every signal layer. The
+slice routes on M2 to M5 and the top on M2 to M7, around the DSP's M7
+blockages, which stay in the database through routing. The router's checker
+and the wiring check run on the final database of each level.
+
+Some macro pins stand off the kit's tracks: the slice SRAMs sit 24 nm off the
+M4 grid (their y of 64.92 um is not a multiple of 0.048 um), and the slice
+pins stand 12 nm off the top's M5 grid in the west column and 36 nm off in
+the east column. The router found no access to the SRAM pins and left over
+500 violations at the slice pins of the top. The route stage now adds a
+pattern of tracks through each such row of pins, on the pin's layer, before
+global routing.
+
+The power grid is the one built after the floorplan. After detailed routing
+the rows are filled with plain fillers of each threshold (FILLER and
+FILLERxp5), which join the grid by the global connections. No decap cells go
+in after routing, since they can meet signal wires on M1.
+
+At the top, the M7 strap of VDD stands half a period (4.8 um) from that of
+VSS. VSS takes the middle of the free tracks (6.384 um into each 9.6 um
+period), so VDD falls at 1.584 um, inside the DSP's blocked third, and the
+grid drops it. VDD keeps 7 M7 strap segments against 98 for VSS, and
+sign-off reads a static drop of 70.5% on VDD (5.3% on VSS) at the syndrome
+register file 1, against 1.75%. Both straps of each period have to fit into
+the 6.4 um that the DSP leaves, for instance with a spacing of 2 um between
+them.
+
 Routing layers
 --------------
 

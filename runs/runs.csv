@@ -9,3 +9,23 @@ slice_place_phases4,fsync_slice,place,247.5,0,-11.2,,,32979,5038.6,54.1,PHASES=4
 slice_place_phases4,fsync_slice,place,245.8,0,-11.5,,,33259,5056.3,47.4,PHASES=4 core of 2890 sites x 394 rows; ideal clocks at SS
 top_place,fsync_top,place,133.1,0,-8.1,,,16178,2119.4,83.1,PHASES=4; sensor derated 5%; utilization counts the slices; ideal clocks at SS
 top_place,fsync_top,place,92.9,0,-8.1,,,16165,2119.0,83.1,sensor derated 10% as a typical-only view; utilization counts the slices; ideal clocks at SS
+slice_route,fsync_slice,cts,51.6,0,10.0,,,35562,5278.4,48.7,SRAM clock pins hung on the nearest register leaf 41 to 80 um away; SRAMs clocked 140 ps late; 2085 hold buffers; SS and FF repaired together
+slice_route,fsync_slice,cts,198.9,0,10.0,,,35014,5219.3,48.4,SRAMs as sinks of the register tree; 1530 hold buffers
+slice_route,fsync_slice,global_route,197.2,0,5.9,0,,35014,5219.3,48.4,detailed route stopped: no access to the 556 SRAM pins 24 nm off the M4 grid
+slice_route,fsync_slice,final,205.2,0,4.5,0,0,35574,5262.9,48.6,tracks through the SRAM pin rows; sign-off slack and routing pass (hold 3.5 ps at FF); electrical fails on 5 inputs without a buffer
+slice_route,fsync_slice,cts,220.0,0,10.0,,,34943,5216.7,48.3,BUFx2 on every switching input
+slice_route,fsync_slice,global_route,179.8,0,5.3,0,,34943,5216.7,48.3,4 gcell edges up to 4 tracks over the adjusted capacity with free tracks
+slice_route,fsync_slice,final,214.3,0,9.2,0,0,35440,5270.3,48.7,sign-off layout and timing pass (setup 225 ps and hold 9.1 ps); bench does not build so power and ir unchecked
+top_route,fsync_top,place,73.4,0,-8.1,,,16124,2129.0,83.1,slice views from the first routed slice; ideal clocks at SS
+top_route,fsync_top,cts,45.6,0,10.1,,,17504,2198.9,83.2,slices balanced by the insertion delay of their views; SS and FF repaired together
+top_route,fsync_top,global_route,26.0,0,-10.1,0,,17504,2198.9,83.2,19 gcell edges over the adjusted capacity with free tracks
+top_route,fsync_top,route,,,,0,521,,,,detailed route left 521 violations on M6 M7 and V6 at the slice pins 12 and 36 nm off the M5 grid; extraction refused the layout
+top_route,fsync_top,final,57.6,0,7.4,0,0,21209,2487.1,83.6,tracks through the slice pin rows; views of the second routed slice; sign-off slack electrical placement routing pass (setup 89 ps and hold 7.5 ps)
+top_route,fsync_top,place,138.7,0,-8.2,,,16170,2119.5,83.1,views of the slice with input buffers
+top_route,fsync_top,cts,111.8,0,10.1,,,17974,2233.6,83.3,
+top_route,fsync_top,global_route,112.0,0,-5.6,0,,17974,2233.6,83.3,20 gcell edges over the adjusted capacity with free tracks; 3367 buffers on nets into or over the slices
+top_route,fsync_top,final,129.6,0,6.8,0,0,22103,2559.3,83.7,whole sign-off on the netlist before the scheduler change: layout and timing pass but ir (VDD 70.5%); see runs/top_route.rst
+top_route,fsync_top,place,164.6,0,-8.1,,,16179,2128.7,83.1,top synthesized again after the scheduler change
+top_route,fsync_top,cts,133.3,0,10.0,,,17487,2195.1,83.2,
+top_route,fsync_top,global_route,113.6,0,-10.9,0,,17487,2195.1,83.2,13 gcell edges over the adjusted capacity with free tracks; 3195 buffers on nets into or over the slices
+top_route,fsync_top,final,103.8,0,5.3,0,0,21174,2483.5,83.6,standing run; whole sign-off: see runs/top_route.rst

@@ -1,0 +1,25 @@
+# CLOCK TREE
+# Skew is bounded below the sign-off bound of 30 ps at port registers.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 55
+
+# PORTS
+set port_buffer BUFx2_ASAP7_75t_L
+
+# TIMING REPAIR
+# Both corners are repaired together. The hold margin leaves room for the
+# difference between the estimate and extracted wires.
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# Clock trunks keep to M3 and up, the leaves take any signal layer.
+set clock_layers M3-M5
+set route_adjustment 0.25
+# The SRAMs stand 24 nm off the M4 grid, so their pin rows get tracks of their
+# own: layer, direction, first and last track, pitch.
+set pin_tracks {M4 y 64.932 106.932 0.048}
+# Each threshold's rows take its own fillers.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
