@@ -48,7 +48,7 @@ pdn-$(2): build/$(1)/pdn.odb
 scan-$(2): build/$(1)/scan.odb
 place-$(2): build/$(1)/place.odb
 
-build/$(1)/synth.sum: FORCE $(4)
+build/$(1)/synth.sum: FORCE $(4) $(5)
 	$$(call stamp,$(3) $(call level_constraints,$(1)) $(SYNTH_SCRIPT) $(4) $(5),$(SYNTH_VERSION),$(6) $(7) $(THREADS))
 
 build/$(1)/synth.v: build/$(1)/synth.sum
@@ -154,7 +154,7 @@ build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $(4)
 	    || { tail -25 build/$(1)/gds.log; exit 1; }
 
 build/$(1)/final.png: build/$(1)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(5)" PICTURE_DEF=build/$(1)/final.def PICTURE_OUT=$$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=2000 PICTURE_LEFS="$(KIT_LEFS) $(5)" PICTURE_DEF=build/$(1)/final.def PICTURE_OUT=$$@ \
 	openroad -no_init -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -25 build/$(1)/picture.log; exit 1; }
 endef
 
@@ -164,8 +164,13 @@ $(eval $(call closing_rules,fsync_slice,slice,$(SLICE_CORNER_LIBS),$(KIT_GDS),$(
 $(eval $(call closing_rules,fsync_top,top,$(TOP_CORNER_LIBS),$(KIT_GDS) build/fsync_slice/final.gds,$(TOP_MACRO_LEFS),build/fsync_slice/final.gds))
 
 # PICTURES
+# doc/layout.png is the README's small picture of the routed top.
 .PHONY: picture
-picture: build/fsync_slice/final.png build/fsync_top/final.png
+picture: build/fsync_slice/final.png build/fsync_top/final.png doc/layout.png
+
+doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=build/fsync_top/final.def \
+	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
 
 # SIGN-OFF
 # The slice first, since the top's run asks for the slice's pass on the same
@@ -250,7 +255,7 @@ signoff-sources:
 # INTEGRATION
 .PHONY: test ci
 test: sim model-test
-ci: test signoff-sources check-floorplan check-floorplan-fails equiv-slice early
+ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top
 clean-slice:

@@ -4,4 +4,4 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Supply wires hide the cells and the signal routes at this scale.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_OUT)
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_OUT)

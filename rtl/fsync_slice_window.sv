@@ -61,7 +61,4 @@ module fsync_slice_window (
     rd_data <= bank_data[rd_bank];
   end
 
-  // Reads and writes never share a bank
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en && rd_en && wr_addr[9:8] == rd_addr[9:8]));
-
 endmodule

@@ -40,6 +40,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
 model = ["sim/thermal_droop_sensor_pkg.sv", "sim/thermal_droop_sensor.sv"]
 
 # SCAN
@@ -48,3 +50,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode multiplexer; the port keeps the slice's scan pins alike with the top's"
