@@ -207,7 +207,7 @@ check-floorplan-fails: build/fsync_slice/place.odb
 early: early-slice early-top
 early-slice: build/fsync_slice/place.odb
 	signoff run signoff/fsync_slice.toml --early build/fsync_slice/place.def
-early-top: build/fsync_top/place.odb
+early-top: build/fsync_top/place.odb views-slice
 	signoff run signoff/fsync_top.toml --early build/fsync_top/place.def
 
 # TESTBENCH IN THE SIMULATOR

@@ -29,3 +29,4 @@ top_route,fsync_top,place,164.6,0,-8.1,,,16179,2128.7,83.1,top synthesized again
 top_route,fsync_top,cts,133.3,0,10.0,,,17487,2195.1,83.2,
 top_route,fsync_top,global_route,113.6,0,-10.9,0,,17487,2195.1,83.2,13 gcell edges over the adjusted capacity with free tracks; 3195 buffers on nets into or over the slices
 top_route,fsync_top,final,103.8,0,5.3,0,0,21174,2483.5,83.6,standing run; whole sign-off: see runs/top_route.rst
+slice_signoff,fsync_slice,signoff,225.3,0,9.1,0,0,35440,5205.7,48.7,whole sign-off: 25 checks pass; ir (VDD 7.8%) gatesim and record fail; see runs/slice_signoff.rst
