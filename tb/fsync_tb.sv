@@ -2101,7 +2101,11 @@ module fsync_tb;
   function automatic void add_case_errors(input int block_row0);
     foreach (case_error_rows[i]) begin
       row_t mask;
-      mask = error_mask.exists(block_row0 + case_error_rows[i]) ? error_mask[block_row0 + case_error_rows[i]] : '0;
+      // A conditional expression here gave a random word in two-state runs from a random start, so an if is used.
+      mask = '0;
+      if (error_mask.exists(block_row0 + case_error_rows[i])) begin
+        mask = error_mask[block_row0 + case_error_rows[i]];
+      end
       mask[case_error_columns[i]] = 1'b1;
       error_mask[block_row0 + case_error_rows[i]] = mask;
     end
@@ -2582,7 +2586,10 @@ module fsync_tb;
 
   function automatic void add_error(input int row, input int column);
     row_t mask;
-    mask = error_mask.exists(row) ? error_mask[row] : '0;
+    mask = '0;
+    if (error_mask.exists(row)) begin
+      mask = error_mask[row];
+    end
     mask[column] = 1'b1;
     error_mask[row] = mask;
   endfunction
@@ -2667,6 +2674,9 @@ module fsync_tb;
     int phase;
     int faults;
     watchdog_cycles = CORRECTION_ROUNDS * (SEARCH_ROWS + 3000) + 10000;
+    foreach (fault_seen[column, port, bit_index, value]) begin
+      fault_seen[column][port][bit_index][value] = 1'b0;
+    end
 
     // Phase 0 is slot 0's first candidate of the search after reset
     start_code_stream(0);
@@ -2718,7 +2728,58 @@ module fsync_tb;
   endtask
 
   // MAIN
+  // BENCH STATE AT TIME ZERO
+  // A two-state simulation from a random start state also randomizes the bench's own arrays, so every array that a
+  // model reads before writing is cleared here, ahead of the first clock edge.
+  function automatic void clear_bench_state();
+    event_count = '{default: 0};
+    edge_row = '{default: 0};
+    slot_base = '{default: 0};
+    slot_count = '{default: 0};
+    slot_score = '{default: 0};
+    candidate_score = '{default: 0};
+    candidate_search = '{default: 0};
+    completion_order = '{default: 0};
+    table_new = '{default: 0};
+    table_old = '{default: 0};
+    table_write_edge = '{default: 0};
+    table_new_seen_edge = '{default: 0};
+    for (int index = 0; index < 256; index++) begin
+      table_new_known[index] = 1'b0;
+      table_old_known[index] = 1'b0;
+    end
+    for (int index = 0; index < 1024; index++) begin
+      ring[index] = '0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      slot_planes[index] = '0;
+    end
+    for (int index = 0; index < 2; index++) begin
+      locked_planes[index] = '0;
+    end
+    for (int index = 0; index < TICKETS; index++) begin
+      ticket_state[index] = 8'd0;
+      ticket_data[index] = '0;
+      ticket_take_edge[index] = 0;
+      ticket_data_edge[index] = 0;
+      ticket_ready_base[index] = 0;
+      ticket_event_base[index] = 0;
+      ticket_status_base[index] = 0;
+      ticket_address[index] = 0;
+      ticket_write[index] = 1'b0;
+      ticket_write_data[index] = '0;
+    end
+    for (int index = 0; index < 256; index++) begin
+      case_h_col[index] = '0;
+      case_h_row[index] = '0;
+    end
+    for (int index = 0; index < 19; index++) begin
+      case_check_bits[index] = '0;
+    end
+  endfunction
+
   initial begin : main
+    clear_bench_state();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
