@@ -180,6 +180,17 @@ signoff: build/fsync_slice/final.gds build/fsync_top/final.gds
 	signoff run -j $(THREADS) signoff/fsync_slice.toml; slice=$$?; \
 	signoff run -j $(THREADS) signoff/fsync_top.toml && exit $$slice
 
+# IR ESTIMATE
+# The power grid of a level solved with only its macros drawing current,
+# before any cell is placed.
+.PHONY: ir-estimate-slice ir-estimate-top
+ir-estimate-slice: build/fsync_slice/ir_estimate.figures
+ir-estimate-top: build/fsync_top/ir_estimate.figures
+
+build/%/ir_estimate.figures: build/%/pdn.odb flow/ir_estimate.tcl
+	LEVEL=$* BUILD=build/$* $(PNR) flow/ir_estimate.tcl > build/$*/ir_estimate.log 2>&1 || { tail -25 build/$*/ir_estimate.log; exit 1; }
+	@cat $@
+
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.
 .PHONY: equiv-slice

@@ -69,11 +69,18 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 follow the rails. M5 straps of 0.12 um at a pitch of 5.4 um run the
-full height of the core and are the slice's supply pins. Over each SRAM the
-straps continue on the same lines and take the M4 supply bars by V4. Each SRAM
-has a grid of its own so that its straps line up with the cell grid; the
-grids keep one spacing apart, and the flow closes that 72 nm gap on every
-strap before it checks the grid. Nothing in the slice is above M5.
+full height of the core. Over each SRAM the straps continue on the same lines
+and take the M4 supply bars by V4. Each SRAM has a grid of its own so that its
+straps line up with the cell grid; the grids keep one spacing apart, and the
+flow closes that 72 nm gap on every strap before it checks the grid. Nothing
+in the slice is above M5.
+
+Each strap line, from the bottom of the core to the top, is one supply pin
+(29 a net). pdngen makes pins of the cell grid's straps only, so at first the
+pins stopped short of the SRAMs, the top's M6 straps joined the slice only
+between them, and each SRAM drew its 4 mW along 21 um of a 0.12 um strap.
+Sign-off then read 7.8% of drop at the SRAMs. With the pins over the SRAMs
+the top feeds the straps where the SRAMs draw their current.
 
 Top
 ---
@@ -156,14 +163,32 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 follow the rails of the spine and channels. M5 (0.12 um, pitch
-5.4 um) and M6 (0.288 um, pitch 10.8 um) straps cover the spine and channels.
-M7 straps (0.544 um) run in the middle of the tracks that the DSP leaves, at
-the DSP period of 9.6 um, and M8 and M9 (1.6 um, pitches 21.6 and 19.2 um)
-form the mesh. Each slice gets a macro grid of M6 and M7 straps that take its
-M5 supply pins and reach the M8 mesh; its M7 straps keep to the same free
-tracks. The score table, the register files and the sensor have M4 supply
-bars, which M5 straps over them take by V4 and hand to the M6 straps. The
-M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
+5.4 um) and M6 (0.288 um, pitch 5.4 um) straps cover the spine and channels.
+M7 straps (0.544 um) run in pairs on the tracks that the DSP leaves, one pair
+in each DSP period of 9.6 um, VSS 5.38 um and VDD 7.92 um into the period,
+2 um apart, so that both keep 1.1 um or more clear of the blocked third
+(0 to 3.18 um). M8 and M9 (1.6 um, pitches 10.8 and 9.6 um) form the mesh.
+Each slice gets a macro grid of M6 and M7 straps that take its M5 supply pins
+and reach the M8 mesh; its M7 straps lie on the cell grid's lines. The power
+grid stage stops if an M7 strap of either net lies on a DSP track, or if the
+two nets differ in M7 straps.
+
+The score table, the register files and the sensor have M4 supply bars,
+which M5 straps over them take by V4 and hand to the M6 straps. Over the
+memories the M5 straps have a pitch of 1.08 um. The M6 to M7 vias use a cut
+pitch of 0.078 um and the M8 to M9 vias 0.114 um.
+
+The first grid had M7 straps at half a period apart, which put every VDD
+strap on the DSP's tracks, and sign-off read 69.8% of drop on VDD. The grid
+is now judged right after it is built: ``make ir-estimate-top``
+(``flow/ir_estimate.tcl``) solves it with only the macros drawing current,
+the memories at the figures of the requirements, the sensor at 0.4 mW and
+each slice at 41.1 mW. Once the pairs fitted, this estimate still dropped
+6.3% at the register files, where one M5 strap crossed each. Dense M5 over
+the memories took that to 1.9%, M8 and M9 at half their first pitches to
+1.3%, M6 at 5.4 um to 0.60%, and the slice's pins over its SRAMs to 0.44%
+on VDD and 0.46% on VSS, with 0.37% and 0.25% at the sensor. The cells'
+own current comes on top in sign-off.
 
 Scan
 ----
@@ -230,14 +255,6 @@ the rows are filled with plain fillers of each threshold (FILLER and
 FILLERxp5), which join the grid by the global connections. No decap cells go
 in after routing, since they can meet signal wires on M1.
 
-At the top, the M7 strap of VDD stands half a period (4.8 um) from that of
-VSS. VSS takes the middle of the free tracks (6.384 um into each 9.6 um
-period), so VDD falls at 1.584 um, inside the DSP's blocked third, and the
-grid drops it. VDD keeps 7 M7 strap segments against 98 for VSS, and
-sign-off reads a static drop of 70.5% on VDD (5.3% on VSS) at the syndrome
-register file 1, against 1.75%. Both straps of each period have to fit into
-the 6.4 um that the DSP leaves, for instance with a spacing of 2 um between
-them.
 
 Routing layers
 --------------

@@ -47,10 +47,11 @@ set tap_distance 25
 # tracks that the DSP leaves, so their pitch is the DSP period (9.6 um).
 set rail_width 0.018
 set m5_strap {0.12 5.4 1.35}
-set m6_strap {0.288 10.8 2.7}
-set m7_strap {0.544 9.6 6.384}
-set m8_strap {1.6 21.6 5.4}
-set m9_strap {1.6 19.2 4.8}
+set macro_m5_strap {0.12 1.08 0.27}
+set m6_strap {0.288 5.4 1.35}
+set m7_strap {0.544 9.6 5.112 2.0}
+set m8_strap {1.6 10.8 2.7}
+set m9_strap {1.6 9.6 2.4}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

@@ -61,6 +61,38 @@ foreach net_name {VDD VSS} {
         }
     }
 }
+
+# SUPPLY PINS
+# pdngen makes pins of the cell grid's straps only. Each strap line, over the
+# SRAMs too, becomes one pin from the bottom of the core to the top, so that
+# the top's M6 straps join it where the SRAMs draw their current as well.
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set port [lindex [$net getBTerms] 0]
+    foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set lines [dict create]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $strap_metal} continue
+            set key [list [$box xMin] [$box xMax]]
+            if {[dict exists $lines $key]} {
+                lassign [dict get $lines $key] bottom top
+                dict set lines $key [list [expr {min($bottom, [$box yMin])}] [expr {max($top, [$box yMax])}]]
+            } else {
+                dict set lines $key [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    dict for {key span} $lines {
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $strap_metal [lindex $key 0] [lindex $span 0] [lindex $key 1] [lindex $span 1]
+        $pin setPlacementStatus FIRM
+    }
+    puts "$net_name: [dict size $lines] strap pins"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -3,8 +3,12 @@ source flow/open.tcl
 set block [ord::get_db_block]
 
 proc strap {grid layer settings} {
-    lassign $settings width pitch offset
-    add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset
+    lassign $settings width pitch offset spacing
+    if {$spacing eq ""} {
+        add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset
+    } else {
+        add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing
+    }
 }
 
 # Regular expression for exactly one instance name.
@@ -39,15 +43,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # SLICE GRIDS
 # Each slice's supply pins are its M5 straps. M6 straps cross them, and M7
 # straps on the free DSP tracks carry them up to the M8 mesh. A slice's M7
-# offset counts from its own edge, so each slice gets a grid of its own.
-lassign $m7_strap m7_width m7_pitch m7_offset
+# offset counts from its own edge, and the cell grid's from the core's edge,
+# one margin into the die. Each slice gets a grid of its own whose offset puts
+# its M7 straps on the lines of the cell grid's.
+lassign $m7_strap m7_width m7_pitch m7_offset m7_spacing
 foreach slice [get_cells -filter "ref_name == $slice_master"] {
     set name [get_full_name $slice]
-    set left [ord::dbu_to_microns [[[$block findInst $name] getBBox] xMin]]
+    set left [expr {[ord::dbu_to_microns [[[$block findInst $name] getBBox] xMin]] - $core_margin}]
     set offset [expr {fmod($m7_offset - $left + 100 * $m7_pitch, $m7_pitch)}]
     define_pdn_grid -name "slice $name" -macro -instances [instance_pattern $name] -voltage_domains CORE
     strap "slice $name" M6 $m6_strap
-    add_pdn_stripe -grid "slice $name" -layer M7 -width $m7_width -pitch $m7_pitch -offset $offset
+    add_pdn_stripe -grid "slice $name" -layer M7 -width $m7_width -pitch $m7_pitch -offset $offset \
+        -spacing $m7_spacing
     add_pdn_connect -grid "slice $name" -layers {M5 M6}
     add_pdn_connect -grid "slice $name" -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
     add_pdn_connect -grid "slice $name" -layers {M7 M8}
@@ -55,9 +62,11 @@ foreach slice [get_cells -filter "ref_name == $slice_master"] {
 
 # SPINE MACRO GRIDS
 # The SRAM and register file supplies are M4 bars. M5 straps over them take
-# them by V4 and reach the M6 straps of the cell grid.
+# them by V4 and reach the M6 straps of the cell grid. At the cell grid's
+# pitch only one VDD strap crossed a register file, which then dropped 6%, so
+# the straps over the memories are five times as dense.
 define_pdn_grid -name memories -macro -cells "^($score_master|$regfile_master)\$" -voltage_domains CORE
-strap memories M5 $m5_strap
+strap memories M5 $macro_m5_strap
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
@@ -70,6 +79,40 @@ add_pdn_connect -grid sensor -layers {M4 M5}
 add_pdn_connect -grid sensor -layers {M5 M6}
 
 pdngen
+
+# M7 STRAPS AGAINST THE DSP TRACKS
+# A strap on the DSP's blocked tracks would be dropped later, so both nets
+# must keep their M7 straps clear of every blockage.
+set m7_metal [[ord::get_db_tech] findLayer M7]
+set blockages {}
+set m7_straps [dict create]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7_metal} {
+        lappend blockages [list [$box xMin] [$box xMax]]
+    }
+}
+foreach net_name {VDD VSS} {
+    set straps 0
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m7_metal} continue
+            incr straps
+            foreach blockage $blockages {
+                lassign $blockage low high
+                if {[$box xMax] > $low && [$box xMin] < $high} {
+                    error "$net_name M7 strap at x [ord::dbu_to_microns [$box xMin]] lies on a DSP track"
+                }
+            }
+        }
+    }
+    dict set m7_straps $net_name $straps
+    puts "$net_name: $straps M7 strap segments clear of the DSP tracks"
+}
+if {[dict get $m7_straps VDD] == 0 || [dict get $m7_straps VDD] != [dict get $m7_straps VSS]} {
+    error "VDD and VSS need the same number of M7 straps: $m7_straps"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
