@@ -255,9 +255,9 @@ cases:
 	python3 model/generate_cases.py
 
 # SIGN-OFF OF THE SOURCES
-# The lock, the design description, the bench in Verilator and the mutants,
-# for each level, each in a folder of its own.
-SOURCE_CHECKS ?= lock,design,bench,mutants
+# The lock, the design description, the bench in Verilator, its coverage and
+# the mutants, for each level, each in a folder of its own.
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-sources
 signoff-sources:
 	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
