@@ -191,6 +191,21 @@ build/%/ir_estimate.figures: build/%/pdn.odb flow/ir_estimate.tcl
 	LEVEL=$* BUILD=build/$* $(PNR) flow/ir_estimate.tcl > build/$*/ir_estimate.log 2>&1 || { tail -25 build/$*/ir_estimate.log; exit 1; }
 	@cat $@
 
+# SENSOR SUPPLY
+# Static IR drop at the droop sensor's supply pins, from the voltage files of
+# the top's sign-off. The second target breaks copies of them on purpose and
+# passes only if the check fails on each of them.
+SENSOR_IR_RUN = build/signoff/fsync_top
+SENSOR_IR_INPUTS = $(SENSOR_IR_RUN)/ir/VDD.voltage.csv $(SENSOR_IR_RUN)/ir/VSS.voltage.csv \
+                   $(SENSOR_IR_RUN)/ir/VDD.current.csv $(SENSOR_IR_RUN)/ir/VSS.current.csv \
+                   $(SENSOR_IR_RUN)/layout/final.def views/thermal_droop_sensor.lef
+.PHONY: sensor-ir sensor-ir-fails
+sensor-ir: $(SENSOR_IR_INPUTS)
+	$(PYTHON) scripts/sensor_ir.py $(SENSOR_IR_RUN)
+
+sensor-ir-fails: $(SENSOR_IR_INPUTS)
+	$(PYTHON) scripts/sensor_ir.py --self-test $(SENSOR_IR_RUN)
+
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.
 .PHONY: equiv-slice
