@@ -206,6 +206,17 @@ sensor-ir: $(SENSOR_IR_INPUTS)
 sensor-ir-fails: $(SENSOR_IR_INPUTS)
 	$(PYTHON) scripts/sensor_ir.py --self-test $(SENSOR_IR_RUN)
 
+# SCOAP OF THE SENSOR INTERFACE
+# Controllability and observability of the sensor interface's nets on the
+# routed top netlist. The second target breaks copies of the netlist on
+# purpose and passes only if the check fails on each of them.
+.PHONY: scoap scoap-fails
+scoap: build/fsync_top/final.v
+	$(PYTHON) scripts/scoap.py
+
+scoap-fails: build/fsync_top/final.v
+	$(PYTHON) scripts/scoap.py --self-test
+
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.
 .PHONY: equiv-slice

@@ -30,6 +30,8 @@ set port_band_stretches 8
 # TAPS
 set tap_distance 25
 
+set whole_net_pins {}
+
 # POWER GRID
 set rail_width 0.018
 set strap_layer M5

@@ -28,6 +28,7 @@ set slice_halo 0.54
 # No cells within the sensor halo and no routing on M1 to M4 over it
 set sensor_halo 4.0
 set sensor_blocked_layers {M1 M2 M3 M4}
+set whole_net_pins {u_sensor/mode* u_sensor/start}
 
 # The DSP's third of the M7 tracks, 50 in every 150
 set dsp_layer M7

@@ -19,3 +19,11 @@ if {[info exists input_db]} {
 read_sdc constraints/${level}_func.sdc
 source $kit/setRC.tcl
 set_dont_use $dont_use_cells
+
+# NETS KEPT WHOLE
+# Each net into the sensor's mode and start pins stays one net from its
+# scan-observed driver. A repair buffer there leaves a stretch that reaches
+# only the sensor, which scan cannot observe.
+if {[llength $whole_net_pins]} {
+    set_dont_touch [get_nets -of_objects [get_pins $whole_net_pins]]
+}
