@@ -2669,7 +2669,9 @@ module fsync_tb;
   endfunction
 
   task automatic test_corrections();
-    int shifts [CORRECTION_ROUNDS] = '{6, 12, 18, 24};
+    // At a shift of 16 each port-1 correction of column c lands in the cycle in which row c of B(c) is absorbed
+    // into C word c, and at 17 each port-0 correction does, so rounds 2 and 3 sum all three terms of a column.
+    int shifts [CORRECTION_ROUNDS] = '{6, 12, 16, 17};
     int number;
     int phase;
     int faults;
