@@ -88,13 +88,35 @@ proc on_track {x} {
     expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}
 }
 
+# A pin closer than strap_clearance to an M5 supply strap takes the place of
+# the strap's via to the bottom rail, and pdngen drops that via. With 16 of 29
+# straps cut off the bottom VSS rail, sign-off read 0.97% of drop there. So a
+# pin moves on to the first track past the clearance, and later pins follow.
+set strap_lines_left [expr {$core_left + $strap_offset}]
+set strap_lines_pitch [expr {$strap_pitch / 2}]
+set last_pin_x -1.0
+
+proc clear_of_straps {x} {
+    global strap_lines_left strap_lines_pitch strap_clearance track_pitch
+    while 1 {
+        set line [expr {$strap_lines_left + round(($x - $strap_lines_left) / $strap_lines_pitch) * $strap_lines_pitch}]
+        if {abs($x - $line) >= $strap_clearance} {
+            return $x
+        }
+        set x [expr {$x + $track_pitch}]
+    }
+}
+
 proc place_row {names left right} {
-    global pin_layer pin_depth
+    global pin_layer pin_depth last_pin_x control_pin_pitch
     set step [expr {($right - $left) / [llength $names]}]
     set x [expr {$left + $step / 2}]
     foreach name $names {
-        place_pin -pin_name $name -layer $pin_layer -location [list [on_track $x] [expr {$pin_depth / 2}]] \
+        set pin_x [on_track [expr {max($x, $last_pin_x + $control_pin_pitch)}]]
+        set pin_x [clear_of_straps $pin_x]
+        place_pin -pin_name $name -layer $pin_layer -location [list $pin_x [expr {$pin_depth / 2}]] \
             -pin_size [list 0.024 $pin_depth]
+        set last_pin_x $pin_x
         set x [expr {$x + $step}]
     }
 }

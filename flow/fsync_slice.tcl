@@ -21,6 +21,7 @@ set macro_halo_y 1.0
 set pin_layer M5
 set pin_depth 0.5
 set control_pin_pitch 0.144
+set strap_clearance 0.3
 
 # Port registers stay in a band of 20 rows (5.4 um) along the pin edge, cut
 # into eight stretches of about 18 um.
