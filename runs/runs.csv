@@ -30,3 +30,8 @@ top_route,fsync_top,cts,133.3,0,10.0,,,17487,2195.1,83.2,
 top_route,fsync_top,global_route,113.6,0,-10.9,0,,17487,2195.1,83.2,13 gcell edges over the adjusted capacity with free tracks; 3195 buffers on nets into or over the slices
 top_route,fsync_top,final,103.8,0,5.3,0,0,21174,2483.5,83.6,standing run; whole sign-off: see runs/top_route.rst
 slice_signoff,fsync_slice,signoff,225.3,0,9.1,0,0,35440,5205.7,48.7,whole sign-off: 25 checks pass; ir (VDD 7.8%) gatesim and record fail; see runs/slice_signoff.rst
+power_grid,fsync_slice,final,214.3,0,9.2,0,0,35440,5270.3,48.7,supply pins over the SRAMs; sign-off ir: VDD passes and VSS 0.97% at the bottom rail
+power_grid,fsync_top,final,96.3,0,8.4,0,0,21336,2492.9,83.6,M7 pairs clear of the DSP tracks; dense M5 over the memories; M6 M8 M9 at half pitch
+power_grid,fsync_top,final,105.4,0,8.5,0,0,21328,2492.4,83.6,nets into the sensor's mode and start pins kept whole for SCOAP
+power_grid,fsync_slice,final,211.6,0,9.5,0,0,35205,5243.6,48.5,pins 0.3 um clear of the supply straps; every strap reaches the bottom rail
+power_grid,fsync_top,final,141.1,0,7.2,0,0,21283,2488.0,83.6,slice views with the moved pins

@@ -1,0 +1,16 @@
+name,figure,value
+fsync_slice,bench_confirm_cycles,1655
+fsync_slice,bench_search_cycles,32909
+fsync_slice,bench_throughput_gbps,288.003
+fsync_slice,cell_area_um2,5178.92
+fsync_slice,core_area_um2,16601.7
+fsync_slice,die_area_um2,16886.3
+fsync_slice,excepted_endpoints,0
+fsync_slice,exceptions,4
+fsync_slice,hold_slack_ns,0.008911
+fsync_slice,period_ns,0.88888
+fsync_slice,power_mw,41.0691
+fsync_slice,setup_slack_ns,0.215528
+fsync_slice,synth_cells,29170
+fsync_slice,timed_endpoints,22902
+fsync_slice,wire_length_um,212185

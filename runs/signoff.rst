@@ -1,0 +1,35 @@
+Whole sign-off of both levels
+=============================
+
+Both levels ran in full on the layouts of commit 3cbfd1d (slice pins clear
+of the supply straps), the slice first, each with ``--record``, at eight
+cores. The recorded figures are in ``runs/signoff.csv``.
+
+fsync_slice
+-----------
+
+The slice passed, in 24 minutes::
+
+    SIGNOFF PASS fsync_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS 0.21553 ns (at least 0), rst_n to rd_en_q$_SDFF_PP0_/D
+            hold/func/SS 0.025505 ns, hold at FF 0.008911 ns
+    PASS  ir           2 of 2 items passed
+            drop/VDD 0.35095 % (at most 0.75), 2.21 mV at clkbuf_leaf_38_clk (76.464, 6.21)
+            drop/VSS 0.29508 % (at most 0.75), 1.86 mV at clkbuf_leaf_22_clk (75.816, 5.94)
+    PASS  power        41.07 mW on the run test=workload,seed=1, mode func, corner SS
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      93.333 % (at least 85), 28 of 30 caught; control 18 of 20
+    PASS  coverage     lines 100 %, branches 100 %
+    PASS  drc          0 violations (10,748 markers in rules that stock blocks break too)
+
+Figures: 29,168 logic cells (32,988 placed with taps and fillers counted
+apart), utilization 48.5%, cell area 5,179 um2, clock skew 9.7 ps, clock
+latency 226 ps at SS, wire length 212 mm.
+
+The two surviving mutants of all the slice's mutants are a stuck write
+enable of one window SRAM during reads, and the reset value of the last
+stage of the verdict pipeline. The window reads each row once, and the
+top's scheduler takes no verdict in the first cycles after a reset, so
+neither is seen at the top's ports; no test has been found for them.
