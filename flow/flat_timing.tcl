@@ -1,0 +1,211 @@
+# REPORT FILE
+set out $::env(FLAT_OUT)
+set report $out/report.txt
+file mkdir $out
+file delete $report
+
+proc section {name} {
+    global report
+    set channel [open $report a]
+    puts $channel "== $name"
+    close $channel
+}
+
+proc note {text} {
+    global report
+    set channel [open $report a]
+    puts $channel $text
+    close $channel
+}
+
+# LIBRARIES
+# The cells of this corner, the slice's SRAM and the top's macros. The slice
+# itself comes as a netlist, so its timing model stays out.
+set ::env(LEVEL) fsync_slice
+source flow/settings.tcl
+source flow/fsync_slice_closing.tcl
+set slice_macro_libs $macro_libs
+set physical_cells [concat $tap_cell $filler_cells]
+set ::env(LEVEL) fsync_top
+source flow/settings.tcl
+source flow/fsync_top_closing.tcl
+set top_macro_libs [lsearch -all -inline -not -glob $macro_libs */$slice_master/*]
+lappend physical_cells {*}$filler_cells
+foreach lib [concat $cell_libs $slice_macro_libs $top_macro_libs] {
+    read_liberty $lib
+}
+
+# NETLISTS
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design fsync_top
+
+# Every leaf cell but taps and fillers needs a Liberty view. A slice whose
+# netlist is missing stays an empty box.
+section LINK
+set slices [get_cells * -filter "ref_name == $slice_master"]
+set leaf_filter "is_hierarchical == 0"
+foreach name [lsort -unique $physical_cells] {
+    append leaf_filter " && ref_name != $name"
+}
+set owners [dict create top 0]
+foreach instance $slices {
+    dict set owners [get_full_name $instance] 0
+}
+set masters {}
+foreach cell [get_cells -hierarchical * -filter $leaf_filter] {
+    dict incr masters [get_property $cell ref_name]
+    set owner top
+    regexp {^([^/]+)/} [get_full_name $cell] -> owner
+    if {![dict exists $owners $owner]} {
+        set owner top
+    }
+    dict incr owners $owner
+}
+foreach instance $slices {
+    note "instance [get_full_name $instance] hierarchical [get_property $instance is_hierarchical]"
+}
+dict for {owner count} $owners {
+    note "cells $owner $count"
+}
+foreach name [lsort [dict keys $masters]] {
+    if {[llength [get_lib_cells -quiet */$name]] == 0} {
+        note "no_liberty $name [dict get $masters $name]"
+    }
+}
+
+# PARASITICS
+# The top's SPEF ends at the slice pins, and each slice's SPEF is read into
+# its own instance.
+section PARASITICS
+read_spef $::env(FLAT_TOP_SPEF)
+set slice_spefs $::env(FLAT_SLICE_SPEFS)
+foreach instance $slices {
+    set name [get_full_name $instance]
+    if {[dict exists $slice_spefs $name]} {
+        read_spef -path $name [dict get $slice_spefs $name]
+        note "spef $name [dict get $slice_spefs $name]"
+    }
+}
+
+# Drivers that the SPEFs leave out, by owner. Outputs that drive nothing, such
+# as a full adder's unused carry, have no wire and are not counted.
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
+set missing [dict create top {unannotated 0 partial 0}]
+foreach instance $slices {
+    dict set missing [get_full_name $instance] {unannotated 0 partial 0}
+}
+set listing [open $out/annotation.txt]
+set kind ""
+while {[gets $listing line] >= 0} {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+        set kind [expr {$partial eq "" ? "unannotated" : "partial"}]
+        note "found_$kind $count"
+        continue
+    }
+    # The loads of a partly annotated driver are indented further.
+    if {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$kind eq "unannotated" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
+        continue
+    }
+    set owner top
+    regexp {^([^/]+)/} $name -> owner
+    if {![dict exists $missing $owner]} {
+        set owner top
+    }
+    dict set missing $owner $kind [expr {[dict get $missing $owner $kind] + 1}]
+}
+close $listing
+dict for {owner counts} $missing {
+    set nets [llength [get_nets [expr {$owner eq "top" ? "*" : "$owner/*"}]]]
+    note "owner $owner nets $nets unannotated [dict get $counts unannotated] partial [dict get $counts partial]"
+}
+
+# CONSTRAINTS
+# The top's constraints of the mode, as sign-off reads them. The slice is flat
+# here, so its clock and inner paths come from the top's clocks, and its port
+# budgets do not apply. Budgets count from the mean arrival of the built tree.
+set mode $::env(MODE)
+set clock_tree_built 1
+
+# OpenSTA passes no rising edge through an integrated clock gate whose test
+# enable is held at 1, as in scan shift, and leaves the registers behind it
+# untimed. The gates' test enables are held at 0 instead, so that the clock
+# passes as under a free enable. Their enable checks are then timed in shift
+# too, which can only add pessimism.
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+read_sdc constraints/fsync_top_$mode.sdc
+
+# The slice's window SRAMs have only a typical view and get twice the cell
+# derate, as in the slice's own constraints.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_master]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_master]
+
+# A shorter period than the constraints' serves only the check's own test.
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
+    set period $::env(FLAT_PERIOD)
+    create_clock -name clk -period $period -waveform [list 0 [expr {$period / 2.0}]] [get_ports clk]
+}
+set_propagated_clock [all_clocks]
+
+section CLOCKS
+foreach clock [all_clocks] {
+    note "clock [get_name $clock] period [get_property $clock period]"
+}
+
+section CHECK_SETUP
+check_setup -verbose >> $report
+
+# SUMMARY
+section SUMMARY
+report_worst_slack -max -digits 2 >> $report
+report_worst_slack -min -digits 2 >> $report
+report_tns -max -digits 2 >> $report
+report_tns -min -digits 2 >> $report
+note "violators max [sta::endpoint_violation_count max]"
+note "violators min [sta::endpoint_violation_count min]"
+
+# WORST PATHS
+section SETUP
+report_checks -path_delay max -group_path_count 1 -format full -digits 2 >> $report
+section HOLD
+report_checks -path_delay min -group_path_count 1 -format full -digits 2 >> $report
+
+# SLICE BOUNDARY
+# Paths through a slice's input pins come from the top or from another slice,
+# paths through its output pins go to the top or to another slice.
+section BOUNDARY
+set slice_inputs [get_pins -of_objects $slices -filter "direction == input"]
+set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+note "pins input [llength $slice_inputs] output [llength $slice_outputs]"
+section INTO_SLICE_SETUP
+report_checks -path_delay max -through $slice_inputs -group_path_count 1 -format full -digits 2 >> $report
+section INTO_SLICE_HOLD
+report_checks -path_delay min -through $slice_inputs -group_path_count 1 -format full -digits 2 >> $report
+section OUT_OF_SLICE_SETUP
+report_checks -path_delay max -through $slice_outputs -group_path_count 1 -format full -digits 2 >> $report
+section OUT_OF_SLICE_HOLD
+report_checks -path_delay min -through $slice_outputs -group_path_count 1 -format full -digits 2 >> $report
+
+# TYPICAL-ONLY MACROS
+# The SRAMs and register files have one typical view for every corner, so a
+# slack on their paths is an estimate.
+section MACROS
+set macros [get_cells -hierarchical * -filter "ref_name == $sram_master || ref_name == $score_master || ref_name == $regfile_master"]
+note "macros [llength $macros]"
+section MACRO_SETUP
+report_checks -path_delay max -from $macros -group_path_count 1 -format full -digits 2 >> $report
+report_checks -path_delay max -to $macros -group_path_count 1 -format full -digits 2 >> $report
+section MACRO_HOLD
+report_checks -path_delay min -from $macros -group_path_count 1 -format full -digits 2 >> $report
+report_checks -path_delay min -to $macros -group_path_count 1 -format full -digits 2 >> $report
+
+section END

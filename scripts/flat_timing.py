@@ -1,0 +1,507 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+AREA = ROOT / "build" / "flat_timing"
+SCRIPT = "flow/flat_timing.tcl"
+
+# INPUTS
+TOP_NETLIST = ROOT / "build" / "fsync_top" / "final.v"
+SLICE_NETLIST = ROOT / "build" / "fsync_slice" / "final.v"
+TOP_SPEF = ROOT / "build" / "fsync_top" / "final.spef"
+SLICE_SPEF = ROOT / "build" / "fsync_slice" / "final.spef"
+SLICES = [f"u_slice{index}" for index in range(4)]
+CORNERS = ["SS", "FF"]
+MODES = ["func", "shift"]
+
+# The kit gives these macros one typical view for every corner, so a slack
+# that rests on one of them is an estimate.
+TYPICAL_ONLY = ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"]
+
+DEFAULT_TOOL = "sta -no_init -no_splash -exit -threads 1"
+TIMEOUT_S = 3600
+SECTIONS = ["LINK", "PARASITICS", "CLOCKS", "CHECK_SETUP", "SUMMARY", "SETUP", "HOLD", "BOUNDARY",
+            "INTO_SLICE_SETUP", "INTO_SLICE_HOLD", "OUT_OF_SLICE_SETUP", "OUT_OF_SLICE_HOLD",
+            "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
+CROSSINGS = [("into_slice", "INTO_SLICE"), ("out_of_slice", "OUT_OF_SLICE")]
+NUMBER = r"-?\d+(?:\.\d+)?"
+
+
+class ParseError(Exception):
+    pass
+
+
+# SESSIONS
+class Session:
+    def __init__(self, name, corner, mode, folder, netlists=None, top_spef=TOP_SPEF, slice_spefs=None, period=None):
+        self.name = name
+        self.corner = corner
+        self.mode = mode
+        self.folder = folder
+        self.netlists = netlists if netlists is not None else [SLICE_NETLIST, TOP_NETLIST]
+        self.top_spef = top_spef
+        self.slice_spefs = slice_spefs if slice_spefs is not None else {instance: SLICE_SPEF for instance in SLICES}
+        self.period = period
+        self.returncode = None
+        self.seconds = 0.0
+        self.problem = None
+
+    def inputs(self):
+        return list(self.netlists) + [self.top_spef] + list(self.slice_spefs.values())
+
+    def environment(self):
+        environment = dict(os.environ)
+        environment.update({
+            "CORNER": self.corner,
+            "MODE": self.mode,
+            "FLAT_OUT": str(self.folder),
+            "FLAT_NETLISTS": " ".join(str(path) for path in self.netlists),
+            "FLAT_TOP_SPEF": str(self.top_spef),
+            "FLAT_SLICE_SPEFS": " ".join(f"{name} {path}" for name, path in self.slice_spefs.items()),
+            "FLAT_PERIOD": "" if self.period is None else str(self.period),
+        })
+        return environment
+
+
+def run_session(session, tool):
+    if session.folder.exists():
+        shutil.rmtree(session.folder)
+    session.folder.mkdir(parents=True)
+    absent = [str(path) for path in session.inputs() if not Path(path).is_file() or Path(path).stat().st_size == 0]
+    if absent:
+        session.problem = ("input", f"missing or empty: {', '.join(absent)}")
+        return session
+    command = shlex.split(tool) + [SCRIPT]
+    if shutil.which(command[0]) is None:
+        session.problem = ("run", f"timer '{command[0]}' not found")
+        return session
+    start = time.monotonic()
+    with open(session.folder / "session.log", "w") as log:
+        try:
+            result = subprocess.run(command, cwd=ROOT, env=session.environment(), stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+            session.returncode = result.returncode
+        except subprocess.TimeoutExpired:
+            session.problem = ("run", f"no result after {TIMEOUT_S} s")
+    session.seconds = time.monotonic() - start
+    return session
+
+
+def run_all(sessions, tool, jobs):
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        return list(pool.map(lambda session: run_session(session, tool), sessions))
+
+
+# REPORT
+def split_sections(text):
+    sections = {}
+    name = None
+    for line in text.splitlines():
+        match = re.match(r"^== (\w+)$", line)
+        if match:
+            name = match.group(1)
+            if name in sections:
+                raise ParseError(f"section {name} appears twice")
+            sections[name] = []
+        elif name is None:
+            if line.strip():
+                raise ParseError(f"text ahead of the first section: {line.strip()[:80]}")
+        else:
+            sections[name].append(line)
+    return sections
+
+
+def parse_lines(lines, patterns, section):
+    """Matches every non-blank line against one of the patterns; returns (key, groups) pairs."""
+    found = []
+    for line in lines:
+        if not line.strip():
+            continue
+        for key, pattern in patterns.items():
+            match = re.fullmatch(pattern, line.strip())
+            if match:
+                found.append((key, match.groups()))
+                break
+        else:
+            raise ParseError(f"unread line in {section}: {line.strip()[:100]}")
+    return found
+
+
+def parse_paths(lines, section):
+    text = "\n".join(line for line in lines if line.strip() != "No paths found.").strip()
+    if not text:
+        return []
+    chunks = re.split(r"^(?=Startpoint: )", text, flags=re.M)
+    if chunks[0].strip():
+        raise ParseError(f"unread text in {section}: {chunks[0].strip()[:80]}")
+    paths = []
+    for chunk in chunks[1:]:
+        start = re.match(r"Startpoint: (\S+)", chunk)
+        end = re.search(r"^Endpoint: (\S+)", chunk, re.M)
+        group = re.search(r"^Path Group: (\S+)", chunk, re.M)
+        slack = re.search(rf"^\s*({NUMBER})\s+slack \((MET|VIOLATED)\)\s*$", chunk, re.M)
+        if not (start and end and group and slack):
+            raise ParseError(f"a path in {section} lacks its start, end, group or slack")
+        value = float(slack.group(1))
+        if (slack.group(2) == "VIOLATED") != (value < 0):
+            raise ParseError(f"slack {value} in {section} is marked {slack.group(2)}")
+        macros = sorted({name for name in TYPICAL_ONLY if f"({name})" in chunk})
+        paths.append({"start": start.group(1), "end": end.group(1), "group": group.group(1),
+                      "slack": value, "macros": macros})
+    return paths
+
+
+def parse_link(lines):
+    return parse_lines(lines, {
+        "instance": r"instance (\S+) hierarchical ([01])",
+        "cells": r"cells (\S+) (\d+)",
+        "no_liberty": r"no_liberty (\S+) (\d+)"}, "LINK")
+
+
+def parse_parasitics(lines):
+    return parse_lines(lines, {
+        "spef": r"spef (\S+) (\S+)",
+        "found": r"found_(unannotated|partial) (\d+)",
+        "owner": r"owner (\S+) nets (\d+) unannotated (\d+) partial (\d+)"}, "PARASITICS")
+
+
+def parse_clocks(lines):
+    return {name: float(period) for _, (name, period) in parse_lines(
+        lines, {"clock": rf"clock (\S+) period ({NUMBER})"}, "CLOCKS")}
+
+
+def parse_summary(lines):
+    summary = {}
+    for key, groups in parse_lines(lines, {
+            "worst": rf"worst slack (max|min) ({NUMBER})",
+            "tns": rf"tns (max|min) ({NUMBER})",
+            "violators": r"violators (max|min) (\d+)"}, "SUMMARY"):
+        summary[f"{key}_{groups[0]}"] = float(groups[1])
+    expected = {f"{key}_{side}" for key in ("worst", "tns", "violators") for side in ("max", "min")}
+    if set(summary) != expected:
+        raise ParseError(f"SUMMARY lacks {', '.join(sorted(expected - set(summary)))}")
+    return summary
+
+
+def parse_single(lines, section, pattern):
+    found = parse_lines(lines, {"value": pattern}, section)
+    if len(found) != 1:
+        raise ParseError(f"{section} holds {len(found)} values, not one")
+    return tuple(int(value) for value in found[0][1])
+
+
+PARSERS = {
+    "LINK": ("link", parse_link),
+    "PARASITICS": ("parasitics", parse_parasitics),
+    "CLOCKS": ("clocks", parse_clocks),
+    "CHECK_SETUP": ("check_setup", lambda lines: [line.strip() for line in lines if line.strip()]),
+    "SUMMARY": ("summary", parse_summary),
+    "BOUNDARY": ("boundary", lambda lines: parse_single(lines, "BOUNDARY", r"pins input (\d+) output (\d+)")),
+    "MACROS": ("macros", lambda lines: parse_single(lines, "MACROS", r"macros (\d+)")[0]),
+}
+PATH_SECTIONS = ("SETUP", "HOLD", "MACRO_SETUP", "MACRO_HOLD") + tuple(
+    f"{prefix}_{side}" for _, prefix in CROSSINGS for side in ("SETUP", "HOLD"))
+
+
+def parse_report(path):
+    """Reads each section on its own, so that one unread section leaves the others judged."""
+    if not path.is_file():
+        raise ParseError(f"{path.relative_to(ROOT)} was not written")
+    sections = split_sections(path.read_text())
+    report = {"sections": sections, "errors": []}
+    for name, lines in sections.items():
+        try:
+            if name in PARSERS:
+                key, parser = PARSERS[name]
+                report[key] = parser(lines)
+            elif name in PATH_SECTIONS:
+                report[name] = parse_paths(lines, name)
+            elif name != "END" or any(line.strip() for line in lines):
+                raise ParseError(f"unknown section {name}")
+        except ParseError as error:
+            report["errors"].append(str(error))
+    return report
+
+
+def clock_period(mode):
+    text = (ROOT / "constraints" / f"fsync_top_{mode}.sdc").read_text()
+    match = re.search(rf"create_clock -name clk -period ({NUMBER})", text)
+    if not match:
+        raise ParseError(f"constraints/fsync_top_{mode}.sdc creates no clock clk")
+    return float(match.group(1))
+
+
+# JUDGEMENT
+def worst(paths):
+    return min(paths, key=lambda path: path["slack"]) if paths else None
+
+
+def judge(session):
+    """Returns the failures as (kind, detail) pairs and the session's figures."""
+    failures = []
+    figures = {}
+    if session.problem:
+        return [session.problem], figures
+    if session.returncode != 0:
+        failures.append(("run", f"the timer ended with {session.returncode}, see {(session.folder / 'session.log').relative_to(ROOT)}"))
+    try:
+        report = parse_report(session.folder / "report.txt")
+        missing = [name for name in SECTIONS if name not in report["sections"]]
+        if missing:
+            failures.append(("parse", f"the report stops before {missing[0]}"))
+        failures += [("parse", error) for error in report["errors"]]
+    except ParseError as error:
+        failures.append(("parse", str(error)))
+        return failures, figures
+
+    # LINK
+    if "link" in report:
+        instances = {groups[0]: groups[1] == "1" for key, groups in report["link"] if key == "instance"}
+        cells = {groups[0]: int(groups[1]) for key, groups in report["link"] if key == "cells"}
+        unbound = [f"{groups[0]} ({groups[1]})" for key, groups in report["link"] if key == "no_liberty"]
+        if sorted(instances) != SLICES:
+            failures.append(("link", f"slice instances {', '.join(sorted(instances)) or 'none'}, expected {', '.join(SLICES)}"))
+        empty = [name for name in SLICES if not instances.get(name) or cells.get(name, 0) == 0]
+        if empty:
+            failures.append(("link", f"{', '.join(empty)} not linked to the slice netlist"))
+        if len({cells.get(name) for name in SLICES}) > 1:
+            failures.append(("link", "the slice instances differ in cell count"))
+        if cells.get("top", 0) == 0:
+            failures.append(("link", "no cells at the top"))
+        if unbound:
+            failures.append(("link", f"cells without a timing view: {', '.join(unbound)}"))
+        figures["cells"] = " ".join(f"{owner} {count}" for owner, count in cells.items())
+
+    # PARASITICS
+    if "parasitics" in report:
+        read = {groups[0] for key, groups in report["parasitics"] if key == "spef"}
+        owners = {groups[0]: tuple(int(value) for value in groups[1:]) for key, groups in report["parasitics"]
+                  if key == "owner"}
+        unread = [name for name in SLICES if name not in read]
+        if unread:
+            failures.append(("annotation", f"no SPEF read into {', '.join(unread)}"))
+        faults = []
+        for owner in SLICES + ["top"]:
+            if owner not in owners:
+                faults.append(f"{owner} not counted")
+                continue
+            nets, unannotated, partial = owners[owner]
+            if nets == 0:
+                faults.append(f"{owner} has no nets")
+            elif unannotated or partial:
+                faults.append(f"{owner} {unannotated} loaded drivers without parasitics and {partial} in part, of {nets} nets")
+        if faults:
+            failures.append(("annotation", "; ".join(faults)))
+        figures["unannotated"] = " ".join(f"{owner} {counts[1] + counts[2]}" for owner, counts in owners.items())
+
+    # CLOCKS
+    if "clocks" in report:
+        expected = session.period if session.period is not None else clock_period(session.mode)
+        period = report["clocks"].get("clk")
+        if period is None or abs(period - expected) > 0.01:
+            failures.append(("clocks", f"clk has period {period}, expected {expected}"))
+        figures["period_ps"] = "none" if period is None else f"{period:.2f}"
+
+    if report.get("check_setup"):
+        failures.append(("constraints", f"check_setup: {report['check_setup'][0]}"
+                                        + (f" and {len(report['check_setup']) - 1} more lines" if len(report['check_setup']) > 1 else "")))
+
+    # SLACK
+    summary = report.get("summary")
+    if summary:
+        for side, label in (("max", "setup"), ("min", "hold")):
+            figures[f"{label}_wns_ps"] = f"{summary[f'worst_{side}']:.2f}"
+            figures[f"{label}_tns_ps"] = f"{summary[f'tns_{side}']:.2f}"
+            figures[f"{label}_violators"] = f"{int(summary[f'violators_{side}'])}"
+            if summary[f"worst_{side}"] < 0 or summary[f"tns_{side}"] < 0 or summary[f"violators_{side}"] > 0:
+                failures.append(("slack", f"{label} {summary[f'worst_{side}']:.2f} ps, TNS {summary[f'tns_{side}']:.2f} ps, "
+                                          f"{int(summary[f'violators_{side}'])} violating endpoints"))
+            paths = report.get(label.upper())
+            if paths is None:
+                continue
+            path = worst(paths)
+            if path is None:
+                failures.append(("parse", f"no {label} path reported"))
+                continue
+            if abs(path["slack"] - summary[f"worst_{side}"]) > 0.011:
+                failures.append(("parse", f"worst {label} path {path['slack']} differs from the summary {summary[f'worst_{side}']}"))
+            figures[f"{label}_path"] = f"{path['start']} -> {path['end']}"
+            figures[f"{label}_view"] = view(path)
+
+    # SLICE BOUNDARY
+    if "boundary" in report and min(report["boundary"]) == 0:
+        failures.append(("boundary", f"slice pins input {report['boundary'][0]} output {report['boundary'][1]}"))
+    for key, prefix in CROSSINGS:
+        for side, label in (("SETUP", "setup"), ("HOLD", "hold")):
+            paths = report.get(f"{prefix}_{side}")
+            if paths is None:
+                continue
+            path = worst(paths)
+            if path is None:
+                failures.append(("boundary", f"no {label} path {key.replace('_', ' ')}"))
+                continue
+            figures[f"{key}_{label}_ps"] = f"{path['slack']:.2f}"
+            figures[f"{key}_{label}_path"] = f"{path['start']} -> {path['end']}"
+            figures[f"{key}_{label}_view"] = view(path)
+            if path["slack"] < 0:
+                failures.append(("slack", f"{key.replace('_', ' ')} {label} {path['slack']:.2f} ps, "
+                                          f"{path['start']} -> {path['end']}"))
+
+    # TYPICAL-ONLY MACROS
+    if report.get("macros") == 0:
+        failures.append(("macros", "no SRAM or register file found"))
+    for side, label in (("SETUP", "setup"), ("HOLD", "hold")):
+        paths = report.get(f"MACRO_{side}")
+        if paths is None:
+            continue
+        path = worst(paths)
+        if path is None:
+            failures.append(("macros", f"no {label} path to or from an SRAM or register file"))
+            continue
+        figures[f"macro_{label}_ps"] = f"{path['slack']:.2f}"
+        figures[f"macro_{label}_path"] = f"{path['start']} -> {path['end']}"
+        figures[f"macro_{label}_view"] = view(path)
+    figures["run_s"] = f"{session.seconds:.0f}"
+    return failures, figures
+
+
+def view(path):
+    return "estimate:" + ",".join(path["macros"]) if path["macros"] else "corner"
+
+
+# OUTPUT
+def summary_line(session, failures, figures):
+    state = "FAIL" if failures else "PASS"
+    if "setup_wns_ps" not in figures:
+        return f"{state} {session.name}: " + "; ".join(f"{kind}: {detail}" for kind, detail in failures)
+    text = (f"{state} {session.name}: setup {figures['setup_wns_ps']} ps (TNS {figures['setup_tns_ps']}, "
+            f"{figures['setup_violators']} violating), hold {figures['hold_wns_ps']} ps "
+            f"({figures['hold_violators']} violating)")
+    for key in [crossing for crossing, _ in CROSSINGS] + ["macro"]:
+        if f"{key}_setup_ps" in figures and f"{key}_hold_ps" in figures:
+            text += f"; {key.replace('_', ' ')} {figures[f'{key}_setup_ps']}/{figures[f'{key}_hold_ps']}"
+    text += f"; {figures['run_s']} s"
+    for kind, detail in failures:
+        text += f"\n    {kind}: {detail}"
+    return text
+
+
+def write_figures(path, tool, sessions, results, wall):
+    lines = [f"tool {tool}", f"wall_s {wall:.0f}"]
+    for session, (failures, figures) in zip(sessions, results):
+        suffix = f"{session.corner}_{session.mode}"
+        lines.append(f"verdict_{suffix} {'fail' if failures else 'pass'}")
+        for key, value in figures.items():
+            lines.append(f"{key}_{suffix} {value}")
+    passed = all(not failures for failures, _ in results)
+    lines.append(f"verdict {'pass' if passed else 'fail'}")
+    lines.append("note views marked estimate rest on a macro whose kit Liberty is a typical view for every corner")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def check(tool, jobs):
+    sessions = [Session(f"{corner} {mode}", corner, mode, AREA / f"{corner}_{mode}") for corner in CORNERS for mode in MODES]
+    start = time.monotonic()
+    run_all(sessions, tool, jobs)
+    wall = time.monotonic() - start
+    results = [judge(session) for session in sessions]
+    for session, (failures, figures) in zip(sessions, results):
+        print(summary_line(session, failures, figures))
+        for key in ("setup", "hold") + tuple(f"{area}_{label}" for area in [crossing for crossing, _ in CROSSINGS] + ["macro"]
+                                             for label in ("setup", "hold")):
+            if f"{key}_path" in figures:
+                print(f"    {key}: {figures[f'{key}_path']} ({figures[f'{key}_view']})")
+    write_figures(AREA / "figures.txt", tool, sessions, results, wall)
+    failed = sum(1 for failures, _ in results if failures)
+    print(f"{len(sessions) - failed} passed, {failed} failed; {wall:.0f} s with {tool}; figures in "
+          f"{(AREA / 'figures.txt').relative_to(ROOT)}")
+    return 1 if failed else 0
+
+
+# SELF-TEST
+def cut_spef(source, target):
+    """Keeps the header and the first half of the nets, as of a write that stopped."""
+    lines = source.read_text().splitlines(keepends=True)
+    starts = [index for index, line in enumerate(lines) if line.startswith("*D_NET")]
+    if len(starts) < 2:
+        raise ParseError(f"{source} holds too few nets to cut")
+    target.write_text("".join(lines[:starts[len(starts) // 2]]))
+
+
+def self_test(tool, jobs):
+    broken = AREA / "broken"
+    broken.mkdir(parents=True, exist_ok=True)
+    for path in [TOP_NETLIST, SLICE_NETLIST, TOP_SPEF, SLICE_SPEF]:
+        if not path.is_file():
+            print(f"FAIL self-test: {path.relative_to(ROOT)} does not exist")
+            return 1
+    cut = broken / "slice_half.spef"
+    cut_spef(SLICE_SPEF, cut)
+    spefs = {instance: SLICE_SPEF for instance in SLICES}
+    intact = Session("intact", "SS", "func", broken / "intact")
+    cases = [
+        ("short-period", {"slack"}, Session("short period", "SS", "func", broken / "short_period", period=600.0)),
+        ("spef-left-out", {"annotation"}, Session("spef left out", "SS", "func", broken / "spef_left_out",
+                                                  slice_spefs={name: path for name, path in spefs.items() if name != "u_slice2"})),
+        ("spef-missing", {"input"}, Session("spef missing", "SS", "func", broken / "spef_missing",
+                                            slice_spefs={**spefs, "u_slice3": broken / "absent" / "final.spef"})),
+        ("spef-cut", {"annotation"}, Session("spef cut", "FF", "func", broken / "spef_cut",
+                                             slice_spefs={**spefs, "u_slice1": cut})),
+        ("unlinked", {"link"}, Session("unlinked", "SS", "shift", broken / "unlinked", netlists=[TOP_NETLIST])),
+    ]
+    run_all([intact] + [session for _, _, session in cases], tool, jobs)
+
+    # A report that stops halfway, as of a timer that crashed while writing it
+    cut_report = Session("report cut", "SS", "func", broken / "report_cut")
+    cut_report.folder.mkdir(parents=True, exist_ok=True)
+    cut_report.returncode = 0
+    source = intact.folder / "report.txt"
+    text = source.read_text() if source.is_file() else ""
+    (cut_report.folder / "report.txt").write_text(text[:text.find("== HOLD")] if "== HOLD" in text else "")
+    cases.append(("report-cut", {"parse"}, cut_report))
+
+    # Only a failure that the intact layouts do not show counts.
+    known = {kind for kind, _ in judge(intact)[0]}
+    if known:
+        print(f"NOTE the intact layouts fail too ({', '.join(sorted(known))}), so those failures do not count")
+    missed = 0
+    for name, expected, session in cases:
+        failures = [(kind, detail) for kind, detail in judge(session)[0] if kind not in known]
+        caught = [(kind, detail) for kind, detail in failures if kind in expected]
+        missed += not caught
+        if caught:
+            print(f"PASS {name}: the check fails as it must ({caught[0][0]}: {caught[0][1]})")
+        elif failures:
+            print(f"FAIL {name}: the check fails, but not for the broken input ({failures[0][0]}: {failures[0][1]})")
+        else:
+            print(f"FAIL {name}: the check passes a broken input")
+    print(f"{len(cases) - missed} passed, {missed} failed")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of the top with the four routed slices.")
+    parser.add_argument("--tool", default=os.environ.get("FLAT_TIMING_TOOL") or DEFAULT_TOOL,
+                        help=f"timer command, given the Tcl script last (default FLAT_TIMING_TOOL or '{DEFAULT_TOOL}')")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions side by side (default 4)")
+    parser.add_argument("--self-test", action="store_true", help="check broken inputs, each of which must fail")
+    args = parser.parse_args()
+    AREA.mkdir(parents=True, exist_ok=True)
+    try:
+        return self_test(args.tool, args.jobs) if args.self_test else check(args.tool, args.jobs)
+    except ParseError as error:
+        print(f"FAIL flat timing: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
