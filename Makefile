@@ -187,8 +187,11 @@ signoff: build/fsync_slice/final.gds build/fsync_top/final.gds
 ir-estimate-slice: build/fsync_slice/ir_estimate.figures
 ir-estimate-top: build/fsync_top/ir_estimate.figures
 
+# OpenROAD's solver, as sign-off's, reads the grid's DEF: the router's own
+# solver took a block's current more evenly and read a fifth of the drop.
 build/%/ir_estimate.figures: build/%/pdn.odb flow/ir_estimate.tcl
-	LEVEL=$* BUILD=build/$* $(PNR) flow/ir_estimate.tcl > build/$*/ir_estimate.log 2>&1 || { tail -25 build/$*/ir_estimate.log; exit 1; }
+	LEVEL=$* BUILD=build/$* openroad -no_splash -no_init -exit -threads $(THREADS) flow/ir_estimate.tcl \
+	    > build/$*/ir_estimate.log 2>&1 || { tail -25 build/$*/ir_estimate.log; exit 1; }
 	@cat $@
 
 # SENSOR SUPPLY
@@ -216,6 +219,29 @@ scoap: build/fsync_top/final.v
 
 scoap-fails: build/fsync_top/final.v
 	$(PYTHON) scripts/scoap.py --self-test
+
+# SCAN SHIFT
+# Every scan chain of both routed levels, traced through the netlist and
+# shifted at gate level in Verilator. The second target breaks copies of the
+# netlists on purpose and passes only if the check fails on each of them.
+.PHONY: scan-shift scan-shift-fails
+scan-shift: build/fsync_slice/final.v build/fsync_top/final.v
+	$(PYTHON) scripts/scan_shift.py --threads 4
+
+scan-shift-fails: build/fsync_slice/final.v build/fsync_top/final.v
+	$(PYTHON) scripts/scan_shift.py --self-test --threads 4
+
+# FLAT TIMING
+# The top with its four routed slices as netlists and SPEFs, one session for
+# each corner and mode. The second target breaks the inputs on purpose and
+# passes only if the check fails on each of them.
+FLAT_TIMING_INPUTS = build/fsync_top/final.v build/fsync_top/final.spef build/fsync_slice/final.v build/fsync_slice/final.spef
+.PHONY: flat-timing flat-timing-fails
+flat-timing: $(FLAT_TIMING_INPUTS)
+	$(PYTHON) scripts/flat_timing.py --jobs 4
+
+flat-timing-fails: $(FLAT_TIMING_INPUTS)
+	$(PYTHON) scripts/flat_timing.py --self-test --jobs 4
 
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.

@@ -75,12 +75,18 @@ straps line up with the cell grid; the grids keep one spacing apart, and the
 flow closes that 72 nm gap on every strap before it checks the grid. Nothing
 in the slice is above M5.
 
-Each strap line, from the bottom of the core to the top, is one supply pin
-(29 a net). pdngen makes pins of the cell grid's straps only, so at first the
-pins stopped short of the SRAMs, the top's M6 straps joined the slice only
-between them, and each SRAM drew its 4 mW along 21 um of a 0.12 um strap.
-Sign-off then read 7.8% of drop at the SRAMs. With the pins over the SRAMs
-the top feeds the straps where the SRAMs draw their current.
+Each strap line (29 a net) is a supply pin from the bottom of the core to
+the top, cut into pin shapes of 5.4 um, one M6 period of the top. pdngen
+makes pins of the cell grid's straps only, so at first the pins stopped
+short of the SRAMs, the top's M6 straps joined the slice only between them,
+and each SRAM drew its 4 mW along 21 um of a 0.12 um strap: sign-off read
+7.8% of drop at the SRAMs. The drop analysis takes a block's current at the
+middle of each pin shape, so with one shape a line the slice's whole current
+entered the top's grid along its middle row (2.4% at the top). The short
+shapes let it enter along the whole height, as it is drawn.
+
+Signal pins keep 0.3 um clear of every strap line. Closer pins had cost 16
+of the 29 VSS straps their via to the bottom rail (0.97% of drop there).
 
 Top
 ---
@@ -181,14 +187,12 @@ pitch of 0.078 um and the M8 to M9 vias 0.114 um.
 The first grid had M7 straps at half a period apart, which put every VDD
 strap on the DSP's tracks, and sign-off read 69.8% of drop on VDD. The grid
 is now judged right after it is built: ``make ir-estimate-top``
-(``flow/ir_estimate.tcl``) solves it with only the macros drawing current,
-the memories at the figures of the requirements, the sensor at 0.4 mW and
-each slice at 41.1 mW. Once the pairs fitted, this estimate still dropped
-6.3% at the register files, where one M5 strap crossed each. Dense M5 over
-the memories took that to 1.9%, M8 and M9 at half their first pitches to
-1.3%, M6 at 5.4 um to 0.60%, and the slice's pins over its SRAMs to 0.44%
-on VDD and 0.46% on VSS, with 0.37% and 0.25% at the sensor. The cells'
-own current comes on top in sign-off.
+(``flow/ir_estimate.tcl``) solves it in OpenROAD, as sign-off does, with only
+the macros drawing current: the memories at the figures of the
+requirements, the sensor at 0.4 mW and each slice at 41.1 mW. It reads
+0.35% on VDD and 0.40% on VSS, with 0.24% and 0.20% at the sensor; the
+cells' own current comes on top in sign-off. ``runs/power_grid.rst`` has
+the steps from the first grid.
 
 Scan
 ----

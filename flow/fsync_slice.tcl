@@ -39,6 +39,7 @@ set strap_layer M5
 set strap_width 0.12
 set strap_pitch 5.4
 set strap_offset 1.35
+set pin_piece 5.4
 
 # ROUTING
 # Signals keep to M5 and below, and M1 holds the cell pins and rails.

@@ -1,11 +1,38 @@
-set input_db pdn.odb
-source flow/open.tcl
-set block [ord::get_db_block]
+source flow/settings.tcl
 
-# RESISTANCE ABOVE M7
-# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# LAYOUT
+# The power grid stage's DEF, read with the LEFs of the level.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $build/pdn.def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# SHEET RESISTANCE
+# The solver reads each layer's resistance from the database, which the
+# technology LEF leaves empty. The platform's figures per micron of minimum
+# width (setRC.tcl), times that width, give it. M8 and M9 have none there.
+proc set_layer_rc {args} {
+    global tech
+    array set option $args
+    set name [expr {[info exists option(-layer)] ? $option(-layer) : $option(-via)}]
+    set layer [$tech findLayer $name]
+    set ohms [expr {1000.0 * $option(-resistance)}]
+    if {[$layer getType] eq "ROUTING"} {
+        set ohms [expr {$ohms * [ord::dbu_to_microns [$layer getWidth]]}]
+    }
+    $layer setResistance $ohms
+}
+proc set_wire_rc {args} {}
+source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -via V9 -resistance 6.3e-3
+foreach name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+    puts "ir estimate: $name [format %.3f [[$tech findLayer $name] getResistance]] ohm"
+}
 
 # MACRO POWER
 # The grid is judged before placement, so only the macros draw current: the
@@ -17,7 +44,7 @@ set loads 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_power $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+        psm::set_inst_power $inst [sta::cmd_scene] [dict get $macro_power $master]
         incr loads
     }
 }

@@ -64,8 +64,12 @@ foreach net_name {VDD VSS} {
 
 # SUPPLY PINS
 # pdngen makes pins of the cell grid's straps only. Each strap line, over the
-# SRAMs too, becomes one pin from the bottom of the core to the top, so that
-# the top's M6 straps join it where the SRAMs draw their current as well.
+# SRAMs too, becomes pins from the bottom of the core to the top, so that the
+# top's M6 straps join it where the SRAMs draw their current as well. The
+# drop analysis takes a block's current at the middle of each pin shape, so a
+# line is cut into shapes of one M6 period: with one shape a line, all 41 mW
+# of the slice entered the top's grid along the slice's middle row.
+set piece [ord::microns_to_dbu $pin_piece]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set port [lindex [$net getBTerms] 0]
@@ -85,12 +89,17 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    set shapes 0
     dict for {key span} $lines {
-        set pin [odb::dbBPin_create $port]
-        odb::dbBox_create $pin $strap_metal [lindex $key 0] [lindex $span 0] [lindex $key 1] [lindex $span 1]
-        $pin setPlacementStatus FIRM
+        lassign $span bottom top
+        for {set low $bottom} {$low < $top} {incr low $piece} {
+            set pin [odb::dbBPin_create $port]
+            odb::dbBox_create $pin $strap_metal [lindex $key 0] $low [lindex $key 1] [expr {min($low + $piece, $top)}]
+            $pin setPlacementStatus FIRM
+            incr shapes
+        }
     }
-    puts "$net_name: [dict size $lines] strap pins"
+    puts "$net_name: [dict size $lines] strap lines in $shapes pin shapes"
 }
 
 check_power_grid -net VDD

@@ -40,10 +40,11 @@ Fixes
 Each step was judged on the grid alone, before placement, with
 ``make ir-estimate-top`` (``flow/ir_estimate.tcl``), which lets only the
 macros draw current: the memories at the figures of the requirements, the
-sensor at 0.4 mW and each slice at 41.1 mW.
+sensor at 0.4 mW and each slice at 41.1 mW. The estimate ran first in the
+router's own solver:
 
 ===========================================  =========  =========
-top grid, estimate with the macros only      VDD         VSS
+top grid, router's solver, macros only       VDD         VSS
 ===========================================  =========  =========
 M7 pairs fitted                              6.27%       2.90%
 dense M5 over the memories                   1.88%       1.56%
@@ -55,7 +56,6 @@ slice pins over its SRAMs                    0.44%       0.46%
 M8 and M9 at a quarter of their first pitch changed nothing (1.31%), so the
 mesh was left at half pitch. The slice grid alone, with its four SRAMs
 drawing 4 mW each, went from 41.5% to 0.22% with the pins over the SRAMs.
-At the sensor the final top estimate reads 0.37% on VDD and 0.25% on VSS.
 
 Slice, second run
 -----------------
@@ -73,6 +73,27 @@ a via had their nearest pin 234 nm away or more, those without 162 nm or
 less). The slice's pins now keep 0.3 um clear of every strap line, and all
 29 straps of each net reach the outer rails. Extending the straps to the die
 edge did not bring the vias back.
+
+Top, second run
+---------------
+
+The top's whole run on these grids failed ``ir`` again, at the slices::
+
+    drop/VDD: 2.3567 % (at most 1.75), 14.8 mV at u_slice0 (80.73, 206.177)
+    drop/VSS: 2.5979 % (at most 1.75), 16.4 mV at u_slice1 (78.03, 54.275)
+
+The router's solver had read 0.28% at the same node. Sign-off solves in
+OpenROAD, and OpenROAD's solver takes a block's current at the middle of
+each of its pin shapes. With one shape per strap line, the 41 mW of a slice
+entered the top's grid along the slice's middle row and ran 1.1 um down a
+0.12 um M5 strap to the nearest M6 crossing. The estimate now runs in
+OpenROAD on the power grid stage's DEF, and then reads what sign-off read:
+2.36% on VDD and 2.58% on VSS.
+
+Each strap line of the slice is now cut into pin shapes of 5.4 um, one M6
+period, so that the slice's current enters along its whole height, where it
+is drawn. The metal is the same. The estimate of the top's grid then reads
+0.35% on VDD and 0.40% on VSS, with 0.24% and 0.20% at the sensor.
 
 Sign-off
 --------

@@ -64,9 +64,11 @@ model = ["sim/thermal_droop_sensor_pkg.sv", "sim/thermal_droop_sensor.sv"]
 macro_mw.thermal_droop_sensor = 0.4
 
 # SCAN
+# The slices' scan_in pins take the lockup latches in the layout and the top's
+# scan_in ports in the RTL. A slice reads them only with scan_en at 1.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
