@@ -174,11 +174,16 @@ doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
 
 # SIGN-OFF
 # The slice first, since the top's run asks for the slice's pass on the same
-# GDS. The top runs even when the slice fails, so that both reports stand.
-.PHONY: signoff
+# GDS. The top and the own checks run even when the slice fails, so that all
+# reports stand. The sensor-pin IR check reads the top's run.
+.PHONY: signoff own-checks
 signoff: build/fsync_slice/final.gds build/fsync_top/final.gds
 	signoff run -j $(THREADS) signoff/fsync_slice.toml; slice=$$?; \
-	signoff run -j $(THREADS) signoff/fsync_top.toml && exit $$slice
+	signoff run -j $(THREADS) signoff/fsync_top.toml; top=$$?; \
+	$(MAKE) -k own-checks; own=$$?; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
+
+own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan
 
 # IR ESTIMATE
 # The power grid of a level solved with only its macros drawing current,

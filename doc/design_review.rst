@@ -54,7 +54,8 @@ First review
      - high
      - Test enable is scan_en. Scan flip-flops capture the sensor outputs at
        its pins, ahead of the multiplexers.
-     - The SCOAP script on the scan netlist (not built yet).
+     - ``make scoap`` on the routed top netlist (no net unbounded), and
+       ``make scoap-fails``, which fails without the capture flip-flops.
    * - A divider reset by sensor_rst_n holds the gate enable fixed, so the
        interface gets no edge (start and mode stay unknown) or sees the full
        clock. A conversion started before the reset returns after it.
@@ -128,11 +129,13 @@ Second review
      - high
      - The FF Liberty has zero clock-to-out until an FF figure is known, and
        the SS setup and hold.
-     - Sign-off hold at the FF corner (not run yet).
+     - Sign-off hold at the FF corner of the top, and flat timing at FF
+       (``runs/own_checks.rst``).
    * - The top's IR run would see only the SRAMs' power if the slices drew
        nothing, and the sensor pins sit where the four slices meet.
      - medium
      - Sign-off takes each hardened slice's power from its own run by
        default. The sensor's 0.4 mW is added in the top's configuration, and
        the sensor-pin IR script uses the same figures.
-     - Sign-off ``ir`` at the top and the sensor-pin IR script (not run yet).
+     - Sign-off ``ir`` at the top and ``make sensor-ir``
+       (``runs/signoff.rst``).

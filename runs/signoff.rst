@@ -1,14 +1,17 @@
 Whole sign-off of both levels
 =============================
 
-Both levels ran in full on the layouts of commit 3cbfd1d (slice pins clear
-of the supply straps), the slice first, each with ``--record``, at eight
-cores. The recorded figures are in ``runs/signoff.csv``.
+Both levels ran in full on the layouts of commit 03d8695 (slice supply pins
+in shapes of one M6 period), the slice first, each with ``--record``, at
+eight cores. The recorded figures are in ``runs/signoff.csv``. The slice had
+passed in the same way on the layout of commit 3cbfd1d, whose supply pins
+were one shape a strap line; the top failed ``ir`` on that one
+(``runs/power_grid.rst``).
 
 fsync_slice
 -----------
 
-The slice passed, in 24 minutes::
+The slice passed, in 25 minutes::
 
     SIGNOFF PASS fsync_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
