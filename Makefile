@@ -193,7 +193,7 @@ ir-estimate-slice: build/fsync_slice/ir_estimate.figures
 ir-estimate-top: build/fsync_top/ir_estimate.figures
 
 # OpenROAD's solver, as sign-off's, reads the grid's DEF: the router's own
-# solver took a block's current more evenly and read a fifth of the drop.
+# solver took a block's current more evenly and read an eighth of the drop.
 build/%/ir_estimate.figures: build/%/pdn.odb flow/ir_estimate.tcl
 	LEVEL=$* BUILD=build/$* openroad -no_splash -no_init -exit -threads $(THREADS) flow/ir_estimate.tcl \
 	    > build/$*/ir_estimate.log 2>&1 || { tail -25 build/$*/ir_estimate.log; exit 1; }
@@ -247,6 +247,24 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 
 flat-timing-fails: $(FLAT_TIMING_INPUTS)
 	$(PYTHON) scripts/flat_timing.py --self-test --jobs 4
+
+# HAND-OFF
+# GDS, netlist and SPEF of both levels, the slice's LEF and Liberty by corner,
+# its pin order, the constraints by mode, and the sensor's views.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
+	@mkdir -p $(HANDOFF)
+	cp build/fsync_slice/final.gds $(HANDOFF)/fsync_slice.gds
+	cp build/fsync_top/final.gds $(HANDOFF)/fsync_top.gds
+	cp build/fsync_slice/final.v $(HANDOFF)/fsync_slice.v
+	cp build/fsync_top/final.v $(HANDOFF)/fsync_top.v
+	cp build/fsync_slice/final.spef $(HANDOFF)/fsync_slice.spef
+	cp build/fsync_top/final.spef $(HANDOFF)/fsync_top.spef
+	cp $(SLICE_VIEWS)/fsync_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib) $(HANDOFF)/
+	cp constraints/*.sdc views/thermal_droop_sensor* $(HANDOFF)/
+	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def $(HANDOFF)/fsync_slice_pins.csv
+	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def $(HANDOFF)/fsync_top_pins.csv
 
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.

@@ -77,3 +77,19 @@ The rules, which the script prints, are its own: test_mode is held at 1 by
 the tester, so its copies are not measured, and a black box's output costs
 one access (1 plus the cheapest value of each of its inputs). Only the
 combinational measures are computed.
+
+IR at the sensor pins
+---------------------
+
+``make sensor-ir`` read the voltage files of the top's whole run::
+
+    VDD: worst u_sensor/VDD at (163.680, 130.202) on pin shape 4 of 7, at a solver node, 0.626908 V, drop 3.092 mV = 0.49% pass
+    VSS: worst u_sensor/VSS at (163.680, 131.162) on pin shape 4 of 7, at a solver node, 0.002580 V, drop 2.580 mV = 0.41% pass
+    sensor IR: PASS (VDD 0.49%, VSS 0.41%, limit 1.0%)
+
+The voltage files hold one node a rail on the sensor's bars, the sensor's
+own terminal in the middle of its fourth bar; points along the bars away
+from it are not seen. On the old grid the same check read 16.91% and 1.10%
+and failed. ``make sensor-ir-fails`` passes on a healthy copy and fails on
+each rail's nodes moved by 10 mV, on nodes off the bars, on a missing file
+and on a line that does not parse.

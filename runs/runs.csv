@@ -35,3 +35,5 @@ power_grid,fsync_top,final,96.3,0,8.4,0,0,21336,2492.9,83.6,M7 pairs clear of th
 power_grid,fsync_top,final,105.4,0,8.5,0,0,21328,2492.4,83.6,nets into the sensor's mode and start pins kept whole for SCOAP
 power_grid,fsync_slice,final,211.6,0,9.5,0,0,35205,5243.6,48.5,pins 0.3 um clear of the supply straps; every strap reaches the bottom rail
 power_grid,fsync_top,final,141.1,0,7.2,0,0,21283,2488.0,83.6,slice views with the moved pins
+signoff,fsync_slice,signoff,215.5,0,8.9,0,0,32988,5178.9,48.5,SIGNOFF PASS; IR 0.35% VDD 0.30% VSS; 41.07 mW; see runs/signoff.rst
+signoff,fsync_top,signoff,142.7,0,7.2,0,0,17745,2384.8,83.6,SIGNOFF PASS; IR 1.10% VDD 1.26% VSS; sensor pins 0.49% 0.41%; 200 mW; see runs/signoff.rst
