@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+# outline at 50% utilization: 157.14 x 107.46 um (16,886 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 16900

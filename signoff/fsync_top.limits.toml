@@ -62,3 +62,9 @@ max = 2048
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 288
+
+# OUTLINE
+# outline from the slices, 12 um channels and the spine: 327.35 x 261.90 um (85,732 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 85800
