@@ -257,6 +257,44 @@ out_rd_data         out    64          window row read, at E+2
 Corrections apply to slot 1 at once, in any number and order, so two ports,
 an absorb and an accumulate on one word in one cycle all take effect.
 
+Window memory protocol
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bank b of the slice's window is the SRAM behind wrapper ``g_bank[b]`` of
+``u_window``. Its pins are sampled at each clock edge, and the protocol is
+stated at those edges, counted from the edge E at which the slice takes its
+inputs:
+
+* A row taken with in_valid at E is written at E+1 into bank
+  in_wr_addr[9:8] at address in_wr_addr[7:0] with in_data. At that edge the
+  bank has ce_in and we_in at 1.
+* A read taken with in_rd_en at E is made at E+1 from bank in_rd_addr[9:8]
+  at address in_rd_addr[7:0], with ce_in at 1 and we_in at 0. The row is at
+  out_rd_data from E+2 until the row of the next read replaces it.
+* A bank that is neither written nor read at an edge has ce_in and we_in at
+  0. Its address and data pins are then free, as is the data of a read.
+* The top never reads and writes one bank at one edge, so a bank being read
+  is never written.
+
+Slice outputs in and after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let R be the first edge at which the slice samples rst_n low and E the first
+edge at which it samples rst_n high again. The reset lasts at least four
+edges, so R+2 comes before E.
+
+* No bank is written or read at the edges R+1 to E.
+* out_verdict and out_syn are 0 from R+2 to E+3. After that, each bit of
+  out_verdict can be 1 only four edges after an edge from E on that took the
+  slot's in_eval, and out_syn can be nonzero only four edges after an edge
+  from E on that took in_syn_en.
+* out_rd_data holds its value from R+2 until two edges after the first read
+  taken from E on.
+* out_partial shows the partial syndrome of the in_data taken at the edge
+  before, in reset too.
+* scan_out shows the last register of each chain and has no value of its own
+  in func mode.
+
 Clocks, resets and modes
 ------------------------
 
