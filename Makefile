@@ -273,19 +273,17 @@ equiv-slice: build/fsync_slice/place.odb
 	$(EQUIV_SLICE) build/fsync_slice "$(SLICE_RTL)" "$(SLICE_MACRO_LIBS)"
 
 # FLOORPLAN CHECKS
-# The placed design against the floorplan and scan targets. The second target
-# breaks copies of the slice on purpose and passes only if the check fails on
-# each of them.
+# Both placed levels against the floorplan and scan targets, so the top is
+# placed first. The second target breaks copies of both on purpose and passes
+# only if the check fails on each of them.
 .PHONY: check-floorplan check-floorplan-fails
-check-floorplan: build/fsync_slice/place.odb
+check-floorplan: build/fsync_slice/place.odb build/fsync_top/place.odb
 	$(PYTHON) scripts/check_floorplan.py fsync_slice
-	@if [ -f build/fsync_top/place.def ]; then $(PYTHON) scripts/check_floorplan.py fsync_top; \
-	 else echo "fsync_top: not placed yet, not checked"; fi
+	$(PYTHON) scripts/check_floorplan.py fsync_top
 
-check-floorplan-fails: build/fsync_slice/place.odb
+check-floorplan-fails: build/fsync_slice/place.odb build/fsync_top/place.odb
 	$(PYTHON) scripts/check_floorplan.py --self-test fsync_slice
-	@if [ -f build/fsync_top/place.def ]; then $(PYTHON) scripts/check_floorplan.py --self-test fsync_top; \
-	 else echo "fsync_top: not placed yet, not checked"; fi
+	$(PYTHON) scripts/check_floorplan.py --self-test fsync_top
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, with ideal clocks.

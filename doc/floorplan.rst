@@ -37,10 +37,28 @@ the estimate leaves 2.6 points for the clock tree and hold repair.
 Window SRAMs
 ~~~~~~~~~~~~
 
-The four SRAMs (one per bank) stand flush with the north edge, away from the
-pins, as two facing pairs: banks 0 and 1 at the west end, banks 2 and 3 at the
-east end. All SRAM pins lie on one edge (M4), so the first SRAM of each pair
-is mirrored (MY) and each pair turns its pins into a shared channel of 18 um.
+The four SRAMs (one per bank) stand at the north edge, away from the pins,
+as two facing pairs: banks 0 and 1 at the west end, banks 2 and 3 at the east
+end. All SRAM pins lie on one edge (M4), so the first SRAM of each pair is
+mirrored (MY) and each pair turns its pins into a shared channel of 17.976 um.
+
+The SRAM pins must lie on the M4 tracks (y on the 0.048 um grid from 0.012,
+x on the 0.036 um grid). A pin centre sits 0.06 um above the SRAM's origin, so
+the SRAM's y must be a multiple of 0.048 um: the pairs stand at y = 64.896 um,
+24 nm below flush, since flush (64.92 um) is off the grid. The channel puts
+the facing pins of a pair 18.0 um apart, 500 M4 pitches, so that both SRAMs of
+a pair can meet the x grid at once. The west pair then moves 5 nm east and the
+east pair 23 nm west, onto the grid and inside the core:
+
+====  =================  ===========
+bank  origin (um)        orientation
+====  =================  ===========
+0     (0.545, 64.896)    MY
+1     (35.241, 64.896)   R0
+2     (105.161, 64.896)  MY
+3     (139.857, 64.896)  R0
+====  =================  ===========
+
 The channel holds the hold buffers that the SRAM inputs need and keeps rows of
 at least 14 um between the halos, which get taps. The halo is 2 um at the
 sides and 1 um at the bottom. The write bus and the read multiplexer then
@@ -106,7 +124,7 @@ S2    u_slice2     north-east    R0
 S3    u_slice3     south-east    MX
 ====  ===========  ============  ===========
 
-The channels between the slices of a row are 222 sites (11.988 um). The spine
+The core leaves 222 sites (11.988 um) between the slices of a row. The spine
 is 170 rows (45.9 um), enough for the 42 um score table with 1.95 um above and
 below it. With a margin of 0.54 um the die is
 
@@ -116,6 +134,14 @@ below it. With a margin of 0.54 um the die is
 
 which is 1.2499:1. The slice width was chosen as the value that gives 1.25:1
 for this spine and channel, rounded to whole sites.
+
+Every slice pin is on the slice's M5 tracks (0.012 um plus a multiple of
+0.048 um from the slice's origin), and must also lie on the top's M5 tracks.
+The south slices are mirrored about x, which keeps each pin's x, so a slice
+origin must be a multiple of 0.048 um. The core's edge (0.54 um) is not, so
+the west column moves 36 nm east to 0.576 um and the east column 36 nm west to
+169.632 um, which leaves it 36 nm inside the core's east edge. The channels
+narrow to 11.916 um, and the die stays as above.
 
 Spine
 ~~~~~
@@ -246,13 +272,13 @@ slice routes on M2 to M5 and the top on M2 to M7, around the DSP's M7
 blockages, which stay in the database through routing. The router's checker
 and the wiring check run on the final database of each level.
 
-Some macro pins stand off the kit's tracks: the slice SRAMs sit 24 nm off the
-M4 grid (their y of 64.92 um is not a multiple of 0.048 um), and the slice
-pins stand 12 nm off the top's M5 grid in the west column and 36 nm off in
-the east column. The router found no access to the SRAM pins and left over
-500 violations at the slice pins of the top. The route stage now adds a
-pattern of tracks through each such row of pins, on the pin's layer, before
-global routing.
+Every macro and slice pin lies on the tracks of its layer at the level that
+routes to it. The floorplan moves each macro by less than one track pitch
+after placing it until its pins do, and stops if any pin stays off. An
+earlier floorplan had the slice SRAMs 24 nm off the M4 grid and the slice
+pins 12 nm and 36 nm off the top's M5 grid: the router found no access to the
+SRAM pins and left over 500 violations at the slice pins, and extra track
+patterns through those pin rows were needed.
 
 The power grid is the one built after the floorplan. After detailed routing
 the rows are filled with plain fillers of each threshold (FILLER and
@@ -272,6 +298,7 @@ Checks
 ``make check-floorplan`` holds the placed DEF of each level and the flow's
 settings to these rules: utilization, sensor keep-out (empty halo, placement
 and M1 to M4 blockages), pin sides, macro positions and orientations, channel
-widths, outline aspect, the M7 share, scan flops and chains, and the routing
-layers. ``make check-floorplan-fails`` breaks copies of the placed designs on
+widths, outline aspect, the M7 share, scan flops and chains, the routing
+layers, and every signal pin of each macro, slice and port on a track of its
+layer in the layer's direction. ``make check-floorplan-fails`` breaks copies of the placed designs on
 purpose and passes only if the check fails on each.

@@ -19,7 +19,8 @@ source $kit/openRoad/make_tracks.tcl
 # WINDOW SRAMS
 # Banks 0 and 1 face each other across the west channel, banks 2 and 3 across
 # the east one. The SRAM pins are all on one edge, so the first of each pair is
-# mirrored to turn its pins into the channel.
+# mirrored to turn its pins into the channel. Each SRAM then moves inwards and
+# down by less than a track, onto the M4 tracks.
 set block [ord::get_db_block]
 set srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $sram_master"] {get_full_name $cell}]]
 if {[llength $srams] != 4} {
@@ -35,9 +36,11 @@ set sram_slots [list \
     [list [expr {$core_left + $sram_width + $sram_channel}] R0] \
     [list $east_pair_left MY] \
     [list [expr {$east_pair_left + $sram_width + $sram_channel}] R0]]
-foreach sram $srams slot $sram_slots {
+set sram_rounding [list {x up y down} {x up y down} {x down y down} {x down y down}]
+foreach sram $srams slot $sram_slots rounding $sram_rounding {
     lassign $slot x orientation
     place_macro -macro_name $sram -location [list $x $sram_y] -orientation $orientation -exact
+    snap_pins_to_tracks $sram $rounding
     [$block findInst $sram] setPlacementStatus FIRM
 }
 

@@ -44,6 +44,7 @@ lassign [master_size $sensor_master] sensor_width sensor_height
 set sensor_x [expr {$die_middle - $sensor_width / 2}]
 set sensor_y [expr {$spine_middle - $sensor_height / 2}]
 place_macro -macro_name $sensor -location [list $sensor_x $sensor_y] -orientation R0
+snap_pins_to_tracks $sensor {x nearest}
 set sensor_inst [$block findInst $sensor]
 $sensor_inst setPlacementStatus FIRM
 
@@ -67,7 +68,9 @@ cut_rows -halo_width_x [expr {$sensor_halo + 2 * $site_width}] -halo_width_y [ex
 # SLICES
 # Slice k takes columns 64k to 64k+63. S0 stands north-west, S1 south-west, S2
 # north-east and S3 south-east. The south slices are mirrored about x, so every
-# slice shows its pin edge to the spine in the same order.
+# slice shows its pin edge to the spine in the same order. The west column
+# moves right and the east one left, each by less than an M5 track, so that
+# the slice pins lie on the top's M5 tracks. The channels narrow by as much.
 set slices [instances_of $slice_master]
 if {[llength $slices] != 4} {
     error "expected four $slice_master instances, found [llength $slices]"
@@ -77,9 +80,11 @@ set slice_slots [list \
     [list $core_left $core_bottom MX] \
     [list $east_column $spine_top R0] \
     [list $east_column $core_bottom MX]]
-foreach slice $slices slot $slice_slots {
+set slice_rounding [list {x up} {x up} {x down} {x down}]
+foreach slice $slices slot $slice_slots rounding $slice_rounding {
     lassign $slot x y orientation
     place_macro -macro_name $slice -location [list $x $y] -orientation $orientation -exact
+    snap_pins_to_tracks $slice $rounding
     [$block findInst $slice] setPlacementStatus FIRM
 }
 
@@ -96,6 +101,7 @@ set score [instances_of $score_master]
 place_macro -macro_name $score \
     -location [list [expr {$score_centre_x - $score_width / 2}] [expr {$spine_middle - $score_height / 2}]] \
     -orientation MY
+snap_pins_to_tracks $score {x nearest y nearest}
 [$block findInst $score] setPlacementStatus FIRM
 
 lassign [master_size $regfile_master] regfile_width regfile_height
@@ -104,6 +110,8 @@ set regfile_y [expr {$spine_middle - $regfile_height / 2}]
 place_macro -macro_name [lindex $regfiles 0] \
     -location [list [expr {$regfile_centre_x - $regfile_width}] $regfile_y] -orientation R0
 place_macro -macro_name [lindex $regfiles 1] -location [list $regfile_centre_x $regfile_y] -orientation MY
+snap_pins_to_tracks [lindex $regfiles 0] {x down y nearest}
+snap_pins_to_tracks [lindex $regfiles 1] {x up y nearest}
 foreach regfile $regfiles {
     [$block findInst $regfile] setPlacementStatus FIRM
 }

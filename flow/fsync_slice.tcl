@@ -10,9 +10,10 @@ set core_sites 2890
 set core_rows 394
 set core_margin 0.54
 
-# Four window SRAMs as two facing pairs flush with the far (north) core edge,
-# one pair at each end, so that each pair shares one pin channel.
-set sram_channel 18.0
+# Four window SRAMs as two facing pairs at the far (north) core edge, one pair
+# at each end, so that each pair shares one pin channel. The channel puts the
+# facing pins 500 M4 pitches apart, so both SRAMs of a pair meet the tracks.
+set sram_channel 17.976
 set macro_halo_x 2.0
 set macro_halo_y 1.0
 

@@ -18,8 +18,5 @@ set hold_margin 10
 # Clock trunks keep to M3 and up, the leaves take any signal layer.
 set clock_layers M3-M5
 set route_adjustment 0.25
-# The SRAMs stand 24 nm off the M4 grid, so their pin rows get tracks of their
-# own: layer, direction, first and last track, pitch.
-set pin_tracks {M4 y 64.932 106.932 0.048}
 # Each threshold's rows take its own fillers.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

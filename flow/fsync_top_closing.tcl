@@ -15,9 +15,5 @@ set hold_margin 10
 # ROUTING
 set clock_layers M3-M7
 set route_adjustment 0.25
-# The slice pins stand 12 nm off the M5 grid in the west column and 36 nm off
-# in the east one, so each column's pin rows get tracks of their own: layer,
-# direction, first and last track, pitch.
-set pin_tracks {M5 x 0.552 157.632 0.048 M5 x 169.680 326.760 0.048}
 # Each threshold's rows take its own fillers.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -6,22 +6,6 @@ regexp {^(M\d+)-(M\d+)$} $signal_layers -> bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# TRACKS TO MACRO PINS
-# Some macro pins stand off the kit's tracks, where the router reaches them
-# only by jogs or not at all. A pattern of tracks through each such row of
-# pins, on their own layer and direction, gives them straight access.
-foreach {layer direction first last pitch} $pin_tracks {
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    set origin [ord::microns_to_dbu $first]
-    set step [ord::microns_to_dbu $pitch]
-    set count [expr {([ord::microns_to_dbu $last] - $origin) / $step + 1}]
-    if {$direction eq "y"} {
-        $grid addGridPatternY $origin $count $step
-    } else {
-        $grid addGridPatternX $origin $count $step
-    }
-}
-
 # GLOBAL ROUTE
 # Any overflow stops the stage here, before detailed routing.
 global_route -congestion_report_file $build/route.congestion -verbose

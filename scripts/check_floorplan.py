@@ -54,6 +54,55 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Signal pin shapes of every block macro: {macro: [(pin, layer, rect in um)]}."""
+    pins = {}
+    for path in paths:
+        macro = pin = layer = None
+        block = False
+        shapes = []
+        use = "SIGNAL"
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, block, found = words[1], False, []
+            elif macro and pin is None and words[:2] == ["CLASS", "BLOCK"]:
+                block = True
+            elif macro and words[0] == "PIN":
+                pin, use, layer, shapes = words[1], "SIGNAL", None, []
+            elif pin and words[0] == "USE":
+                use = words[1]
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT":
+                shapes.append((layer, tuple(float(value) for value in words[-4:])))
+            elif pin and words[:2] == ["END", pin]:
+                if use not in ("POWER", "GROUND"):
+                    found.extend((pin, shape_layer, rect) for shape_layer, rect in shapes)
+                pin = None
+            elif macro and words[:2] == ["END", macro]:
+                if block:
+                    pins[macro] = found
+                macro = None
+    return pins
+
+
+def read_layer_directions():
+    directions = {}
+    layer = None
+    for line in (KIT / "lef" / "asap7_tech_1x_201209.lef").read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif layer and words[:1] == ["DIRECTION"]:
+            directions[layer] = words[1]
+        elif words[:1] == ["END"]:
+            layer = None
+    return directions
+
+
 def lef_paths(level):
     paths = [KIT / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef", KIT / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef"]
     if level == "fsync_slice":
@@ -73,12 +122,14 @@ class Design:
             r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         self.die = tuple(die)
         self.components = {}
+        self.raw_locations = {}
         for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);\s*$", section(text, "COMPONENTS"), re.M):
             name, master, rest = match.groups()
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
             if place:
                 status, x, y, orient = place.groups()
                 location = (float(x) / self.units, float(y) / self.units)
+                self.raw_locations[name] = (int(x), int(y))
             else:
                 status, location, orient = "UNPLACED", None, None
             self.components[name] = {"master": master, "status": status, "location": location, "orient": orient}
@@ -87,9 +138,16 @@ class Design:
             name = chunk.split()[0]
             special = "+ SPECIAL" in chunk
             layers = re.findall(r"\+ LAYER (\w+)", chunk)
-            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", chunk)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", chunk)
             location = (float(place.group(1)) / self.units, float(place.group(2)) / self.units) if place else None
-            self.pins[name] = {"special": special, "layers": layers, "location": location}
+            shape = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", chunk)
+            self.pins[name] = {"special": special, "layers": layers, "location": location,
+                               "raw": (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None,
+                               "shape": (shape.group(1), tuple(int(value) for value in shape.groups()[1:])) if shape else None}
+        self.tracks = {}
+        for axis, start, count, step, layer in re.findall(
+                r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+) ;", text, re.M):
+            self.tracks.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
         self.layer_blockages = []
         self.placement_blockages = []
         for match in re.finditer(r"- (LAYER (\w+)|PLACEMENT)[^(]*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
@@ -259,7 +317,77 @@ def core_box(design, settings):
     return (design.die[0] + margin, design.die[1] + margin, design.die[2] - margin, design.die[3] - margin)
 
 
-def check_slice(design, settings, sizes):
+def on_track(design, layer, direction, twice_centre):
+    """True if a pin centre (in half database units) lies on a preferred-direction track of its layer."""
+    axis = "X" if direction == "VERTICAL" else "Y"
+    patterns = design.tracks.get((layer, axis))
+    if not patterns:
+        raise ValueError(f"the DEF has no {axis} tracks on {layer}")
+    for start, count, step in patterns:
+        offset = twice_centre - 2 * start
+        if offset % (2 * step) == 0 and 0 <= offset // (2 * step) < count:
+            return True
+    return False
+
+
+def placed_rect(design, name, rect, size):
+    """A macro pin rectangle (um, macro frame) in the level's database units."""
+    units = design.units
+    x0, y0, x1, y1 = (round(value * units) for value in rect)
+    width, height = (round(value * units) for value in size)
+    origin_x, origin_y = design.raw_locations[name]
+    orient = design.components[name]["orient"]
+    flips = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
+    if orient not in flips:
+        raise ValueError(f"{name} stands {orient}, which the check does not take")
+    flip_x, flip_y = flips[orient]
+    if flip_x:
+        x0, x1 = width - x1, width - x0
+    if flip_y:
+        y0, y1 = height - y1, height - y0
+    return (origin_x + x0, origin_y + y0, origin_x + x1, origin_y + y1)
+
+
+def check_pin_tracks(report, design, sizes, pins, directions):
+    """Every signal pin of each macro or block, and of the level itself, on a track of its layer."""
+    macros = sorted({component["master"] for component in design.components.values() if component["master"] in pins})
+    if not macros:
+        report.check("macro pins on tracks", False, "no macro with pins found in the design")
+    for master in macros:
+        names = sorted(name for name, component in design.components.items() if component["master"] == master)
+        total = 0
+        off = []
+        for name in names:
+            for pin, layer, rect in pins[master]:
+                total += 1
+                box = placed_rect(design, name, rect, sizes[master])
+                direction = directions[layer]
+                twice = box[0] + box[2] if direction == "VERTICAL" else box[1] + box[3]
+                if not on_track(design, layer, direction, twice):
+                    off.append(f"{name}/{pin} on {layer} at {twice / 2 / design.units:.4f} um")
+        report.check(f"pins on tracks, {master}", total and not off,
+                     f"{total - len(off)} of {total} signal pins of {len(names)} placed on a preferred track"
+                     + (f"; {off[0]} is not" if off else ""))
+    total = 0
+    off = []
+    for name, pin in design.pins.items():
+        if pin["special"]:
+            continue
+        total += 1
+        if not pin["raw"] or not pin["shape"] or pin["raw"][2] != "N":
+            off.append(f"{name} has no placed shape the check can read")
+            continue
+        x, y, _ = pin["raw"]
+        layer, (x0, y0, x1, y1) = pin["shape"]
+        direction = directions[layer]
+        twice = 2 * x + x0 + x1 if direction == "VERTICAL" else 2 * y + y0 + y1
+        if not on_track(design, layer, direction, twice):
+            off.append(f"{name} on {layer} at {twice / 2 / design.units:.4f} um")
+    report.check("pins on tracks, ports", total and not off,
+                 f"{total - len(off)} of {total} signal ports on a preferred track" + (f"; {off[0]} is not" if off else ""))
+
+
+def check_slice(design, settings, sizes, pins, directions):
     report = Report()
     core = core_box(design, settings)
 
@@ -286,8 +414,8 @@ def check_slice(design, settings, sizes):
     for name in srams:
         box = boxes[name]
         orient = design.components[name]["orient"]
-        if abs(box[3] - core[3]) > 0.01:
-            faults.append(f"{name} is not flush with the north core edge")
+        if not -0.001 < core[3] - box[3] < 0.048:
+            faults.append(f"{name} is not within one M4 pitch of the north core edge")
         if orient not in ("N", "FN"):
             faults.append(f"{name} stands {orient}")
             continue
@@ -299,7 +427,10 @@ def check_slice(design, settings, sizes):
         if facing or room < 10:
             faults.append(f"{name} turns its pins to {'a macro' if facing else 'the core edge'}")
     report.check("sram placement", len(srams) == 4 and not faults,
-                 f"{len(srams)} SRAMs, flush north, pins into channels" + (f"; {faults[0]}" if faults else ""))
+                 f"{len(srams)} SRAMs, at the north edge, pins into channels" + (f"; {faults[0]}" if faults else ""))
+
+    # PINS ON TRACKS
+    check_pin_tracks(report, design, sizes, pins, directions)
 
     # SCAN
     check_scan_flops(report, design)
@@ -314,7 +445,7 @@ def check_slice(design, settings, sizes):
     return report
 
 
-def check_top(design, settings, sizes):
+def check_top(design, settings, sizes, pins, directions):
     report = Report()
     die = design.die
 
@@ -400,6 +531,9 @@ def check_top(design, settings, sizes):
         report.check(label, names and not wrong, f"{len(names) - len(wrong)} of {len(names)} {pattern} pins in place"
                      + (f"; {wrong[0]} is not" if wrong else ""))
 
+    # PINS ON TRACKS
+    check_pin_tracks(report, design, sizes, pins, directions)
+
     # M7 SHARE
     stripes = [rect for name, rect in design.layer_blockages if name == settings["dsp_layer"]]
     full_height = all(rect[1] <= die[1] + 0.001 and rect[3] >= die[3] - 0.001 for rect in stripes)
@@ -429,10 +563,12 @@ def check_top(design, settings, sizes):
 def run_checks(level, def_path):
     settings = read_settings(level)
     sizes = read_lef_sizes(lef_paths(level))
+    pins = read_lef_pins(lef_paths(level))
+    directions = read_layer_directions()
     design = Design(Path(def_path).read_text())
     if level == "fsync_slice":
-        return check_slice(design, settings, sizes)
-    return check_top(design, settings, sizes)
+        return check_slice(design, settings, sizes, pins, directions)
+    return check_top(design, settings, sizes, pins, directions)
 
 
 # BROKEN COPIES
@@ -461,14 +597,25 @@ def break_design(kind, text):
         return re.sub(r"    - LAYER M7 RECT [^\n]*\n", "", text, count=6)
     if kind == "slice-not-mirrored":
         return re.sub(r"(- u_slice1 fsync_slice \+ \w+ \( \d+ \d+ \) )FS", r"\1N", text, count=1)
+    if kind in ("sram-off-grid", "slice-off-grid"):
+        # One manufacturing-grid step (1 nm) off the tracks.
+        master = "fakeram_256x64" if kind == "sram-off-grid" else "fsync_slice"
+        axis = 1 if kind == "sram-off-grid" else 0
+        def moved(match):
+            values = [int(match.group(2)), int(match.group(3))]
+            values[axis] += 1
+            return f"{match.group(1)}( {values[0]} {values[1]} )"
+        pattern = rf"(- \S+ {master} \+ (?:PLACED|FIXED|FIRM) )\( (\d+) (\d+) \)"
+        return re.sub(pattern, moved, text, count=1)
     if kind == "sensor-m3":
         return re.sub(r"    - LAYER M3 RECT [^\n]*\n", "", text, count=1)
     raise ValueError(kind)
 
 
 BREAKS = {
-    "fsync_slice": ["plain-flop", "pin-side", "sram-turned", "utilization", "broken-chain"],
-    "fsync_top": ["plain-flop", "broken-chain", "sensor-halo", "m7-share", "slice-not-mirrored", "sensor-m3"],
+    "fsync_slice": ["plain-flop", "pin-side", "sram-turned", "utilization", "broken-chain", "sram-off-grid"],
+    "fsync_top": ["plain-flop", "broken-chain", "sensor-halo", "m7-share", "slice-not-mirrored", "sensor-m3",
+                  "slice-off-grid"],
 }
 
 
