@@ -93,7 +93,10 @@ foreach slice $slices slot $slice_slots rounding $slice_rounding {
 # scheduler. The two syndrome register files stand back to back east of it,
 # file 0 with its pins west and file 1 with its pins east, with the decoder
 # around them. Each stands midway between the sensor and the middle of the
-# slice edges on its side, where the verdict and syndrome pins are.
+# slice edges on its side, where the verdict and syndrome pins are. Their M4
+# pins go onto the M4 tracks in y only. With x on the M4 grid too, file 0's
+# pins came within 3 nm of an M5 track, the router dropped V4 onto them, and
+# the via's M4 patch met the supply bars 48 nm inside the edge (180 markers).
 set score_centre_x [expr {($core_left + $slice_width / 2 + $die_middle) / 2}]
 set regfile_centre_x [expr {($die_middle + $east_column + $slice_width / 2) / 2}]
 lassign [master_size $score_master] score_width score_height
@@ -101,7 +104,7 @@ set score [instances_of $score_master]
 place_macro -macro_name $score \
     -location [list [expr {$score_centre_x - $score_width / 2}] [expr {$spine_middle - $score_height / 2}]] \
     -orientation MY
-snap_pins_to_tracks $score {x nearest y nearest}
+snap_pins_to_tracks $score {y nearest}
 [$block findInst $score] setPlacementStatus FIRM
 
 lassign [master_size $regfile_master] regfile_width regfile_height
@@ -110,8 +113,9 @@ set regfile_y [expr {$spine_middle - $regfile_height / 2}]
 place_macro -macro_name [lindex $regfiles 0] \
     -location [list [expr {$regfile_centre_x - $regfile_width}] $regfile_y] -orientation R0
 place_macro -macro_name [lindex $regfiles 1] -location [list $regfile_centre_x $regfile_y] -orientation MY
-snap_pins_to_tracks [lindex $regfiles 0] {x down y nearest}
-snap_pins_to_tracks [lindex $regfiles 1] {x up y nearest}
+foreach regfile $regfiles {
+    snap_pins_to_tracks $regfile {y nearest}
+}
 foreach regfile $regfiles {
     [$block findInst $regfile] setPlacementStatus FIRM
 }
