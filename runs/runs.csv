@@ -37,3 +37,7 @@ power_grid,fsync_slice,final,211.6,0,9.5,0,0,35205,5243.6,48.5,pins 0.3 um clear
 power_grid,fsync_top,final,141.1,0,7.2,0,0,21283,2488.0,83.6,slice views with the moved pins
 signoff,fsync_slice,signoff,215.5,0,8.9,0,0,32988,5178.9,48.5,SIGNOFF PASS; IR 0.35% VDD 0.30% VSS; 41.07 mW; see runs/signoff.rst
 signoff,fsync_top,signoff,142.7,0,7.2,0,0,17745,2384.8,83.6,SIGNOFF PASS; IR 1.10% VDD 1.26% VSS; sensor pins 0.49% 0.41%; 200 mW; see runs/signoff.rst
+pin_tracks,fsync_slice,final,196.1,0,6.9,0,0,35070,5226.9,48.4,SRAM pins on the M4 tracks; no extra track patterns
+pin_tracks,fsync_top,final,80.4,0,8.1,0,0,21584,2516.7,83.6,slice pins on the top's M5 tracks; channels 11.916 um
+pin_tracks,fsync_slice,signoff,209.0,0,6.9,0,0,,5162.2,,SIGNOFF PASS; IR 0.31% VDD 0.29% VSS; 40.91 mW; see runs/pin_tracks.rst
+pin_tracks,fsync_top,signoff,112.0,0,8.1,0,0,,2413.6,,SIGNOFF PASS; IR 1.10% VDD 1.26% VSS; 199.5 mW; see runs/pin_tracks.rst
