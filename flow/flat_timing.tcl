@@ -134,13 +134,21 @@ dict for {owner counts} $missing {
 set mode $::env(MODE)
 set clock_tree_built 1
 
-# OpenSTA passes no rising edge through an integrated clock gate whose test
-# enable is held at 1, as in scan shift, and leaves the registers behind it
-# untimed. The gates' test enables are held at 0 instead, so that the clock
-# passes as under a free enable. Their enable checks are then timed in shift
-# too, which can only add pessimism.
-foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
-    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+# The kit's clock gate passes the rising clock edge by its default arc, which
+# OpenSTA drops once the falling arc's condition ENA + !ENA * SE is held true.
+# With the test enable at 1, as in scan shift, the registers behind the gate
+# then see only falling edges and go untimed. The gates' test enables are held
+# at 0 instead, so that the clock passes as under a free enable. Their enable
+# checks are then timed in shift too, which can only add pessimism. The
+# check's own test leaves them to the mode.
+set test_enable $::env(FLAT_TEST_ENABLE)
+set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+if {$test_enable eq "held"} {
+    foreach gate $gates {
+        set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+    }
+} elseif {$test_enable ne "mode"} {
+    error "FLAT_TEST_ENABLE is '$test_enable', not held or mode"
 }
 read_sdc constraints/fsync_top_$mode.sdc
 
@@ -163,6 +171,72 @@ foreach clock [all_clocks] {
 
 section CHECK_SETUP
 check_setup -verbose >> $report
+
+# REGISTER CLOCKS
+# A register counts as clocked only when both edges of a clock reach its clock
+# pin. check_setup counts a pin as unclocked only when no edge at all arrives,
+# so a register that sees falling edges alone passes it.
+section REGISTERS
+note "test_enable $test_enable gates [llength $gates]"
+set macro_masters [list $sram_master $score_master $regfile_master $sensor_master]
+set tally [dict create]
+foreach owner [dict keys $owners] {
+    dict set tally $owner {flops 0 latches 0 macros 0 clock_pins 0 unclocked 0 no_clock 0 no_rise 0 no_fall 0}
+}
+
+proc owner_of {name} {
+    global tally
+    set owner top
+    regexp {^([^/]+)/} $name -> owner
+    return [expr {[dict exists $tally $owner] ? $owner : "top"}]
+}
+
+proc arrives {pin property} {
+    set value [get_property $pin $property]
+    return [expr {[string is double -strict $value] && abs($value) < 1e30}]
+}
+
+foreach cell [all_registers -cells -edge_triggered] {
+    set kind [expr {[get_property $cell ref_name] in $macro_masters ? "macros" : "flops"}]
+    dict with tally [owner_of [get_full_name $cell]] {
+        incr $kind
+    }
+}
+foreach cell [all_registers -cells -level_sensitive] {
+    dict with tally [owner_of [get_full_name $cell]] {
+        incr latches
+    }
+}
+
+set listed 0
+foreach pin [all_registers -clock_pins] {
+    set missing {}
+    if {[llength [get_property $pin clocks]] == 0} {
+        lappend missing clock
+    }
+    if {![arrives $pin arrival_max_rise]} {
+        lappend missing rise
+    }
+    if {![arrives $pin arrival_max_fall]} {
+        lappend missing fall
+    }
+    dict with tally [owner_of [get_full_name $pin]] {
+        incr clock_pins
+        if {[llength $missing]} {
+            incr unclocked
+        }
+        foreach item $missing {
+            incr no_$item
+        }
+    }
+    if {[llength $missing] && $listed < 10} {
+        note "unclocked [get_full_name $pin] missing [join $missing ,]"
+        incr listed
+    }
+}
+dict for {owner counts} $tally {
+    note "owner $owner [join $counts]"
+}
 
 # SUMMARY
 section SUMMARY

@@ -8,6 +8,7 @@ import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from functools import lru_cache
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -20,6 +21,8 @@ SLICE_NETLIST = ROOT / "build" / "fsync_slice" / "final.v"
 TOP_SPEF = ROOT / "build" / "fsync_top" / "final.spef"
 SLICE_SPEF = ROOT / "build" / "fsync_slice" / "final.spef"
 SLICES = [f"u_slice{index}" for index in range(4)]
+TOP_MODULE = "fsync_top"
+SLICE_MODULE = "fsync_slice"
 CORNERS = ["SS", "FF"]
 MODES = ["func", "shift"]
 
@@ -29,11 +32,16 @@ TYPICAL_ONLY = ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"]
 
 DEFAULT_TOOL = "sta -no_init -no_splash -exit -threads 1"
 TIMEOUT_S = 3600
-SECTIONS = ["LINK", "PARASITICS", "CLOCKS", "CHECK_SETUP", "SUMMARY", "SETUP", "HOLD", "BOUNDARY",
+SECTIONS = ["LINK", "PARASITICS", "CLOCKS", "CHECK_SETUP", "REGISTERS", "SUMMARY", "SETUP", "HOLD", "BOUNDARY",
             "INTO_SLICE_SETUP", "INTO_SLICE_HOLD", "OUT_OF_SLICE_SETUP", "OUT_OF_SLICE_HOLD",
             "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
 CROSSINGS = [("into_slice", "INTO_SLICE"), ("out_of_slice", "OUT_OF_SLICE")]
 NUMBER = r"-?\d+(?:\.\d+)?"
+
+# Flip-flops and latches of the kit, scan flops included, by cell name
+REGISTER_CELL = re.compile(r"(?:DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+")
+INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(")
+CLOCK_FIELDS = ("flops", "latches", "macros", "clock_pins", "unclocked", "no_clock", "no_rise", "no_fall")
 
 
 class ParseError(Exception):
@@ -42,7 +50,8 @@ class ParseError(Exception):
 
 # SESSIONS
 class Session:
-    def __init__(self, name, corner, mode, folder, netlists=None, top_spef=TOP_SPEF, slice_spefs=None, period=None):
+    def __init__(self, name, corner, mode, folder, netlists=None, top_spef=TOP_SPEF, slice_spefs=None, period=None,
+                 test_enable="held"):
         self.name = name
         self.corner = corner
         self.mode = mode
@@ -51,6 +60,7 @@ class Session:
         self.top_spef = top_spef
         self.slice_spefs = slice_spefs if slice_spefs is not None else {instance: SLICE_SPEF for instance in SLICES}
         self.period = period
+        self.test_enable = test_enable
         self.returncode = None
         self.seconds = 0.0
         self.problem = None
@@ -68,6 +78,7 @@ class Session:
             "FLAT_TOP_SPEF": str(self.top_spef),
             "FLAT_SLICE_SPEFS": " ".join(f"{name} {path}" for name, path in self.slice_spefs.items()),
             "FLAT_PERIOD": "" if self.period is None else str(self.period),
+            "FLAT_TEST_ENABLE": self.test_enable,
         })
         return environment
 
@@ -199,11 +210,36 @@ def parse_single(lines, section, pattern):
     return tuple(int(value) for value in found[0][1])
 
 
+def parse_registers(lines):
+    registers = {"test_enable": None, "owners": {}, "examples": []}
+    owner_pattern = r"owner (\S+) " + " ".join(rf"{field} (\d+)" for field in CLOCK_FIELDS)
+    for key, groups in parse_lines(lines, {
+            "test_enable": r"test_enable (held|mode) gates (\d+)",
+            "owner": owner_pattern,
+            "unclocked": r"unclocked (\S+) missing ((?:clock|rise|fall)(?:,(?:clock|rise|fall))*)"}, "REGISTERS"):
+        if key == "test_enable":
+            if registers["test_enable"] is not None:
+                raise ParseError("REGISTERS gives the test enables twice")
+            registers["test_enable"] = (groups[0], int(groups[1]))
+        elif key == "owner":
+            if groups[0] in registers["owners"]:
+                raise ParseError(f"REGISTERS counts {groups[0]} twice")
+            registers["owners"][groups[0]] = dict(zip(CLOCK_FIELDS, (int(value) for value in groups[1:])))
+        else:
+            registers["examples"].append(f"{groups[0]} ({groups[1]})")
+    if registers["test_enable"] is None:
+        raise ParseError("REGISTERS does not say how the test enables are set")
+    if not registers["owners"]:
+        raise ParseError("REGISTERS counts no owner")
+    return registers
+
+
 PARSERS = {
     "LINK": ("link", parse_link),
     "PARASITICS": ("parasitics", parse_parasitics),
     "CLOCKS": ("clocks", parse_clocks),
     "CHECK_SETUP": ("check_setup", lambda lines: [line.strip() for line in lines if line.strip()]),
+    "REGISTERS": ("registers", parse_registers),
     "SUMMARY": ("summary", parse_summary),
     "BOUNDARY": ("boundary", lambda lines: parse_single(lines, "BOUNDARY", r"pins input (\d+) output (\d+)")),
     "MACROS": ("macros", lambda lines: parse_single(lines, "MACROS", r"macros (\d+)")[0]),
@@ -238,6 +274,33 @@ def clock_period(mode):
     if not match:
         raise ParseError(f"constraints/fsync_top_{mode}.sdc creates no clock clk")
     return float(match.group(1))
+
+
+# NETLIST REGISTERS
+@lru_cache(maxsize=None)
+def netlist_registers(path):
+    """Counts the flops and latches of each module in a netlist."""
+    modules = {}
+    module = None
+    with open(path) as netlist:
+        for line in netlist:
+            if line.startswith("module "):
+                module = line.split()[1].split("(")[0]
+                modules[module] = 0
+                continue
+            match = INSTANCE.match(line)
+            if module is not None and match and REGISTER_CELL.fullmatch(match.group(1)):
+                modules[module] += 1
+    return modules
+
+
+def expected_registers(session):
+    """Flops and latches that the session's netlists hold, by owner, or None where a module is missing."""
+    modules = {}
+    for path in session.netlists:
+        modules.update(netlist_registers(str(path)))
+    slice_count = modules.get(SLICE_MODULE)
+    return {"top": modules.get(TOP_MODULE), **{name: slice_count for name in SLICES}}
 
 
 # JUDGEMENT
@@ -315,6 +378,11 @@ def judge(session):
         failures.append(("constraints", f"check_setup: {report['check_setup'][0]}"
                                         + (f" and {len(report['check_setup']) - 1} more lines" if len(report['check_setup']) > 1 else "")))
 
+    # REGISTER CLOCKS
+    registers = report.get("registers")
+    if registers:
+        failures += judge_clocking(session, registers, report.get("check_setup", []), figures)
+
     # SLACK
     summary = report.get("summary")
     if summary:
@@ -374,6 +442,66 @@ def judge(session):
     return failures, figures
 
 
+def judge_clocking(session, registers, check_setup, figures):
+    """Every register clock pin of the top and of each slice must see both edges of a clock."""
+    failures = []
+    owners = registers["owners"]
+    state, gates = registers["test_enable"]
+    if state != session.test_enable:
+        failures.append(("clocking", f"the clock gates' test enables are {state}, expected {session.test_enable}"))
+    if gates == 0:
+        failures.append(("clocking", "no clock gate found"))
+    absent = [owner for owner in ["top"] + SLICES if owner not in owners]
+    if absent:
+        failures.append(("parse", f"REGISTERS lacks {', '.join(absent)}"))
+
+    totals = {field: sum(counts[field] for counts in owners.values()) for field in CLOCK_FIELDS}
+    checked = totals["flops"] + totals["latches"]
+    figures["registers"] = str(checked)
+    figures["flops"] = str(totals["flops"])
+    figures["latches"] = str(totals["latches"])
+    figures["macros"] = str(totals["macros"])
+    figures["register_clock_pins"] = str(totals["clock_pins"])
+    figures["unclocked_pins"] = str(totals["unclocked"])
+    if checked == 0:
+        failures.append(("registers", "the timer finds no flop or latch"))
+
+    # Counts that cannot hold together mean a report that was misread.
+    for owner, counts in owners.items():
+        if counts["clock_pins"] < counts["flops"] + counts["latches"] + counts["macros"]:
+            failures.append(("parse", f"{owner} has {counts['clock_pins']} register clock pins for "
+                                      f"{counts['flops'] + counts['latches'] + counts['macros']} registers"))
+        if not max(counts["no_clock"], counts["no_rise"], counts["no_fall"]) <= counts["unclocked"] <= counts["clock_pins"]:
+            failures.append(("parse", f"{owner} counts {counts['unclocked']} unclocked pins, which its parts contradict"))
+
+    # The timer's own count of pins that no clock reaches must agree.
+    timer_count = 0
+    for line in check_setup:
+        match = re.fullmatch(r"Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.", line)
+        if match:
+            timer_count += int(match.group(1))
+    if timer_count != totals["no_clock"]:
+        failures.append(("parse", f"check_setup finds {timer_count} unclocked register pins, REGISTERS {totals['no_clock']}"))
+
+    faults = [f"{owner} {counts['unclocked']} of {counts['clock_pins']} (no clock {counts['no_clock']}, "
+              f"no rising edge {counts['no_rise']}, no falling edge {counts['no_fall']})"
+              for owner, counts in owners.items() if counts["unclocked"]]
+    if faults:
+        example = f"; first {registers['examples'][0]}" if registers["examples"] else ""
+        failures.append(("clocking", f"register clock pins without both clock edges: {'; '.join(faults)}{example}"))
+
+    expected = expected_registers(session)
+    figures["netlist_registers"] = str(sum(count for count in expected.values() if count is not None))
+    for owner, count in expected.items():
+        counts = owners.get(owner)
+        if count is None:
+            failures.append(("registers", f"no netlist holds the module of {owner}"))
+        elif counts is not None and counts["flops"] + counts["latches"] != count:
+            failures.append(("registers", f"{owner}: the timer checked {counts['flops'] + counts['latches']} flops "
+                                          f"and latches, its netlist holds {count}"))
+    return failures
+
+
 def view(path):
     return "estimate:" + ",".join(path["macros"]) if path["macros"] else "corner"
 
@@ -389,6 +517,9 @@ def summary_line(session, failures, figures):
     for key in [crossing for crossing, _ in CROSSINGS] + ["macro"]:
         if f"{key}_setup_ps" in figures and f"{key}_hold_ps" in figures:
             text += f"; {key.replace('_', ' ')} {figures[f'{key}_setup_ps']}/{figures[f'{key}_hold_ps']}"
+    if "registers" in figures:
+        text += (f"; {figures['registers']} flops and latches and {figures['macros']} macros, "
+                 f"{figures['unclocked_pins']} of {figures['register_clock_pins']} clock pins unclocked")
     text += f"; {figures['run_s']} s"
     for kind, detail in failures:
         text += f"\n    {kind}: {detail}"
@@ -437,6 +568,18 @@ def cut_spef(source, target):
     target.write_text("".join(lines[:starts[len(starts) // 2]]))
 
 
+def open_clock_pin(source, target):
+    """Leaves the clock pin of the netlist's first flop unconnected, as of a lost clock tree branch."""
+    lines = source.read_text().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if match and REGISTER_CELL.fullmatch(match.group(1)) and re.search(r"\.CLK\([^)]+\)", line):
+            lines[index] = re.sub(r"\.CLK\([^)]+\)", ".CLK()", line, count=1)
+            target.write_text("".join(lines))
+            return
+    raise ParseError(f"{source} holds no flop with its clock pin on the instance line")
+
+
 def self_test(tool, jobs):
     broken = AREA / "broken"
     broken.mkdir(parents=True, exist_ok=True)
@@ -446,6 +589,8 @@ def self_test(tool, jobs):
             return 1
     cut = broken / "slice_half.spef"
     cut_spef(SLICE_SPEF, cut)
+    unclocked_netlist = broken / "top_clock_open.v"
+    open_clock_pin(TOP_NETLIST, unclocked_netlist)
     spefs = {instance: SLICE_SPEF for instance in SLICES}
     intact = Session("intact", "SS", "func", broken / "intact")
     cases = [
@@ -457,6 +602,10 @@ def self_test(tool, jobs):
         ("spef-cut", {"annotation"}, Session("spef cut", "FF", "func", broken / "spef_cut",
                                              slice_spefs={**spefs, "u_slice1": cut})),
         ("unlinked", {"link"}, Session("unlinked", "SS", "shift", broken / "unlinked", netlists=[TOP_NETLIST])),
+        ("test-enable-high", {"clocking"}, Session("test enable high", "SS", "shift", broken / "test_enable_high",
+                                                   test_enable="mode")),
+        ("clock-pin-open", {"clocking"}, Session("clock pin open", "FF", "func", broken / "clock_pin_open",
+                                                 netlists=[SLICE_NETLIST, unclocked_netlist])),
     ]
     run_all([intact] + [session for _, _, session in cases], tool, jobs)
 
