@@ -91,10 +91,12 @@ top: place-top
 
 # SLICE VIEWS
 # The abstract and one timing model a corner of the routed slice, each from a
-# session of its own, for the top.
+# session of its own, for the top, and its constraints by mode.
 CORNERS = SS TT FF
+MODES = func shift
 .PHONY: views-slice
-views-slice: $(SLICE_VIEWS)/fsync_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib)
+views-slice: $(SLICE_VIEWS)/fsync_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib) \
+             $(foreach mode,$(MODES),$(SLICE_VIEWS)/fsync_slice_$(mode).sdc)
 
 build/fsync_slice/views.sum: FORCE build/fsync_slice/final.odb
 	$(call stamp,build/fsync_slice/final.odb $(call level_constraints,fsync_slice) $(FLOW_COMMON) flow/fsync_slice.tcl flow/routed_views.tcl,$(PNR_VERSION),$(THREADS))
@@ -107,6 +109,11 @@ $(SLICE_VIEWS)/fsync_slice.lef: build/fsync_slice/views.sum
 $(SLICE_VIEWS)/fsync_slice_%.lib: build/fsync_slice/views.sum
 	@mkdir -p $(@D)
 	LEVEL=fsync_slice BUILD=build/fsync_slice VIEW=timing CORNER=$* $(PNR) flow/routed_views.tcl > build/fsync_slice/views_$*.log 2>&1 \
+	    || { tail -25 build/fsync_slice/views_$*.log; exit 1; }
+
+$(SLICE_VIEWS)/fsync_slice_%.sdc: build/fsync_slice/views.sum
+	@mkdir -p $(@D)
+	LEVEL=fsync_slice BUILD=build/fsync_slice VIEW=sdc MODE=$* $(PNR) flow/routed_views.tcl > build/fsync_slice/views_$*.log 2>&1 \
 	    || { tail -25 build/fsync_slice/views_$*.log; exit 1; }
 
 # CLOSING STAGES
@@ -163,6 +170,57 @@ TOP_CORNER_LIBS = $(TOP_MACRO_LIBS) views/thermal_droop_sensor_ff.lib $(SLICE_VI
 $(eval $(call closing_rules,fsync_slice,slice,$(SLICE_CORNER_LIBS),$(KIT_GDS),$(SLICE_MACRO_LEFS),))
 $(eval $(call closing_rules,fsync_top,top,$(TOP_CORNER_LIBS),$(KIT_GDS) build/fsync_slice/final.gds,$(TOP_MACRO_LEFS),build/fsync_slice/final.gds))
 
+# TOP VIEWS
+# The top's abstract, with the DSP's M7 tracks open, one timing model a
+# corner, each from a session of its own, and its constraints by mode.
+TOP_VIEWS = build/fsync_top/views
+TOP_VIEW_LIBS = $(KIT)/lib/NLDM/fakeram7_256x32.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
+                $(foreach corner,ss tt ff,views/thermal_droop_sensor_$(corner).lib) \
+                $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib)
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/fsync_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fsync_top_$(corner).lib) \
+           $(foreach mode,$(MODES),$(TOP_VIEWS)/fsync_top_$(mode).sdc)
+
+$(TOP_VIEWS)/views.sum: FORCE build/fsync_top/final.odb $(TOP_VIEW_LIBS)
+	$(call stamp,build/fsync_top/final.odb build/fsync_top/final.spef $(TOP_VIEW_LIBS) $(call level_constraints,fsync_top) $(FLOW_COMMON) flow/fsync_top.tcl flow/floorplan_top.tcl flow/routed_views.tcl scripts/top_abstract.py,$(PNR_VERSION),$(THREADS))
+
+$(TOP_VIEWS)/fsync_top.lef: $(TOP_VIEWS)/views.sum
+	@mkdir -p $(@D)
+	LEVEL=fsync_top BUILD=build/fsync_top VIEW=abstract PYTHON_EXE=$(PYTHON) $(PNR) flow/routed_views.tcl > $(TOP_VIEWS)/views_abstract.log 2>&1 \
+	    || { tail -25 $(TOP_VIEWS)/views_abstract.log; exit 1; }
+
+$(TOP_VIEWS)/fsync_top_%.lib: $(TOP_VIEWS)/views.sum
+	@mkdir -p $(@D)
+	LEVEL=fsync_top BUILD=build/fsync_top VIEW=timing CORNER=$* $(PNR) flow/routed_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
+	    || { tail -25 $(TOP_VIEWS)/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/fsync_top_%.sdc: $(TOP_VIEWS)/views.sum
+	@mkdir -p $(@D)
+	LEVEL=fsync_top BUILD=build/fsync_top VIEW=sdc MODE=$* $(PNR) flow/routed_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
+	    || { tail -25 $(TOP_VIEWS)/views_$*.log; exit 1; }
+
+# TOP ABSTRACT
+# The top's LEF against the DSP's stripe rule and the routed layout. The
+# second target breaks copies of the LEF and DEF on purpose and passes only if
+# the check fails on each of them.
+.PHONY: top-abstract top-abstract-fails
+top-abstract: $(TOP_VIEWS)/fsync_top.lef build/fsync_top/final.def
+	$(PYTHON) scripts/top_abstract.py check
+
+top-abstract-fails: $(TOP_VIEWS)/fsync_top.lef build/fsync_top/final.def
+	$(PYTHON) scripts/top_abstract.py --self-test
+
+# PORT ARCS
+# The port arcs of the top's timing models against the top budgets. The
+# second target breaks copies of the slow model on purpose and passes only if
+# the check fails on each of them.
+.PHONY: port-arcs port-arcs-fails
+port-arcs: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fsync_top_$(corner).lib) build/fsync_top/final.v
+	$(PYTHON) scripts/port_arcs.py
+
+port-arcs-fails: $(TOP_VIEWS)/fsync_top_SS.lib build/fsync_top/final.v
+	$(PYTHON) scripts/port_arcs.py --self-test
+
 # PICTURES
 # doc/layout.png is the README's small picture of the routed top.
 .PHONY: picture
@@ -181,9 +239,10 @@ signoff: build/fsync_slice/final.gds build/fsync_top/final.gds
 	signoff run -j $(THREADS) signoff/fsync_slice.toml; slice=$$?; \
 	signoff run -j $(THREADS) signoff/fsync_top.toml; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
-	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
+	$(MAKE) handoff; handoff=$$?; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
 
-own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan
+own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan top-abstract port-arcs
 
 # IR ESTIMATE
 # The power grid of a level solved with only its macros drawing current,
@@ -249,22 +308,20 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 	$(PYTHON) scripts/flat_timing.py --self-test --jobs 4
 
 # HAND-OFF
-# GDS, netlist and SPEF of both levels, the slice's LEF and Liberty by corner,
-# its pin order, the constraints by mode, and the sensor's views.
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
-	@mkdir -p $(HANDOFF)
-	cp build/fsync_slice/final.gds $(HANDOFF)/fsync_slice.gds
-	cp build/fsync_top/final.gds $(HANDOFF)/fsync_top.gds
-	cp build/fsync_slice/final.v $(HANDOFF)/fsync_slice.v
-	cp build/fsync_top/final.v $(HANDOFF)/fsync_top.v
-	cp build/fsync_slice/final.spef $(HANDOFF)/fsync_slice.spef
-	cp build/fsync_top/final.spef $(HANDOFF)/fsync_top.spef
-	cp $(SLICE_VIEWS)/fsync_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib) $(HANDOFF)/
-	cp constraints/*.sdc views/thermal_droop_sensor* $(HANDOFF)/
-	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def $(HANDOFF)/fsync_slice_pins.csv
-	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def $(HANDOFF)/fsync_top_pins.csv
+# Every view of both levels and the sensor from one run, listed with its
+# level, corner or mode and what made it in build/handoff/README.rst, after
+# sign-off, whose verdicts it states. The second target gives it incomplete
+# hand-offs, each of which must fail.
+HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds build/sensor/thermal_droop_sensor.gds doc/integration.rst
+.PHONY: handoff handoff-fails
+handoff: views-slice views-top $(HANDOFF_VIEWS)
+	@mkdir -p build/handoff_work
+	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def build/handoff_work/fsync_slice_pins.csv
+	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def build/handoff_work/fsync_top_pins.csv
+	$(PYTHON) scripts/handoff.py --out build/handoff
+
+handoff-fails:
+	$(PYTHON) scripts/handoff.py --self-test
 
 # EQUIVALENCE
 # The placed slice netlist, scan chains stitched, against the RTL.
