@@ -125,8 +125,10 @@ CLOSING_COMMON = flow/settings.tcl flow/open_corners.tcl flow/report.tcl
 KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
-# The kit has no layout of its fake memories, and the sensor is a black box.
-GDS_EMPTY = fakeram.*|fakeregfile.*|thermal_droop_sensor
+# The kit has no layout of its fake memories. The sensor is drawn as its
+# abstract, made from its LEF by scripts/sensor_gds.py.
+GDS_EMPTY = fakeram.*|fakeregfile.*
+SENSOR_GDS = build/sensor/thermal_droop_sensor.gds
 
 define closing_rules
 .PHONY: cts-$(2) route-$(2) final-$(2)
@@ -168,7 +170,20 @@ endef
 SLICE_CORNER_LIBS = $(SLICE_MACRO_LIBS)
 TOP_CORNER_LIBS = $(TOP_MACRO_LIBS) views/thermal_droop_sensor_ff.lib $(SLICE_VIEWS)/fsync_slice_FF.lib
 $(eval $(call closing_rules,fsync_slice,slice,$(SLICE_CORNER_LIBS),$(KIT_GDS),$(SLICE_MACRO_LEFS),))
-$(eval $(call closing_rules,fsync_top,top,$(TOP_CORNER_LIBS),$(KIT_GDS) build/fsync_slice/final.gds,$(TOP_MACRO_LEFS),build/fsync_slice/final.gds))
+$(eval $(call closing_rules,fsync_top,top,$(TOP_CORNER_LIBS),$(KIT_GDS) build/fsync_slice/final.gds $(SENSOR_GDS),$(TOP_MACRO_LEFS),build/fsync_slice/final.gds $(SENSOR_GDS)))
+
+# SENSOR ABSTRACT
+# Boundary, pins and pin labels of the droop sensor, drawn from its LEF for
+# the top's GDS. The second target breaks copies of the LEF and the layer map
+# on purpose and passes only if the script fails on each of them.
+.PHONY: sensor-gds sensor-gds-fails
+sensor-gds: $(SENSOR_GDS)
+
+$(SENSOR_GDS): views/thermal_droop_sensor.lef scripts/sensor_gds.py
+	$(PYTHON) scripts/sensor_gds.py --lef views/thermal_droop_sensor.lef --out $@
+
+sensor-gds-fails: views/thermal_droop_sensor.lef scripts/sensor_gds.py
+	$(PYTHON) scripts/sensor_gds.py --self-test
 
 # TOP VIEWS
 # The top's abstract, with the DSP's M7 tracks open, one timing model a
@@ -312,7 +327,7 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 # level, corner or mode and what made it in build/handoff/README.rst, after
 # sign-off, whose verdicts it states. The second target gives it incomplete
 # hand-offs, each of which must fail.
-HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds build/sensor/thermal_droop_sensor.gds doc/integration.rst
+HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds $(SENSOR_GDS) doc/integration.rst
 .PHONY: handoff handoff-fails
 handoff: views-slice views-top $(HANDOFF_VIEWS)
 	@mkdir -p build/handoff_work

@@ -6,8 +6,7 @@ import klayout.db as db
 
 # The DEF, the LEF files and the layer map make the layout, and every cell
 # takes its drawn view from the GDS files. Cells that match the allowed pattern
-# may stay empty: the kit ships no layout for its fake memories, and the sensor
-# is a black box.
+# may stay empty: the kit ships no layout for its fake memories.
 design, def_path, out_path, allowed = sys.argv[1:5]
 lef_paths = os.environ["GDS_LEFS"].split()
 gds_paths = os.environ["GDS_CELLS"].split()
