@@ -1,0 +1,274 @@
+Integration notes
+=================
+
+``fsync_top`` is a hard block of 327.348 x 261.9 um (1.2499:1) that the DSP
+places four times, once for each FEC stream. Each copy holds four placements
+of the column slice, the spine between them and the thermal and droop sensor.
+It routes signals on M2 to M7 and its supply up to M9. The ports are
+specified in :doc:`interface`, and ``make handoff`` gathers the views.
+Measured figures come from the whole sign-off of both levels
+(``runs/signoff.rst``) and the own checks on the same layouts
+(``runs/own_checks.rst``), and geometry from ``flow/floorplan_top.tcl``,
+``flow/pdn_top.tcl`` and the floorplan check (``make check-floorplan``).
+
+Outline and pins
+----------------
+
+Every signal pin is 0.024 um wide and reaches 0.5 um in from its edge.
+Rows enter and leave within the spine (y = 108.0 to 153.9 um), the control
+ports face the channels between the slices, and ``fsync_top_pins.csv`` of
+the hand-off gives the order.
+
+=====  ============================================  =====  =======================  ====
+edge   ports                                         layer  span (um)                pins
+=====  ============================================  =====  =======================  ====
+west   rx_data, rx_valid                             M4     y = 109.068 to 152.796   257
+east   tx_data, tx_valid, tx_block_start, tx_lock    M4     y = 109.068 to 152.796   259
+north  cfg_in_data, cfg_in_valid, cfg_in_ready,      M5     x = 158.748 to 168.588   68
+       cfg_out_data, cfg_out_valid, cfg_out_ready
+south  clk, rst_n, sensor_rst_n, test_mode,          M5     x = 158.940 to 168.444   21
+       scan_en, scan_in, scan_out
+=====  ============================================  =====  =======================  ====
+
+Placement grid and orientation
+------------------------------
+
+All 605 signal pins lie on the kit's tracks counted from our origin
+(floorplan check), the M4 pins at y = 0.012 + k x 0.048 um and the M5 pins at
+x = 0.012 + k x 0.048 um. The M7 windows left to the DSP hold the kit's M7
+tracks from our origin (x = 0.016 + k x 0.064 um), and our own M7 wires use
+the tracks one pitch outside them. The DSP's tracks, laid from its origin
+with the kit's offsets, must therefore meet ours, or its M7 wires come closer
+to ours than the 0.032 um spacing.
+
+The outline is no whole number of pitches (327.348 um is 6,819.75 M5 and
+5,114.81 M7 pitches, 261.9 um is 5,456.25 M4 pitches), so a mirror moves the
+pins off the pitch and the origin must make up for it. The origin is the
+lower-left corner of the placed outline, as DEF gives it, and 0.192 um is the
+least common multiple of the M5 and M7 pitches.
+
+===========  =============================  =============================  ===============
+orientation  origin x (um)                  origin y (um)                  on track
+===========  =============================  =============================  ===============
+R0 (N)       multiple of 0.192              multiple of 0.048              pins and M7
+MX (FS)      multiple of 0.192              0.012 + multiple of 0.048      pins and M7
+MY (FN)      none                                                          no
+R180 (S)     none                                                          no
+===========  =============================  =============================  ===============
+
+In MY the M5 pins need x = 0.036 um and the M7 windows x = 0.044 um modulo
+their pitches, which no x meets, and R180 has the same conflict. MX swaps the
+north and south edges. We checked the table on the pins and windows of
+``fsync_top.lef`` at every origin on the 1 nm grid.
+
+M7 tracks of the DSP
+--------------------
+
+The floorplan blocks one third of the M7 tracks for the DSP over the full
+height, before any of our routing, 50 tracks in every 150 (3.2 um in every
+9.6 um). The first window holds the tracks at x = 0.016 to 3.152 um (our
+blockage x = 0 to 3.184 um, y = 0 to 261.9 um), and window i is shifted by
+i x 9.6 um. There are 35 windows. The last is cut by the east edge to 15
+tracks (x = 326.416 to 327.312 um), which makes 1,715 of the 5,115 M7 tracks
+(33.5%, floorplan check). Our M7 supply straps run in pairs between the
+windows, VSS at x = 5.38 to 5.924 um and VDD at 7.924 to 8.468 um in each
+period, at least 1.1 um clear of them.
+
+``fsync_top.lef`` obstructs M7 between the windows with 34 full-height
+rectangles (x = 3.2 to 9.568 um in the first period, DESIGNRULEWIDTH
+0.032). We checked it track by track against the kit's M7 spacing of
+0.032 um. Exactly the 1,715 window tracks stay open. M1 to M6, M8 and M9 are
+obstructed over the whole outline, pins aside.
+
+Power
+-----
+
+The supply pins are the M9 straps of the top's mesh, 1.6 um wide over the
+height of the core (y = 0.531 to 261.369 um), crossed by M8 straps of the
+same width. Centres are from the final layout and the LEF.
+
+=====  =====  ==========  ===================================  ======
+net    layer  direction   centres (um)                         straps
+=====  =====  ==========  ===================================  ======
+VSS    M9     vertical    x = 2.94 + k x 9.6, up to 319.74     34
+VDD    M9     vertical    x = 7.74 + k x 9.6, up to 324.54     34
+VSS    M8     horizontal  y = 3.24 + k x 10.8, up to 251.64    24
+VDD    M8     horizontal  y = 8.64 + k x 10.8, up to 257.04    24
+=====  =====  ==========  ===================================  ======
+
+M9 is obstructed apart from these pins, so the DSP's grid lands on them from
+above through V9. Sign-off fed each net over all of its M9 pin shapes along
+their full length, so our drop figures hold only when the DSP reaches all 34
+straps of each net along their length.
+
+The static IR budget of 2.5% a rail is shared between the levels, since their
+drops add. The figures are at SS with the 0.63 V supply and the workload's
+200 mW for one copy, of which each slice draws 41.07 mW.
+
+=====================================  =====  ====================  =============================
+share                                  limit  measured              run
+=====================================  =====  ====================  =============================
+inside a slice                         0.75%  VDD 0.35%, VSS 0.30%  slice sign-off ``ir``
+top, from the M9 pins                  1.75%  VDD 1.10%, VSS 1.26%  top sign-off ``ir``
+sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make sensor-ir``
+=====================================  =====  ====================  =============================
+
+The slice and top shares are ``ir_drop_pct`` in
+``signoff/fsync_slice.limits.toml`` and ``signoff/fsync_top.limits.toml``, and
+the sensor's limit stands in ``scripts/sensor_ir.py``. The top's worst drop is
+6.91 mV on VDD and 7.96 mV on VSS, both at the register file
+``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/signoff.rst``).
+The two shares spend the whole 2.5% from our M9 pins down to the cells, so
+any static drop in the DSP's grid above our pins is outside this budget and
+must come out of the DSP's own.
+
+Clock
+-----
+
+clk enters on the south edge on M5 at x = 163.692 um, the middle of the south
+channel. Our tree starts there with a BUFx16f root and reaches the top's
+registers, the memories and the four slice clock pins, behind which each
+slice has its own tree. The sensor clock is made inside, by a clock gate open
+one cycle in eight.
+
+=======================================  =========  =========  =====================================
+figure                                   SS (ps)    FF (ps)    source
+=======================================  =========  =========  =====================================
+clk pin, min and max clock tree path     294, 339   172, 210   ``fsync_top_SS.lib`` and ``_FF.lib``
+                                                               (``make views-top``), sharp edge
+mean arrival at the top's registers      333        193        sign-off figures
+                                                               ``clock_arrival_clk_func_*``
+top's registers, early and late          303, 361   174, 209   OpenSTA, see below
+slice registers, early and late          324, 367   196, 223   OpenSTA and the slice model
+=======================================  =========  =========  =====================================
+
+The model's tables rise by 3 to 6 ps at a 20 ps edge. We measured the last
+two rows with OpenSTA on the sign-off netlist and SPEF
+(``build/fsync_top/final.v`` and ``final.spef``), with the functional
+constraints, propagated clocks, 5% OCV and clk driven by a BUFx4. A slice
+register adds the slice model's min or max clock tree path at the slew at its
+clk pin. The model was written from the router's own extraction at a sharp
+edge, the measurement from the sign-off SPEF with the BUFx4's edge.
+
+The port budgets count from the mean arrival at our registers (333 ps at SS,
+193 ps at FF), and the DSP's registers that face our ports should see their
+edge at that time. Any offset between the two comes out of the budgets.
+
+Resets
+------
+
+Both resets are active low and synchronous to clk, and clk must run while
+they are low. There is no asynchronous reset in the block.
+
+============  ==============  ==============================================================
+reset         least length    what it does alone
+============  ==============  ==============================================================
+rst_n         4 cycles        resets the clk domain. The search restarts at row 0, pending
+                              packets are dropped and tx_lock falls. The sensor interface
+                              stays in reset until 64 cycles after rst_n ends.
+sensor_rst_n  64 cycles       resets the sensor interface only. A conversion in flight is
+                              dropped and starts are refused. Rows, lock and packets go on.
+============  ==============  ==============================================================
+
+The resets need no order. rst_n alone brings up the whole block, and
+sensor_rst_n serves to reset the sensor interface alone. Both may also be
+asserted and released together, as the bench does at their least lengths at
+84 offsets across a sensor transfer (:doc:`design_review`). A row with
+rx_valid at the first edge that samples rst_n high is row 0, and cfg_in_ready
+rises just after that edge.
+
+Scan and test controls
+----------------------
+
+=====  =========  =======  ========================
+mode   test_mode  scan_en  clk period
+=====  =========  =======  ========================
+func   0          0        888.88 ps (1.125 GHz)
+shift  1          1        5 ns (200 MHz)
+=====  =========  =======  ========================
+
+scan_en is the test enable of every clock gate, so in shift every gate is
+open and the sensor clock is clk itself. In capture the tester holds
+test_mode at 1 and drops scan_en. With test_mode at 1 the flops that capture
+the sensor's outputs reach the logic through test multiplexers, which keeps
+each of them observable. The constraints time func and shift only.
+
+Chain n = 2k + j runs from scan_in[n] through one eighth of the top's flops
+(the west four chains serve S0 and S1), then the lockup latch
+``scan_lockup_n``, then chain j of slice k, whose last flop drives
+scan_out[n]. The
+latch (DLLx1) is open while clk is low, so the slice's later clock cannot
+race the last top bit. Every scan flop is an SDFH with only a QN output, and
+a chain inverts at every flop.
+
+==========  =========  ===========  ===========  ======
+chains      top flops  slice chain  slice flops  length
+==========  =========  ===========  ===========  ======
+0           399        0            2,760        3,159
+2, 4, 6     400        0            2,760        3,160
+1, 3, 5, 7  400        1            2,761        3,161
+==========  =========  ===========  ===========  ======
+
+The flop counts are the floorplan check's on the placed top and slice, and
+``make scan-shift`` shifted every chain at these lengths
+(``runs/own_checks.rst``). A load of the longest chain takes 3,161 cycles,
+15.8 us at 200 MHz.
+
+Sensor
+------
+
+The sensor ``u_sensor`` (thermal_droop_sensor, 12 x 14 um, R0) stands at the
+centre of the spine, where the four slices meet, with its centre at
+(163.68, 130.95) um (floorplan check). A keep-out of 20 x 22 um, the macro
+and a 4 um halo, holds no cells and no routing on M1 to M4. Its VDD and VSS
+are M4 bars fed by M5 straps of the top grid.
+
+The sensor calibrates its droop reference at its supply pins, so a droop
+reading is the supply at those pins. From our M9 pins to them the static
+limit is 1.0%. The sign-off layout reads 3.09 mV (0.49%) on VDD and 2.58 mV
+(0.41%) on VSS at the sensor's terminals, at (163.680, 130.202) and
+(163.680, 131.162) um (``make sensor-ir``, ``runs/own_checks.rst``). Drop in
+the DSP's grid above our pins adds to what the sensor reads.
+
+Port budgets
+------------
+
+A budget is the share of the 888.88 ps cycle outside our block, counted from
+the mean clock arrival at our registers. Every input is taken as driven by a
+BUFx4 (BUFx4_ASAP7_75t_L) and every output as driving 5 fF. All minimum
+delays are 0, so an input may change at the mean arrival and our outputs do
+not change before it. Clock uncertainty (27 ps setup, 8 ps hold) and 5% OCV
+come on top, and in shift the same budgets stand at 5 ns.
+
+=====  ==========================================  ======  ======  ===================================
+edge   ports                                       input   output  outside
+=====  ==========================================  ======  ======  ===================================
+west   rx_data, rx_valid                           400 ps          the demapper, across the die
+east   tx_data, tx_valid, tx_block_start, tx_lock          310 ps  the abutting decoder
+north  cfg_in_data, cfg_in_valid, cfg_out_ready    445 ps          the far control network
+north  cfg_in_ready, cfg_out_data, cfg_out_valid           445 ps  the far control network
+south  rst_n, sensor_rst_n, test_mode, scan_en,    445 ps          the DSP's reset and test controller
+       scan_in
+south  scan_out                                            445 ps  the DSP's reset and test controller
+=====  ==========================================  ======  ======  ===================================
+
+The rx, tx and cfg budgets are the specification's. The reset and test
+controller shares the control network of the configuration port, and the
+south edge takes that port's budget (:doc:`budgets`). The sign-off run measured
+6.9 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
+
+Estimates
+---------
+
+The kit gives the score table (fakeram7_256x32), the two syndrome register
+files (fakeregfile_128x64) and the slices' window SRAMs (fakeram_256x64)
+one typical view for every corner, and the sensor's views carry its data
+sheet's figures at every corner. The constraints give all of them twice the
+OCV derate, 0.90 early and 1.10 late against 0.95 and 1.05
+(``constraints/fsync_top_ports.sdc``, ``constraints/fsync_slice_ports.sdc``).
+The slack of every path to or from these macros is an estimate.
+
+Power and IR take the macros at fixed figures, 4 mW for each 256x64, 2.5 mW
+for the 256x32, 3 mW for each 128x64 (``[power]`` of the limits files) and
+0.4 mW for the sensor (``signoff/fsync_top.toml``). The 200 mW of one copy
+and every drop figure above are estimates for that reason.
