@@ -10,6 +10,15 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
+  // PROTOCOL
+  // The window enables a bank only to read or to write it, so a write enable
+  // without the chip enable is a fault of the design behind the pins.
+  always_ff @(posedge clk) begin
+    if (we_in === 1'b1 && ce_in !== 1'b1) begin
+      $error("%m: we_in at 1 without ce_in");
+    end
+  end
+
   // Read before write in one cycle
   always_ff @(posedge clk) begin
     if (ce_in) begin
