@@ -391,6 +391,28 @@ sim:
 	done < tb/runs.txt; \
 	echo "sim: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# SLICE TESTBENCH IN THE SIMULATOR
+# Every run of tb/slice_runs.txt, four-state, with the slice alone as the
+# design under test.
+SLICE_BENCH_FILES = $(SLICE_RTL) sim/fakeram_256x64.sv sim/ICGx2_ASAP7_75t_L.sv tb/fsync_slice_tb.sv
+
+.PHONY: sim-slice
+sim-slice:
+	@mkdir -p build/sim
+	@printf '%s\n' $(SLICE_BENCH_FILES) > build/sim/slice_files.f
+	@passed=0; failed=0; index=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; index=$$((index + 1)); \
+	  log=build/sim/slice_run$$index.log; \
+	  if $(SIM) -f build/sim/slice_files.f --top fsync_slice_tb $$args $(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "sim-slice: pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "sim-slice: FAIL  $$args (see $$log)"; grep -m5 -E 'ERROR|FAIL' $$log; \
+	  fi; \
+	done < tb/slice_runs.txt; \
+	echo "sim-slice: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # MODEL
 .PHONY: model-test cases
 model-test:
@@ -410,7 +432,7 @@ signoff-sources:
 
 # INTEGRATION
 .PHONY: test ci
-test: sim model-test
+test: sim sim-slice model-test
 ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top

@@ -56,3 +56,9 @@ reason = "scan chains are stitched by location after the first global placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no test-mode multiplexer; the port keeps the slice's scan pins alike with the top's"
+
+# SLICE BENCH
+[[extra_bench]]
+top = "fsync_slice_tb"
+files = ["tb/fsync_slice_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=resets +seed=2", "+test=syndromes +seed=3"]
