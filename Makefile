@@ -247,10 +247,11 @@ doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
 
 # SIGN-OFF
 # The slice first, since the top's run asks for the slice's pass on the same
-# GDS. The top and the own checks run even when the slice fails, so that all
+# GDS. The top's run reads the slice's models at every corner, of which the
+# top's layout needs only SS and FF, so the slice's views come first. The top and the own checks run even when the slice fails, so that all
 # reports stand. The sensor-pin IR check reads the top's run.
 .PHONY: signoff own-checks
-signoff: build/fsync_slice/final.gds build/fsync_top/final.gds
+signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
 	signoff run -j $(THREADS) signoff/fsync_slice.toml; slice=$$?; \
 	signoff run -j $(THREADS) signoff/fsync_top.toml; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
