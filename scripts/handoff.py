@@ -93,13 +93,13 @@ def gather(root, out):
     lines = ["Hand-off of fsync_top and fsync_slice", "=====================================", "",
              f"Every view below comes from one ``make signoff`` run on commit {run}.",
              "The sign-off verdicts of that run:", ""]
-    lines += [f"* {level}: {text}" for level, text in verdicts.items()]
+    lines += [f"* {level}: SIGNOFF {text}" for level, text in verdicts.items()]
     lines += ["", "Views", "-----", ""] + table(rows) + [""]
     (out / "README.rst").write_text("\n".join(lines))
     print(f"hand-off: {len(VIEWS)} views in {out}, commit {run}")
     for level, text in verdicts.items():
-        print(f"hand-off: {level} {text}")
-    failed = [level for level, text in verdicts.items() if text != "SIGNOFF PASS"]
+        print(f"hand-off: {level} SIGNOFF {text}")
+    failed = [level for level, text in verdicts.items() if text != "PASS"]
     if failed:
         print(f"FAIL not signed off: {', '.join(failed)}")
         return 1
@@ -112,7 +112,7 @@ def complete_scratch(scratch):
         (scratch / source).write_text("view\n")
     for path in REPORTS.values():
         (scratch / path).parent.mkdir(parents=True, exist_ok=True)
-        (scratch / path).write_text(json.dumps({"verdict": "SIGNOFF PASS"}))
+        (scratch / path).write_text(json.dumps({"verdict": "PASS"}))
 
 
 def self_test():
@@ -122,7 +122,7 @@ def self_test():
         ("missing view", lambda scratch: (scratch / VIEWS[-2][1]).unlink()),
         ("empty view", lambda scratch: (scratch / VIEWS[0][1]).write_text("")),
         ("top not passed", lambda scratch: (scratch / REPORTS["fsync_top"]).write_text(
-            json.dumps({"verdict": "SIGNOFF FAIL"}))),
+            json.dumps({"verdict": "FAIL"}))),
     ]
     passed = 0
     for label, breaking in cases:
