@@ -7,7 +7,7 @@ of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
 Measured figures come from the whole sign-off of both levels
-(``runs/signoff.rst``) and the own checks on the same layouts
+(``runs/release_1_0.rst``) and the own checks on the same layouts
 (``runs/own_checks.rst``), and geometry from ``flow/floorplan_top.tcl``,
 ``flow/pdn_top.tcl`` and the floorplan check (``make check-floorplan``).
 
@@ -103,12 +103,12 @@ straps of each net along their length.
 
 The static IR budget of 2.5% a rail is shared between the levels, since their
 drops add. The figures are at SS with the 0.63 V supply and the workload's
-200 mW for one copy, of which each slice draws 41.07 mW.
+199.5 mW for one copy, of which each slice draws 40.91 mW.
 
 =====================================  =====  ====================  =============================
 share                                  limit  measured              run
 =====================================  =====  ====================  =============================
-inside a slice                         0.75%  VDD 0.35%, VSS 0.30%  slice sign-off ``ir``
+inside a slice                         0.75%  VDD 0.31%, VSS 0.29%  slice sign-off ``ir``
 top, from the M9 pins                  1.75%  VDD 1.10%, VSS 1.26%  top sign-off ``ir``
 sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make sensor-ir``
 =====================================  =====  ====================  =============================
@@ -116,8 +116,8 @@ sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make senso
 The slice and top shares are ``ir_drop_pct`` in
 ``signoff/fsync_slice.limits.toml`` and ``signoff/fsync_top.limits.toml``, and
 the sensor's limit stands in ``scripts/sensor_ir.py``. The top's worst drop is
-6.91 mV on VDD and 7.96 mV on VSS, both at the register file
-``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/signoff.rst``).
+6.91 mV on VDD and 7.95 mV on VSS, both at the register file
+``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_1_0.rst``).
 The two shares spend the whole 2.5% from our M9 pins down to the cells, so
 any static drop in the DSP's grid above our pins is outside this budget and
 must come out of the DSP's own.
@@ -131,27 +131,21 @@ registers, the memories and the four slice clock pins, behind which each
 slice has its own tree. The sensor clock is made inside, by a clock gate open
 one cycle in eight.
 
-=======================================  =========  =========  =====================================
-figure                                   SS (ps)    FF (ps)    source
-=======================================  =========  =========  =====================================
-clk pin, min and max clock tree path     294, 339   172, 210   ``fsync_top_SS.lib`` and ``_FF.lib``
-                                                               (``make views-top``), sharp edge
-mean arrival at the top's registers      333        193        sign-off figures
-                                                               ``clock_arrival_clk_func_*``
-top's registers, early and late          303, 361   174, 209   OpenSTA, see below
-slice registers, early and late          324, 367   196, 223   OpenSTA and the slice model
-=======================================  =========  =========  =====================================
+===========================================  =========  =========  ====================================
+figure                                       SS (ps)    FF (ps)    source
+===========================================  =========  =========  ====================================
+clk pin, shortest and longest clock tree     307.9,     187.9,     ``fsync_top_SS.lib`` and ``_FF.lib``
+path, at a BUFx4's edge (30.6 and 15.7 ps)   355.5      221.0      as ``make port-arcs`` reads them
+mean arrival at the top's registers          334.8      202.2      sign-off figures
+                                                                   ``clock_arrival_clk_func_*``
+===========================================  =========  =========  ====================================
 
-The model's tables rise by 3 to 6 ps at a 20 ps edge. We measured the last
-two rows with OpenSTA on the sign-off netlist and SPEF
-(``build/fsync_top/final.v`` and ``final.spef``), with the functional
-constraints, propagated clocks, 5% OCV and clk driven by a BUFx4. A slice
-register adds the slice model's min or max clock tree path at the slew at its
-clk pin. The model was written from the router's own extraction at a sharp
-edge, the measurement from the sign-off SPEF with the BUFx4's edge.
+The models carry the clock tree of the top and, through the slice models,
+of the slices. The DSP's tree should deliver its edge to our clk pin early by
+the mean arrival, so that our registers see the edge with the DSP's.
 
-The port budgets count from the mean arrival at our registers (333 ps at SS,
-193 ps at FF), and the DSP's registers that face our ports should see their
+The port budgets count from the mean arrival at our registers (334.8 ps at SS,
+202.2 ps at FF), and the DSP's registers that face our ports should see their
 edge at that time. Any offset between the two comes out of the budgets.
 
 Resets
@@ -225,7 +219,7 @@ are M4 bars fed by M5 straps of the top grid.
 
 The sensor calibrates its droop reference at its supply pins, so a droop
 reading is the supply at those pins. From our M9 pins to them the static
-limit is 1.0%. The sign-off layout reads 3.09 mV (0.49%) on VDD and 2.58 mV
+limit is 1.0%. The sign-off layout reads 3.10 mV (0.49%) on VDD and 2.59 mV
 (0.41%) on VSS at the sensor's terminals, at (163.680, 130.202) and
 (163.680, 131.162) um (``make sensor-ir``, ``runs/own_checks.rst``). Drop in
 the DSP's grid above our pins adds to what the sensor reads.
@@ -255,7 +249,7 @@ south  scan_out                                            445 ps  the DSP's res
 The rx, tx and cfg budgets are the specification's. The reset and test
 controller shares the control network of the configuration port, and the
 south edge takes that port's budget (:doc:`budgets`). The sign-off run measured
-6.9 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
+8.8 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
 
 Estimates
 ---------
@@ -270,5 +264,5 @@ The slack of every path to or from these macros is an estimate.
 
 Power and IR take the macros at fixed figures, 4 mW for each 256x64, 2.5 mW
 for the 256x32, 3 mW for each 128x64 (``[power]`` of the limits files) and
-0.4 mW for the sensor (``signoff/fsync_top.toml``). The 200 mW of one copy
+0.4 mW for the sensor (``signoff/fsync_top.toml``). The 199.5 mW of one copy
 and every drop figure above are estimates for that reason.

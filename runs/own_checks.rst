@@ -1,26 +1,28 @@
 Own checks on the routed levels
 ===============================
 
-The checks that the sign-off command does not make ran on the layouts of
-commit 03d8695 (slice pin shapes of one M6 period). Each has a target that
-breaks its inputs on purpose and passes only if the check fails on every
-broken copy.
+The checks that the sign-off command does not make ran in the release run
+(``runs/release_1_0.rst``), after the sign-off of both levels. Each has a
+target that breaks its inputs on purpose and passes only if the check fails
+on every broken copy. The failing-case targets ran on the layouts of commit
+20978e6, whose DEFs and netlists are byte for byte those of the release run
+(the release's top GDS adds the sensor's abstract, which no own check reads).
 
 Scan shift
 ----------
 
-``make scan-shift`` traced and shifted every chain in 329 s::
+``make scan-shift`` traced and shifted every chain::
 
+    fsync_slice: PASS, 0 failed, chain lengths 2,760 2,761, 11,132 cycles, seed 1
     fsync_top: PASS, 0 failed, chain lengths 3,159 3,161 3,160 3,161 3,160 3,161 3,160 3,161, 12,732 cycles, seed 1
-    scan shift: PASS in 329 s
 
 The slice's chains hold 2,760 and 2,761 flops, the top's 399 or 400 top
 flops, a lockup latch and a slice chain. Every scan flop of either level is
 on exactly one chain (5,521 and 3,199). The simulation runs without delays,
-so it cannot show the race that the lockup latches prevent; the trace fails
+so it cannot show the race that the lockup latches prevent. The trace fails
 a chain without one, and shift-mode timing covers the race.
 
-``make scan-shift-fails`` fails on each of its broken copies: two swapped SI
+``make scan-shift-fails`` caught 5 of 5 broken copies: two swapped SI
 connections in a slice chain, an open SI, an SE tied low at a flop and at a
 clock gate, and a top lockup latch replaced by a buffer. A swapped pair
 leaves a consistent, shorter chain in simulation, so only the trace's
@@ -30,66 +32,147 @@ Flat timing
 -----------
 
 ``make flat-timing`` timed the top with its four slices flat in OpenSTA,
-one session a corner and mode, each slice with its SPEF by instance path,
-in 357 s:
+one session a corner and mode, each slice with its SPEF by instance path:
 
 ============  ===========  ==========  ===================  ===================
 session       setup WNS    hold WNS    into slices          out of slices
                                        (setup / hold)       (setup / hold)
 ============  ===========  ==========  ===================  ===================
-SS func       +143.99 ps   +24.18 ps   +143.99 / +114.08    +189.04 / +100.28
-SS shift      +2199.55 ps  +24.48 ps   +2199.55 / +114.08   +4300.16 / +100.28
-FF func       +259.33 ps   +9.46 ps    +277.35 / +43.45     +279.56 / +58.11
-FF shift      +2332.91 ps  +9.46 ps    +2332.91 / +43.45    +4390.57 / +58.11
+SS func       +132.70 ps   +24.13 ps   +174.57 / +82.98     +132.70 / +147.69
+SS shift      +2230.13 ps  +24.13 ps   +2230.13 / +82.98    +4244.43 / +147.69
+FF func       +257.73 ps   +6.88 ps    +290.38 / +31.22     +258.60 / +75.84
+FF shift      +2345.94 ps  +6.88 ps    +2345.94 / +31.22    +4370.41 / +75.84
 ============  ===========  ==========  ===================  ===================
 
 No endpoint fails and every driver of the top and of each slice has its
-parasitics. The worst hold path lies inside a slice (9.46 ps, against 9.5
-for the slice timed alone). Paths to the SRAMs and register files rest on
-their typical-only views and are estimates. In shift the clock gates' test
-enables are held at 0, since OpenSTA passes no clock edge through a gate
-whose test enable is 1; that times the gates' enables in shift as well,
-which can only cost slack.
+parasitics. The worst setup path is a slice's scan output to the top's
+scan_out port in func mode, and the worst hold path lies inside a slice
+(6.88 ps, against 6.9 ps for the slice signed off alone). Paths to the SRAMs
+and register files rest on their typical-only views and are estimates.
 
-The failing cases (a period of 600 ps, a slice SPEF left out, missing or cut
-in half, the slices unlinked, a report cut short) each fail; the short
-period gives -143.70 ps over 969 endpoints.
+Every session also counts the register clock pins that a clock reaches with
+both edges: 25,291 flops and latches (3,199 and 8 at the top, 5,521 in each
+slice) and 20 macros, with 0 of 25,311 pins unclocked, and the count must
+equal the registers of the netlists. In shift the clock gates' test enables
+are held at 0. The kit's clock gate passes the rising clock edge by its
+default arc, which OpenSTA drops once the falling arc's condition
+ENA + !ENA * SE is held true, so with the test enables at 1 the registers
+behind the gates see only falling edges. The self-test's case with the test
+enables left to the mode shows it::
+
+    PASS test-enable-high: the check fails as it must (clocking: register clock pins without both clock edges:
+      top 281 of 3211 (no clock 0, no rising edge 281, no falling edge 0); u_slice0 4928 of 5525 (no clock 0,
+      no rising edge 4928, no falling edge 0); ... first u_output.tx_data[0]$_DFF_P_/CLK (rise))
+
+The timer's own count of unclocked pins (check_setup) stays at 0 there, and
+the slack still reads clean, so neither would show it. Holding the test
+enables at 0 times the gates' enables in shift as well, which can only cost
+slack.
+
+``make flat-timing-fails`` caught 8 of 8 broken inputs: a period of 600 ps
+(-156.18 ps over 1,098 endpoints), a slice SPEF left out, missing or cut in
+half, the slices unlinked, the test enables left at 1, a copy of the top
+netlist with the first register's clock pin open (scan_lockup_0 without a
+clock), and a report cut short.
 
 SCOAP of the sensor interface
 -----------------------------
 
 ``make scoap`` on the routed top netlist::
 
-    sensor interface: 63 flops, 1 clock gate, 226 cells of logic, u_sensor (thermal_droop_sensor)
-    PASS unbounded: none of 344 nets
-    PASS clock gate enables: 2 enable pins observable through the flops they clock
+    sensor interface: 63 flops, 1 clock gate, 228 cells of logic, u_sensor (thermal_droop_sensor)
+    PASS unbounded: none of 354 nets
+    PASS clock gate enables: 2 enable pins observable through the flops they clock, worst CO 19 on u_sensor_if.u_sensor_clock_gate.u_icg/ENA
     PASS scan loading: all 63 flops load in shift
 
-The worst finite figures are CC0 15, CC1 18 and CO 39. On the first routed
-netlist the check failed on one net, a slew buffer between the test
-multiplexer fold and the sensor's mode[0] pin; the nets into the sensor's
-mode and start pins are since kept whole in every layout stage.
-``make scoap-fails`` fails on a netlist without the sensor's capture flops,
-and on the review's case of a clock gate whose test enable is test_mode,
-with and without a decode of its own.
-
-The rules, which the script prints, are its own: test_mode is held at 1 by
-the tester, so its copies are not measured, and a black box's output costs
-one access (1 plus the cheapest value of each of its inputs). Only the
-combinational measures are computed.
+The worst finite figures are CC0 20, CC1 20 and CO 37. The rules, which the
+script prints, are its own: test_mode is held at 1 by the tester, so its
+copies are not measured, and a black box's output costs one access (1 plus
+the cheapest value of each of its inputs). Only the combinational measures
+are computed. ``make scoap-fails`` fails on a netlist without the sensor's
+capture flops (145 new findings), and on a clock gate whose test enable is
+test_mode, with and without a decode of its own.
 
 IR at the sensor pins
 ---------------------
 
-``make sensor-ir`` read the voltage files of the top's whole run::
+``make sensor-ir`` read the voltage files of the top's sign-off::
 
-    VDD: worst u_sensor/VDD at (163.680, 130.202) on pin shape 4 of 7, at a solver node, 0.626908 V, drop 3.092 mV = 0.49% pass
-    VSS: worst u_sensor/VSS at (163.680, 131.162) on pin shape 4 of 7, at a solver node, 0.002580 V, drop 2.580 mV = 0.41% pass
-    sensor IR: PASS (VDD 0.49%, VSS 0.41%, limit 1.0%)
+    VDD: worst u_sensor/VDD at (163.680, 130.202) on pin shape 4 of 7, at a solver node, 0.626903 V, drop 3.097 mV = 0.49% pass
+    VSS: worst u_sensor/VSS at (163.680, 131.162) on pin shape 4 of 7, at a solver node, 0.002586 V, drop 2.586 mV = 0.41% pass
 
 The voltage files hold one node a rail on the sensor's bars, the sensor's
-own terminal in the middle of its fourth bar; points along the bars away
-from it are not seen. On the old grid the same check read 16.91% and 1.10%
-and failed. ``make sensor-ir-fails`` passes on a healthy copy and fails on
-each rail's nodes moved by 10 mV, on nodes off the bars, on a missing file
-and on a line that does not parse.
+own terminal in the middle of its fourth bar, so points along the bars away
+from it are not seen. ``make sensor-ir-fails`` passes on a healthy copy and
+fails on each rail's nodes moved by 10 mV, on nodes off the bars, on a
+missing file and on a line that does not parse.
+
+Floorplan
+---------
+
+``make check-floorplan`` needs both levels placed and passes on both (12 and
+31 rules). Every signal pin of each macro, slice and port lies on a track of
+its layer in the layer's direction (``runs/pin_tracks.rst``).
+``make check-floorplan-fails`` caught 6 of 6 broken slices and 7 of 7 broken
+tops, among them copies with an SRAM and a slice moved by 1 nm.
+
+Top abstract
+------------
+
+``make top-abstract`` holds the top's LEF to the floorplan's stripe rule and
+to the routed layout (12 rules)::
+
+    PASS M7 DSP tracks open: 1715 of 1715 DSP tracks in 35 stripes free for a wire of 0.032 um over the full height
+    PASS M7 other tracks blocked: 3400 of 3400 other tracks blocked over the full height
+    PASS M7 layout under the blockage: 10305 of 10305 M7 shapes of the routed layout lie under the abstract's blockage
+    PASS signal pins: 605 of 605 signal ports of the layout in the abstract, 0 besides
+    PASS VDD pin on M8: 24 pin shapes, 24 of 24 straps of the layout covered
+
+The writer blocks the whole of M7, so the flow cuts the DSP's tracks out of
+the blockage again, and the blockage carries a design-rule width of 0.032 um,
+without which the spacing table closes the outer track of every window.
+``make top-abstract-fails`` caught 12 of 12 broken copies (M7 fully blocked,
+windows shifted or widened by a track, no design-rule width, a short
+blockage, pins missing or moved, supply pins missing, M6 open, a routed wire
+on a DSP track).
+
+Port arcs of the top
+--------------------
+
+``make port-arcs`` checks the arcs of the top's models at SS, TT and FF
+against the top budgets (48 rules). A model's arcs count from the clk pin and
+the budgets from the mean clock arrival, which the model does not give, so
+each check takes the end of the model's clock tree path that hurts it (SS
+307.9 to 355.5 ps, TT 231.3 to 269.6 ps, FF 187.9 to 221.0 ps). The
+clock-to-output arcs carry no derate, so the check applies the constraints'
+5%. The worst margin of each group, in ps:
+
+=====  ================  =====  =====  =====
+group  check             SS     TT     FF
+=====  ================  =====  =====  =====
+rx     input setup       205.5  276.3  316.3
+rx     input hold        34.8   22.2   12.9
+tx     clock to output   250.5  341.0  393.1
+tx     output hold       34.9   16.9   6.8
+cfg    input setup       182.2  247.9  283.4
+cfg    input hold        65.2   42.6   26.9
+cfg    clock to output   153.1  235.3  280.1
+cfg    output hold       80.7   49.0   29.8
+south  input setup       159.5  227.6  262.1
+south  input hold        43.8   28.4   19.7
+south  clock to output   76.3   169.9  223.2
+south  output hold       137.1  97.4   74.0
+=====  ================  =====  =====  =====
+
+The thinnest, 6.8 ps of output hold on tx_data[181] at FF, comes from taking
+the shortest clock tree path. The top's sign-off, which counts from the mean
+arrival, has 43.6 ps of output hold on the same port at FF.
+
+``make port-arcs-fails`` caught 8 of 8 broken SS models.
+
+Hand-off
+--------
+
+``make handoff-fails`` passes a complete hand-off and fails on a missing
+view, an empty view and a top that is not signed off. The sensor's abstract
+(``make sensor-gds-fails``) fails on 10 broken LEFs and layer maps.

@@ -41,3 +41,5 @@ pin_tracks,fsync_slice,final,196.1,0,6.9,0,0,35070,5226.9,48.4,SRAM pins on the 
 pin_tracks,fsync_top,final,80.4,0,8.1,0,0,21584,2516.7,83.6,slice pins on the top's M5 tracks; channels 11.916 um
 pin_tracks,fsync_slice,signoff,209.0,0,6.9,0,0,,5162.2,,SIGNOFF PASS; IR 0.31% VDD 0.29% VSS; 40.91 mW; see runs/pin_tracks.rst
 pin_tracks,fsync_top,signoff,112.0,0,8.1,0,0,,2413.6,,SIGNOFF PASS; IR 1.10% VDD 1.26% VSS; 199.5 mW; see runs/pin_tracks.rst
+release_1_0,fsync_slice,signoff,209.0,0,6.9,0,0,,5162.2,48.4,SIGNOFF PASS on a clean checkout of a71e260; see runs/release_1_0.rst
+release_1_0,fsync_top,signoff,112.0,0,8.1,0,0,,2413.6,83.6,SIGNOFF PASS on a clean checkout of a71e260; own checks and hand-off pass; see runs/release_1_0.rst

@@ -8,6 +8,10 @@ passed in the same way on the layout of commit 3cbfd1d, whose supply pins
 were one shape a strap line; the top failed ``ir`` on that one
 (``runs/power_grid.rst``).
 
+Later runs on changed layouts are in ``runs/pin_tracks.rst``, which recorded
+the figures that ``runs/signoff.csv`` now holds, and in
+``runs/release_1_0.rst``.
+
 fsync_slice
 -----------
 
