@@ -139,3 +139,105 @@ Second review
        the sensor-pin IR script uses the same figures.
      - Sign-off ``ir`` at the top and ``make sensor-ir``
        (``runs/signoff.rst``).
+
+Release 1.1: sensor event
+-------------------------
+
+The change of release 1.1 (SENSOR_CONTROL bit 8, event 5 and STATUS bit 2
+in :doc:`interface`) was reviewed before its RTL was written, against the
+requirements and the change's specification alone. Each case was worked
+edge by edge at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A conversion dropped by sensor_rst_n, or frozen by rst_n, runs on in
+       the sensor, which has no reset. With no conversion length stated, its
+       valid could come after the interface leaves reset and be taken as a
+       result, with an event 5 that no start asked for.
+     - high
+     - The specification states the sensor's conversion (valid six
+       sensor_clk periods after it takes the start) and that the interface
+       takes a valid only while a conversion of its own is open. Both
+       resets outlast a conversion.
+     - Bench runs ``test=sensor`` (both resets in mid-conversion),
+       ``test=sensor_events`` and ``test=event_queue`` (no event 5 after
+       either reset without a start).
+   * - A result taken at X or X+1 of sensor_rst_n has no stated outcome, and
+       "SENSOR_RESULT reads 0" contradicts an event 5 that carries
+       SENSOR_RESULT's values.
+     - high
+     - Results taken at X and X+1 are taken with their events.
+       SENSOR_RESULT is cleared at X+2, and results from X+2 on form no
+       event. Event 5 carries the values taken with the result.
+     - ``test=event_queue`` (results at X, X+1, X+2 and X+30); model test
+       ``test_results_at_sensor_reset``.
+   * - Whether an entry freed at an edge can take an event at the same edge
+       is not stated, so a full queue's outcome is open.
+     - medium
+     - An entry whose data beat is taken at D is free for events that enter
+       at D+1 and later.
+     - ``test=event_queue`` (an entry freed at the edge of two events, a
+       lock event at D+1); model test ``test_entry_freed_at_data_beat``.
+   * - "A response is waiting" is not defined at the ports, so a sensor
+       event formed next to a write's response can go either way.
+     - medium
+     - A response waits from P+1, or P+7 for a start passed to the sensor
+       interface. At an edge C with no packet in progress the response goes
+       first if it waited before C, else the oldest event queued before C.
+     - ``test=sensor_events`` (a result's event ahead of a start's
+       response, a SENSOR_RESULT read at R-1 and at R); model test
+       ``test_sensor_event_near_waiting_response_idle_port``.
+   * - The edges at which events are formed cannot be seen at the ports, so
+       the same-cycle cases cannot be checked.
+     - medium
+     - An event entering at T with cfg_out idle has its header offered from
+       T+1, so every entering edge can be measured. The sensor's edges
+       follow from the timing table under Sensor.
+     - ``test=sensor_events`` and ``test=event_queue`` aim results at the
+       entering edges of search end, lock and loss events, with four, two,
+       one and no entries free.
+   * - A read of SENSOR_RESULT and a new result at the same edge: the clear
+       of bit 31 could hide the new result.
+     - medium
+     - A result taken at P+1 of the read leaves bit 31 set; the read
+       returns the older value.
+     - ``test=sensor_events``; model test ``test_result_at_clearing_edge_keeps_new_bit``.
+   * - The edges at which busy and in-reset are judged for a start are not
+       stated.
+     - medium
+     - Timing table under Sensor: refused at once if busy after P-1,
+       judged by the interface on its reset after P+2, response from P+7.
+     - ``test=sensor`` and ``test=sensor_events``.
+   * - The P rule for reads contradicts the score table's rule.
+     - medium
+     - SCORE reads are outside the P rule and keep the score table's rule.
+     - ``test=decisions`` (score reads during writes).
+   * - How many requests may be open, and when cfg_in_ready is low outside
+       reset, is not stated, so responses could need unbounded storage.
+     - medium
+     - One request is open at a time. cfg_in_ready stays low from P until
+       the edge after the response's data beat is taken.
+     - Every bench run checks it on cfg_in.
+   * - The end of the sensor interface's reset is not defined at the ports,
+       after either reset or both.
+     - medium
+     - The Resets table gives the first accepted start and the reads of
+       SENSOR_CONTROL bit 2 after each reset. Writes during a reset still
+       set bits 7:4 and 8.
+     - ``test=sensor`` (a start in the first cycles after each reset).
+   * - With sensor events queued, the search-end bound of 8 cycles has no
+       checkable condition.
+     - low
+     - The bound holds with no packet in progress, no response waiting and
+       an empty queue; each packet ahead adds its cycles.
+     - ``test=workload`` (FIGURE search_cycles).
+   * - Bits 31:18 of event 5's data beat are not stated.
+     - low
+     - Bits of a data beat that the event table does not list are 0.
+     - ``test=sensor_events``; model test ``test_sensor_event_data_beat``.

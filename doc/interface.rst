@@ -5,6 +5,10 @@ Everything here is seen at the ports of ``fsync_top``. All signals are
 synchronous to the rising edge of clk. A port sample means the value at a
 rising edge.
 
+This page describes release 1.1. Release 1.1 added the sensor event
+(SENSOR_CONTROL bit 8 and event code 5) and STATUS bit 2. Everything else
+is as in release 1.0.
+
 Ports
 -----
 
@@ -72,6 +76,13 @@ Responses leave in request order. An event packet goes out between two
 packets, never inside one. With cfg_out_ready held high, a read response's
 header leaves at most 8 cycles after the request's header was taken.
 
+Each beat is offered for one cycle. A beat that is not taken at the edge
+after its offer begins is offered again from the edge after that, so
+cfg_out_valid is high in at most every second cycle. The data beat is
+offered from the edge after the one that takes the header. A beat offered
+before the first edge that samples rst_n low can still be taken at that
+edge.
+
 Registers
 ---------
 
@@ -85,6 +96,8 @@ address      name             type  reset       fields
 0x001        CONTROL          RW    0x0         bit 0 written 1: restart the search at the
                                                 next valid row (reads back 0)
 0x002        STATUS           RO    0x0         1:0 state (0 search, 1 confirm, 2 locked),
+                                                2 event lost (since 1.1, cleared by this
+                                                read),
                                                 15:8 chosen or locked phase,
                                                 23:16 best score of the last search,
                                                 31:24 searches ended since reset (mod 256)
@@ -93,8 +106,10 @@ address      name             type  reset       fields
 0x005        CONFIRM_LIMIT    RW    64          9:0 most confirmation failures for lock
 0x006        LOSS_THRESHOLD   RW    8           7:0 a pair score below it is low
 0x007        LOSS_COUNT       RW    4           7:0 consecutive low pairs for loss (0 acts as 1)
-0x008        SENSOR_CONTROL   RW    0x0         write: bit 0 start, 7:4 mode;
-                                                read: 1 busy, 2 in reset, 7:4 mode;
+0x008        SENSOR_CONTROL   RW    0x0         write: bit 0 start, 7:4 mode,
+                                                8 event enable (since 1.1);
+                                                read: 1 busy, 2 in reset, 7:4 mode,
+                                                8 event enable;
                                                 write response bit 31: start refused
 0x009        SENSOR_RESULT    RO    0x0         9:0 temperature, 17:10 droop,
                                                 31 new result (cleared by this read)
@@ -103,6 +118,18 @@ address      name             type  reset       fields
 ===========  ===============  ====  ==========  =========================================
 
 Settings take effect at the next decision that uses them.
+
+Let P be the edge at which cfg_in takes a request's last beat. A write
+changes its register at P+1. A read of a register other than SCORE returns
+it as it stands between P and P+1, and a bit that the read clears is
+cleared at P+1. SENSOR_CONTROL bits 1 and 2 pass a register on their way,
+so a read shows the interface as it stood between P-1 and P. SCORE reads follow the score table's rule (see Shared
+resources).
+
+One request is open at a time. After P, cfg_in_ready stays low until the
+edge after the one at which cfg_out takes the request's response data beat,
+and rises at that edge at the earliest. cfg_in_ready is never high in two
+cycles in a row.
 
 Events
 ------
@@ -116,10 +143,65 @@ code  event                   data beat
 2     lock                    7:0 phase, 25:16 failures
 3     confirmation failed     7:0 phase, 25:16 failures
 4     loss of lock            7:0 phase
+5     sensor result           9:0 temperature, 17:10 droop, the values
+      (since 1.1)             that SENSOR_RESULT takes with the result
 ====  ======================  ================================================
 
+Bits of a data beat that the table does not list are 0.
+
+Events 1 to 4 come from the lock control, at most one a cycle. Event 5
+comes from the sensor interface (see Sensor). Both kinds can be formed in
+one cycle. The search-end event enters the queue 12 edges after the edge
+that takes row n_end, the lock event at the first edge that samples tx_lock
+high and the loss event at the first edge that samples it low.
+
+Event queue
+~~~~~~~~~~~
+
+Events wait in a queue of four entries and leave in the order in which they
+entered it, one packet each. At every edge the queue takes the events formed
+for that edge, the lock-control event ahead of the sensor event, while it
+has a free entry. An entry is free again at the edge that takes the data beat
+of the event packet that held it. An event that finds no free entry is
+dropped and sets STATUS bit 2. Let D be the edge at which cfg_out takes an
+event packet's data beat. Its entry is free for the events that enter at
+D+1 and later, so an event entering at D+1 finds it free:
+
+=================  ========================================================
+free entries       outcome for a lock-control and a sensor event together
+=================  ========================================================
+two or more        both enter, the lock-control event first
+one                the lock-control event enters, the sensor event is
+                   dropped, STATUS bit 2 is set
+none               both are dropped, STATUS bit 2 is set
+=================  ========================================================
+
+STATUS bit 2 stays set until a read of STATUS clears it. A drop at the edge
+at which a read clears the bit leaves it set, and the next read returns it.
+
+Responses never enter the queue, and outside rst_n they are never dropped.
+A packet is in progress from the edge at which cfg_out_valid first rises
+with its header up to and including the edge after the one that takes its
+data beat (D+1). At an edge C with no packet in progress, cfg_out starts the
+next packet. cfg_out_valid rises with its header at C, so the header can be
+taken at C+1 at the earliest, and the next packet can start at D+2:
+
+* the waiting response, if one waited before C;
+* otherwise the oldest event that entered the queue before C.
+
+A response waits from P+1, or from P+7 for a write of SENSOR_CONTROL whose
+start is passed to the sensor interface (see Sensor). An event packet in
+progress is finished first, so at most one event packet comes between a
+request and its response, and responses keep their order. An event enters
+the queue at the edge for which it is formed. With no packet in progress and
+no response waiting, an event that enters at T starts at T+1 and can be
+taken at T+2 at the earliest, so the edge at which any event enters can be
+seen at the ports.
+
 The search-end event's header is offered on cfg_out at most 8 cycles after
-the last verdict of the search is formed, when cfg_out is idle.
+the last verdict of the search is formed, when no packet is in progress, no
+response waits and the queue is empty at that verdict. Each packet ahead of
+it adds the cycles that it takes on cfg_out.
 
 Sensor
 ------
@@ -130,7 +212,48 @@ refused and bit 31 of the write response is set. The start reaches the
 sensor at the next sensor_clk edge. The result (10-bit temperature, 8-bit
 droop) arrives with the sensor's valid and is held in SENSOR_RESULT with
 bit 31 set until it is read. The sensor interface is busy from an accepted
-start until its result is in.
+start until its result is in. It takes the sensor's valid only while a
+conversion of its own is open, so a valid left over from a conversion that
+a reset dropped is ignored.
+
+The sensor raises valid six sensor_clk periods after the edge that takes
+its start. Let E be the first edge that samples rst_n high after a reset and
+P the edge that takes the start's data beat. At the ports:
+
+==========================================  ==================================
+step                                        edge
+==========================================  ==================================
+sensor_clk rises                            E+9+8m, for m = 0, 1, 2 ...
+start refused at once                       the interface is busy after P-1
+                                            (a read with this P shows bit 1)
+otherwise the start is passed on and        taken unless the interface is in
+judged by the interface                     reset after P+2
+write response of a start passed on         waits from P+7, with bit 31 set
+                                            unless the interface is busy
+                                            after P+5
+start reaches the sensor (A)                first sensor_clk edge at or after
+                                            P+4
+sensor's valid sampled (S)                  A+64
+SENSOR_RESULT takes the result (R)          S+3
+busy                                        after P+3 to after R-3
+==========================================  ==================================
+
+A start whose P is R-1 of the previous conversion or later is therefore
+not refused for busy. A conversion uses the mode written with its start, and
+a later write of the mode applies to later starts. A result taken at the edge at which a read of
+SENSOR_RESULT clears bit 31 (P+1 of that read) leaves bit 31 set, and the
+read returns the value before it.
+
+Every write of SENSOR_CONTROL sets the event enable (bit 8) from its data
+at P+1, as it sets the mode, whether the start bit is 0, the start is taken
+or the start is refused, and also while either reset of the sensor
+interface lasts. While the enable is 1, every result that SENSOR_RESULT
+takes also forms event 5 for the same edge, with the same temperature and
+droop. The enable counts as it stands just before that edge, so a write
+that changes it at the edge at which a result is taken applies from the
+next result on. SENSOR_RESULT is unchanged by the event: bit 31 is set by
+the result and cleared only by a read of SENSOR_RESULT, whether or not the
+event was sent or dropped.
 
 Resets
 ------
@@ -141,14 +264,34 @@ reset          least length what it does alone
 rst_n          4 cycles     resets the clk domain: search restarts at row 0, registers
                             return to their reset values, pending requests, responses and
                             events are dropped, tx_valid, tx_lock and tx_block_start
-                            fall, cfg_in_ready and cfg_out_valid are low. The sensor_clk
+                            fall, cfg_in_ready and cfg_out_valid are low. A packet
+                            being sent is cut after the beats already taken and
+                            not sent again. The event queue is emptied, STATUS
+                            bit 2 and SENSOR_CONTROL bit 8 are cleared. The sensor_clk
                             gate stays closed and restarts with a full eight-cycle
-                            period. The sensor interface stays in reset for 64 cycles
-                            after rst_n ends, so a conversion frozen by the reset
-                            drains and its result is dropped.
+                            period. The sensor interface stays in reset until edge
+                            E+64, so a conversion frozen by the reset drains and
+                            its valid is ignored. A start with P at E+62 or later
+                            is taken. SENSOR_CONTROL bit 2 reads 1 for P up to
+                            E+64.
 sensor_rst_n   64 cycles    resets the sensor interface only: a conversion in flight is
                             dropped, SENSOR_RESULT reads 0, starts are refused while it
-                            lasts. Rows, lock and packets go on.
+                            lasts. Rows, lock and packets go on. Let X be the first
+                            edge that samples sensor_rst_n low and Y the first that
+                            samples it high again. A result taken at X or X+1 is
+                            taken as usual, with its event. SENSOR_RESULT is
+                            cleared at X+2 and reads 0 for P from X+2 on. A result
+                            that would be taken at X+2 or later is dropped, forms
+                            no event and leaves STATUS bit 2 as it was. Sensor
+                            events already queued or being sent leave as usual,
+                            with the values they were formed with. The reset
+                            leaves SENSOR_CONTROL bits 7:4 and 8 as they are.
+                            A start is refused for P from X-2 up to Y-3 and taken
+                            from Y-2 on. The write response of every start with P
+                            from X-4 up to Y-3 has bit 31 set. A start with P
+                            before X-4 is reported taken, and the reset drops its
+                            conversion. Busy falls at X+1. SENSOR_CONTROL bit 2 reads 1 for P from
+                            X+1 up to Y.
 =============  ===========  =========================================================
 
 Reset acts at the first edge at which rst_n is sampled low. A request beat
@@ -177,6 +320,11 @@ Syndrome words
 
 Window
   Reads and writes are never in one bank in one cycle.
+
+Event queue
+  A lock-control event and a sensor event formed for one edge enter in that
+  order while entries are free. The outcomes for a full or nearly full queue
+  are in the table under Event queue.
 
 Sensor transfers
   A start crosses from clk to sensor_clk as a request held until the
