@@ -185,34 +185,107 @@ $(SENSOR_GDS): views/thermal_droop_sensor.lef scripts/sensor_gds.py
 sensor-gds-fails: views/thermal_droop_sensor.lef scripts/sensor_gds.py
 	$(PYTHON) scripts/sensor_gds.py --self-test
 
+# ECO 1
+# Release 1.1 is the routed top of release 1.0 with the sensor event added by a
+# functional ECO. eco/eco1.patch changes a copy of the RTL, the testbench and
+# the model in build/eco1/src; the sources in the tree still rebuild release
+# 1.0. The patched RTL is synthesized, its changed cones are found against the
+# released synthesis and added to the routed top, which is legalized, routed
+# again on the changed nets only, extracted and merged to GDS.
+ECO_PATCH = eco/eco1.patch
+ECO_SRC = build/eco1/src
+ECO_TOP = build/fsync_top_eco1
+ECO_COPIED = rtl tb sim model tests
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+           $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(TOP_MACRO_LIBS)
+.PHONY: eco-sources eco1 final-eco1
+eco-sources: $(ECO_SRC)/.applied
+eco1: $(ECO_TOP)/route.odb
+final-eco1: $(ECO_TOP)/final.gds
+
+build/eco1/src.sum: FORCE $(ECO_PATCH)
+	$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort),patch --version | head -1,)
+
+$(ECO_SRC)/.applied: build/eco1/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_PATCH)
+	touch $@
+
+$(ECO_TOP)/synth.sum: FORCE $(ECO_SRC)/.applied $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS)
+	$(call stamp,$(ECO_TOP_RTL) $(call level_constraints,fsync_top) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS),$(SYNTH_VERSION),fsync_slice thermal_droop_sensor rst_n sensor_rst_n $(THREADS))
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
+	SYNTH_TOP=fsync_top SYNTH_OUT=$(ECO_TOP) SYNTH_RTL="$(ECO_TOP_RTL)" SYNTH_SDC=constraints/fsync_top_func.sdc \
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(TOP_MACRO_LEFS)" SYNTH_BLACKBOXES="fsync_slice thermal_droop_sensor" \
+	SYNTH_RESETS="rst_n sensor_rst_n" $(SYNTH) > $(ECO_TOP)/synth.log 2>&1 || { tail -25 $(ECO_TOP)/synth.log; exit 1; }
+	@$(SYNTH_RESULT) $(ECO_TOP)/synth.log
+
+# The changed register inputs, proved against the released synthesis, and
+# the cones that feed them, as data for the layout stage.
+$(ECO_TOP)/patch.tcl: build/fsync_top/synth.v $(ECO_TOP)/synth.v build/fsync_top/final.odb scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --old build/fsync_top/synth.v --new $(ECO_TOP)/synth.v --routed build/fsync_top/final.v \
+	    $(addprefix --lib ,$(ECO_LIBS)) --out $@ --report $(ECO_TOP)/patch.report
+
+$(ECO_TOP)/eco.sum: FORCE build/fsync_top/final.odb $(ECO_TOP)/patch.tcl $(TOP_CORNER_LIBS)
+	$(call stamp,build/fsync_top/final.odb $(ECO_TOP)/patch.tcl $(TOP_CORNER_LIBS) $(call level_constraints,fsync_top) $(CLOSING_COMMON) flow/fsync_top.tcl flow/fsync_top_closing.tcl flow/eco.tcl tools/eco_hooks.tcl,$(PNR_VERSION),$(THREADS))
+
+$(ECO_TOP)/route.odb: $(ECO_TOP)/eco.sum
+	LEVEL=fsync_top BUILD=$(ECO_TOP) ECO_START=../fsync_top/final.odb $(PNR) flow/eco.tcl > $(ECO_TOP)/eco.log 2>&1 \
+	    || { tail -25 $(ECO_TOP)/eco.log; exit 1; }
+	@cat $(ECO_TOP)/eco.figures
+
+$(ECO_TOP)/final.sum: FORCE $(ECO_TOP)/route.odb
+	$(call stamp,$(ECO_TOP)/route.odb $(TOP_CORNER_LIBS) $(call level_constraints,fsync_top) $(CLOSING_COMMON) flow/fsync_top.tcl flow/fsync_top_closing.tcl flow/final.tcl,$(PNR_VERSION),$(THREADS))
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.sum
+	LEVEL=fsync_top BUILD=$(ECO_TOP) $(PNR) flow/final.tcl > $(ECO_TOP)/final.log 2>&1 || { tail -25 $(ECO_TOP)/final.log; exit 1; }
+	@cat $(ECO_TOP)/final.figures
+
+$(ECO_TOP)/final.v $(ECO_TOP)/final.def $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb flow/gds.py $(KIT_GDS) build/fsync_slice/final.gds $(SENSOR_GDS)
+	GDS_TECH=$(KIT)/KLayout/asap7.lyt GDS_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" GDS_CELLS="$(KIT_GDS) build/fsync_slice/final.gds $(SENSOR_GDS)" \
+	$(PYTHON) flow/gds.py fsync_top $(ECO_TOP)/final.def $@ '$(GDS_EMPTY)' > $(ECO_TOP)/gds.log 2>&1 \
+	    || { tail -25 $(ECO_TOP)/gds.log; exit 1; }
+
 # TOP VIEWS
-# The top's abstract, with the DSP's M7 tracks open, one timing model a
-# corner, each from a session of its own, and its constraints by mode.
-TOP_VIEWS = build/fsync_top/views
+# The abstract of a routed top, with the DSP's M7 tracks open, one timing
+# model a corner, each from a session of its own, and its constraints by mode,
+# for the top of release 1.0 in $(1) = build/fsync_top and for the ECO'd top.
 TOP_VIEW_LIBS = $(KIT)/lib/NLDM/fakeram7_256x32.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
                 $(foreach corner,ss tt ff,views/thermal_droop_sensor_$(corner).lib) \
                 $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib)
-.PHONY: views-top
-views-top: $(TOP_VIEWS)/fsync_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fsync_top_$(corner).lib) \
-           $(foreach mode,$(MODES),$(TOP_VIEWS)/fsync_top_$(mode).sdc)
+top_view_files = $(1)/views/fsync_top.lef $(foreach corner,$(CORNERS),$(1)/views/fsync_top_$(corner).lib) \
+                 $(foreach mode,$(MODES),$(1)/views/fsync_top_$(mode).sdc)
 
-$(TOP_VIEWS)/views.sum: FORCE build/fsync_top/final.odb $(TOP_VIEW_LIBS)
-	$(call stamp,build/fsync_top/final.odb build/fsync_top/final.spef $(TOP_VIEW_LIBS) $(call level_constraints,fsync_top) $(FLOW_COMMON) flow/fsync_top.tcl flow/floorplan_top.tcl flow/routed_views.tcl scripts/top_abstract.py,$(PNR_VERSION),$(THREADS))
+define top_view_rules
+$(1)/views/views.sum: FORCE $(1)/final.odb $(TOP_VIEW_LIBS)
+	$$(call stamp,$(1)/final.odb $(1)/final.spef $(TOP_VIEW_LIBS) $(call level_constraints,fsync_top) $(FLOW_COMMON) flow/fsync_top.tcl flow/floorplan_top.tcl flow/routed_views.tcl scripts/top_abstract.py,$(PNR_VERSION),$(THREADS))
 
-$(TOP_VIEWS)/fsync_top.lef: $(TOP_VIEWS)/views.sum
-	@mkdir -p $(@D)
-	LEVEL=fsync_top BUILD=build/fsync_top VIEW=abstract PYTHON_EXE=$(PYTHON) $(PNR) flow/routed_views.tcl > $(TOP_VIEWS)/views_abstract.log 2>&1 \
-	    || { tail -25 $(TOP_VIEWS)/views_abstract.log; exit 1; }
+$(1)/views/fsync_top.lef: $(1)/views/views.sum
+	@mkdir -p $$(@D)
+	LEVEL=fsync_top BUILD=$(1) VIEW=abstract PYTHON_EXE=$(PYTHON) $(PNR) flow/routed_views.tcl > $(1)/views/views_abstract.log 2>&1 \
+	    || { tail -25 $(1)/views/views_abstract.log; exit 1; }
 
-$(TOP_VIEWS)/fsync_top_%.lib: $(TOP_VIEWS)/views.sum
-	@mkdir -p $(@D)
-	LEVEL=fsync_top BUILD=build/fsync_top VIEW=timing CORNER=$* $(PNR) flow/routed_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
-	    || { tail -25 $(TOP_VIEWS)/views_$*.log; exit 1; }
+$(1)/views/fsync_top_%.lib: $(1)/views/views.sum
+	@mkdir -p $$(@D)
+	LEVEL=fsync_top BUILD=$(1) VIEW=timing CORNER=$$* $(PNR) flow/routed_views.tcl > $(1)/views/views_$$*.log 2>&1 \
+	    || { tail -25 $(1)/views/views_$$*.log; exit 1; }
 
-$(TOP_VIEWS)/fsync_top_%.sdc: $(TOP_VIEWS)/views.sum
-	@mkdir -p $(@D)
-	LEVEL=fsync_top BUILD=build/fsync_top VIEW=sdc MODE=$* $(PNR) flow/routed_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
-	    || { tail -25 $(TOP_VIEWS)/views_$*.log; exit 1; }
+$(1)/views/fsync_top_%.sdc: $(1)/views/views.sum
+	@mkdir -p $$(@D)
+	LEVEL=fsync_top BUILD=$(1) VIEW=sdc MODE=$$* $(PNR) flow/routed_views.tcl > $(1)/views/views_$$*.log 2>&1 \
+	    || { tail -25 $(1)/views/views_$$*.log; exit 1; }
+endef
+
+TOP_VIEWS = build/fsync_top/views
+.PHONY: views-top views-eco1
+views-top: $(call top_view_files,build/fsync_top)
+views-eco1: $(call top_view_files,$(ECO_TOP))
+$(eval $(call top_view_rules,build/fsync_top))
+$(eval $(call top_view_rules,$(ECO_TOP)))
 
 # TOP ABSTRACT
 # The top's LEF against the DSP's stripe rule and the routed layout. The
@@ -246,14 +319,18 @@ doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
 	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
 
 # SIGN-OFF
-# The slice first, since the top's run asks for the slice's pass on the same
-# GDS. The top's run reads the slice's models at every corner, of which the
-# top's layout needs only SS and FF, so the slice's views come first. The top and the own checks run even when the slice fails, so that all
-# reports stand. The sensor-pin IR check reads the top's run.
+# Release 1.1: the slice, then the ECO'd top, each with the release bars of
+# the sign-off command, since the top's run asks for the slice's pass on the
+# same GDS. The top's run reads the slice's models at every corner, so the
+# slice's views come first. The own checks and the hand-off run even when a
+# level fails, so that all reports stand. The sensor-pin IR check reads the
+# top's run. SIGNOFF_BARS= runs the command without the release bars.
+SIGNOFF_BARS ?= --release
+TOP_SIGNOFF = build/signoff/fsync_top-eco1
 .PHONY: signoff own-checks
-signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
-	signoff run -j $(THREADS) signoff/fsync_slice.toml; slice=$$?; \
-	signoff run -j $(THREADS) signoff/fsync_top.toml; top=$$?; \
+signoff: build/fsync_slice/final.gds $(ECO_TOP)/final.gds views-slice
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_slice.toml; slice=$$?; \
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_top_eco1.toml; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
@@ -328,13 +405,18 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 # level, corner or mode and what made it in build/handoff/README.rst, after
 # sign-off, whose verdicts it states. The second target gives it incomplete
 # hand-offs, each of which must fail.
-HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds $(SENSOR_GDS) doc/integration.rst
+HANDOFF_VIEWS = build/fsync_slice/final.gds $(ECO_TOP)/final.gds $(SENSOR_GDS) doc/integration.rst
+# Hashes of release 1.0's abstract and pin order of the top (runs/release_1_0.rst)
+RELEASE_1_0_TOP_LEF = dd6b38b7f6725169
+RELEASE_1_0_TOP_PINS = 2f6353d2d5db19d1
 .PHONY: handoff handoff-fails
-handoff: views-slice views-top $(HANDOFF_VIEWS)
+handoff: views-slice views-eco1 $(HANDOFF_VIEWS)
 	@mkdir -p build/handoff_work
 	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def build/handoff_work/fsync_slice_pins.csv
-	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def build/handoff_work/fsync_top_pins.csv
-	$(PYTHON) scripts/handoff.py --out build/handoff
+	$(PYTHON) scripts/pin_order.py $(ECO_TOP)/final.def build/handoff_work/fsync_top_pins.csv
+	$(PYTHON) scripts/handoff.py --out build/handoff --top $(ECO_TOP) --top-made "make final-eco1: ECO 1 on the top of release 1.0" \
+	    --top-report $(TOP_SIGNOFF)/report.json \
+	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS)
 
 handoff-fails:
 	$(PYTHON) scripts/handoff.py --self-test
@@ -431,10 +513,37 @@ signoff-sources:
 	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
 	signoff run signoff/fsync_slice.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
 
+# SOURCES OF ECO 1
+# The patch applied to its copy, the model's tests and the bench there in the
+# simulator, and the ECO configuration's lock, design and bench checks.
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+.PHONY: sim-eco1 model-test-eco1 signoff-sources-eco1
+sim-eco1: $(ECO_SRC)/.applied
+	@mkdir -p build/sim_eco1
+	@printf '%s\n' $(ECO_BENCH_FILES) > build/sim_eco1/files.f
+	@passed=0; failed=0; index=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; index=$$((index + 1)); \
+	  log=build/sim_eco1/run$$index.log; \
+	  if $(SIM) -f build/sim_eco1/files.f --top fsync_tb $$args $(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "sim-eco1: pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "sim-eco1: FAIL  $$args (see $$log)"; grep -m5 -E 'ERROR|FAIL' $$log; \
+	  fi; \
+	done < $(ECO_SRC)/tb/runs.txt; \
+	echo "sim-eco1: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+model-test-eco1: $(ECO_SRC)/.applied
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/model
+
+signoff-sources-eco1: $(ECO_SRC)/.applied
+	signoff run signoff/fsync_top_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/sources_eco1
+
 # INTEGRATION
 .PHONY: test ci
-test: sim sim-slice model-test
-ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
+test: sim-eco1 sim-slice model-test model-test-eco1
+ci: test signoff-sources signoff-sources-eco1 place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top
 clean-slice:
