@@ -11,14 +11,13 @@ from concurrent.futures import ThreadPoolExecutor
 from functools import lru_cache
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from layout_views import ROOT, NetlistParser, SelfTest, ViewError, top_option
+
 AREA = ROOT / "build" / "flat_timing"
 SCRIPT = "flow/flat_timing.tcl"
 
 # INPUTS
-TOP_NETLIST = ROOT / "build" / "fsync_top" / "final.v"
 SLICE_NETLIST = ROOT / "build" / "fsync_slice" / "final.v"
-TOP_SPEF = ROOT / "build" / "fsync_top" / "final.spef"
 SLICE_SPEF = ROOT / "build" / "fsync_slice" / "final.spef"
 SLICES = [f"u_slice{index}" for index in range(4)]
 TOP_MODULE = "fsync_top"
@@ -50,14 +49,14 @@ class ParseError(Exception):
 
 # SESSIONS
 class Session:
-    def __init__(self, name, corner, mode, folder, netlists=None, top_spef=TOP_SPEF, slice_spefs=None, period=None,
+    def __init__(self, name, corner, mode, folder, top, netlists=None, slice_spefs=None, period=None,
                  test_enable="held"):
         self.name = name
         self.corner = corner
         self.mode = mode
         self.folder = folder
-        self.netlists = netlists if netlists is not None else [SLICE_NETLIST, TOP_NETLIST]
-        self.top_spef = top_spef
+        self.netlists = netlists if netlists is not None else [SLICE_NETLIST, top.netlist]
+        self.top_spef = top.parasitics
         self.slice_spefs = slice_spefs if slice_spefs is not None else {instance: SLICE_SPEF for instance in SLICES}
         self.period = period
         self.test_enable = test_enable
@@ -280,18 +279,12 @@ def clock_period(mode):
 @lru_cache(maxsize=None)
 def netlist_registers(path):
     """Counts the flops and latches of each module in a netlist."""
-    modules = {}
-    module = None
-    with open(path) as netlist:
-        for line in netlist:
-            if line.startswith("module "):
-                module = line.split()[1].split("(")[0]
-                modules[module] = 0
-                continue
-            match = INSTANCE.match(line)
-            if module is not None and match and REGISTER_CELL.fullmatch(match.group(1)):
-                modules[module] += 1
-    return modules
+    try:
+        modules = NetlistParser(Path(path).read_text()).modules()
+    except ViewError as error:
+        raise ParseError(f"{path}: {error}")
+    return {name: sum(1 for cell, _ in module.instances.values() if REGISTER_CELL.fullmatch(cell))
+            for name, module in modules.items()}
 
 
 def expected_registers(session):
@@ -539,8 +532,9 @@ def write_figures(path, tool, sessions, results, wall):
     path.write_text("\n".join(lines) + "\n")
 
 
-def check(tool, jobs):
-    sessions = [Session(f"{corner} {mode}", corner, mode, AREA / f"{corner}_{mode}") for corner in CORNERS for mode in MODES]
+def check(tool, jobs, top):
+    sessions = [Session(f"{corner} {mode}", corner, mode, AREA / f"{corner}_{mode}", top)
+                for corner in CORNERS for mode in MODES]
     start = time.monotonic()
     run_all(sessions, tool, jobs)
     wall = time.monotonic() - start
@@ -580,37 +574,37 @@ def open_clock_pin(source, target):
     raise ParseError(f"{source} holds no flop with its clock pin on the instance line")
 
 
-def self_test(tool, jobs):
+def self_test(tool, jobs, top):
     broken = AREA / "broken"
     broken.mkdir(parents=True, exist_ok=True)
-    for path in [TOP_NETLIST, SLICE_NETLIST, TOP_SPEF, SLICE_SPEF]:
+    for path in [top.netlist, SLICE_NETLIST, top.parasitics, SLICE_SPEF]:
         if not path.is_file():
-            print(f"FAIL self-test: {path.relative_to(ROOT)} does not exist")
+            print(f"FAIL self-test: {path} does not exist")
             return 1
     cut = broken / "slice_half.spef"
     cut_spef(SLICE_SPEF, cut)
     unclocked_netlist = broken / "top_clock_open.v"
-    open_clock_pin(TOP_NETLIST, unclocked_netlist)
+    open_clock_pin(top.netlist, unclocked_netlist)
     spefs = {instance: SLICE_SPEF for instance in SLICES}
-    intact = Session("intact", "SS", "func", broken / "intact")
+    intact = Session("intact", "SS", "func", broken / "intact", top)
     cases = [
-        ("short-period", {"slack"}, Session("short period", "SS", "func", broken / "short_period", period=600.0)),
-        ("spef-left-out", {"annotation"}, Session("spef left out", "SS", "func", broken / "spef_left_out",
+        ("short-period", {"slack"}, Session("short period", "SS", "func", broken / "short_period", top, period=600.0)),
+        ("spef-left-out", {"annotation"}, Session("spef left out", "SS", "func", broken / "spef_left_out", top,
                                                   slice_spefs={name: path for name, path in spefs.items() if name != "u_slice2"})),
-        ("spef-missing", {"input"}, Session("spef missing", "SS", "func", broken / "spef_missing",
+        ("spef-missing", {"input"}, Session("spef missing", "SS", "func", broken / "spef_missing", top,
                                             slice_spefs={**spefs, "u_slice3": broken / "absent" / "final.spef"})),
-        ("spef-cut", {"annotation"}, Session("spef cut", "FF", "func", broken / "spef_cut",
+        ("spef-cut", {"annotation"}, Session("spef cut", "FF", "func", broken / "spef_cut", top,
                                              slice_spefs={**spefs, "u_slice1": cut})),
-        ("unlinked", {"link"}, Session("unlinked", "SS", "shift", broken / "unlinked", netlists=[TOP_NETLIST])),
-        ("test-enable-high", {"clocking"}, Session("test enable high", "SS", "shift", broken / "test_enable_high",
+        ("unlinked", {"link"}, Session("unlinked", "SS", "shift", broken / "unlinked", top, netlists=[top.netlist])),
+        ("test-enable-high", {"clocking"}, Session("test enable high", "SS", "shift", broken / "test_enable_high", top,
                                                    test_enable="mode")),
-        ("clock-pin-open", {"clocking"}, Session("clock pin open", "FF", "func", broken / "clock_pin_open",
+        ("clock-pin-open", {"clocking"}, Session("clock pin open", "FF", "func", broken / "clock_pin_open", top,
                                                  netlists=[SLICE_NETLIST, unclocked_netlist])),
     ]
     run_all([intact] + [session for _, _, session in cases], tool, jobs)
 
     # A report that stops halfway, as of a timer that crashed while writing it
-    cut_report = Session("report cut", "SS", "func", broken / "report_cut")
+    cut_report = Session("report cut", "SS", "func", broken / "report_cut", top)
     cut_report.folder.mkdir(parents=True, exist_ok=True)
     cut_report.returncode = 0
     source = intact.folder / "report.txt"
@@ -622,19 +616,17 @@ def self_test(tool, jobs):
     known = {kind for kind, _ in judge(intact)[0]}
     if known:
         print(f"NOTE the intact layouts fail too ({', '.join(sorted(known))}), so those failures do not count")
-    missed = 0
+    tally = SelfTest()
     for name, expected, session in cases:
         failures = [(kind, detail) for kind, detail in judge(session)[0] if kind not in known]
         caught = [(kind, detail) for kind, detail in failures if kind in expected]
-        missed += not caught
         if caught:
-            print(f"PASS {name}: the check fails as it must ({caught[0][0]}: {caught[0][1]})")
+            tally.result(name, True, f"the check fails as it must ({caught[0][0]}: {caught[0][1]})")
         elif failures:
-            print(f"FAIL {name}: the check fails, but not for the broken input ({failures[0][0]}: {failures[0][1]})")
+            tally.result(name, False, f"the check fails, but not for the broken input ({failures[0][0]}: {failures[0][1]})")
         else:
-            print(f"FAIL {name}: the check passes a broken input")
-    print(f"{len(cases) - missed} passed, {missed} failed")
-    return 1 if missed else 0
+            tally.result(name, False, "the check passes a broken input")
+    return tally.finish()
 
 
 def main():
@@ -642,11 +634,12 @@ def main():
     parser.add_argument("--tool", default=os.environ.get("FLAT_TIMING_TOOL") or DEFAULT_TOOL,
                         help=f"timer command, given the Tcl script last (default FLAT_TIMING_TOOL or '{DEFAULT_TOOL}')")
     parser.add_argument("--jobs", type=int, default=4, help="sessions side by side (default 4)")
+    top_option(parser)
     parser.add_argument("--self-test", action="store_true", help="check broken inputs, each of which must fail")
     args = parser.parse_args()
     AREA.mkdir(parents=True, exist_ok=True)
     try:
-        return self_test(args.tool, args.jobs) if args.self_test else check(args.tool, args.jobs)
+        return (self_test if args.self_test else check)(args.tool, args.jobs, args.top)
     except ParseError as error:
         print(f"FAIL flat timing: {error}")
         return 1

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import random
 import re
 import shutil
@@ -11,8 +10,8 @@ from collections import Counter, defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+from layout_views import KIT, ROOT, ViewError, read_netlist, top_option
+
 AREA = ROOT / "build" / "scan_shift"
 
 # SHIFT MODE
@@ -34,167 +33,16 @@ BLOCK = "fsync_slice"
 BUILD_TIMEOUT_S = 1500
 RUN_TIMEOUT_S = 600
 
-
-class Failure(Exception):
-    pass
-
-
 # NETLIST
-TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)|(\S)")
 PHYSICAL_ONLY = re.compile(r"^[ \t]*[A-Za-z_][A-Za-z0-9_$]*[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n", re.M)
-CONSTANT = re.compile(r"\d+'[sS]?[bB]([01xXzZ_]+)$")
 
 
-class Module:
-    def __init__(self, name):
-        self.name = name
-        self.ports = []
-        self.directions = {}
-        self.widths = {}
-        self.instances = {}
-        self.assigns = []
-
-    def bits(self, name):
-        if name not in self.widths:
-            return [name]
-        msb, lsb = self.widths[name]
-        step = -1 if msb >= lsb else 1
-        return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
-
-
-class Parser:
-    def __init__(self, text):
-        self.tokens = [(match.lastindex, match.group(match.lastindex)) for match in TOKEN.finditer(text)]
-        self.position = 0
-
-    def peek(self):
-        return self.tokens[self.position][1] if self.position < len(self.tokens) else None
-
-    def take(self, expected=None):
-        if self.position >= len(self.tokens):
-            raise Failure(f"netlist ends early, {expected or 'a token'} expected")
-        kind, text = self.tokens[self.position]
-        self.position += 1
-        if kind == 1:
-            text = "\\" + text
-        if expected is not None and text != expected:
-            raise Failure(f"netlist: '{expected}' expected, '{text}' found at token {self.position}")
-        return text
-
-    def number(self):
-        text = self.take()
-        if not text.isdigit():
-            raise Failure(f"netlist: number expected, '{text}' found at token {self.position}")
-        return int(text)
-
-    def modules(self):
-        modules = {}
-        while self.peek() is not None:
-            module = self.module()
-            modules[module.name] = module
-        return modules
-
-    def module(self):
-        self.take("module")
-        module = Module(self.take())
-        if self.peek() == "(":
-            self.take("(")
-            while self.peek() != ")":
-                module.ports.append(self.take())
-                if self.peek() == ",":
-                    self.take(",")
-            self.take(")")
-        self.take(";")
-        while True:
-            word = self.take()
-            if word == "endmodule":
-                return module
-            if word in ("input", "output", "inout", "wire"):
-                self.declaration(module, word)
-            elif word == "assign":
-                left = self.expression(module)
-                self.take("=")
-                right = self.expression(module)
-                self.take(";")
-                if len(left) != len(right):
-                    raise Failure(f"netlist: assign of {len(right)} bits to {len(left)} in {module.name}")
-                module.assigns.extend(zip(left, right))
-            else:
-                self.instance(module, word)
-
-    def declaration(self, module, word):
-        width = None
-        if self.peek() == "[":
-            self.take("[")
-            msb = self.number()
-            self.take(":")
-            lsb = self.number()
-            self.take("]")
-            width = (msb, lsb)
-        while True:
-            name = self.take()
-            if width:
-                module.widths[name] = width
-            if word != "wire":
-                module.directions[name] = word
-            if self.take() == ";":
-                return
-
-    def instance(self, module, cell):
-        name = self.take()
-        if name == "#":
-            raise Failure(f"netlist: parameters on an instance of {cell} are not supported")
-        self.take("(")
-        pins = {}
-        while self.peek() != ")":
-            self.take(".")
-            pin = self.take()
-            self.take("(")
-            pins[pin] = self.expression(module) if self.peek() != ")" else []
-            self.take(")")
-            if self.peek() == ",":
-                self.take(",")
-        self.take(")")
-        self.take(";")
-        module.instances[name] = (cell, pins)
-
-    def expression(self, module):
-        word = self.take()
-        if word == "{":
-            bits = []
-            while True:
-                bits.extend(self.expression(module))
-                if self.take() == "}":
-                    return bits
-        constant = CONSTANT.match(word)
-        if constant:
-            digits = constant.group(1).replace("_", "")
-            width = int(word.split("'")[0])
-            return [f"1'b{digit}" for digit in digits.rjust(width, "0")[-width:]]
-        if not re.match(r"\\|[A-Za-z_]", word):
-            raise Failure(f"netlist: signal expected, '{word}' found at token {self.position}")
-        if self.peek() == "[":
-            self.take("[")
-            high = self.number()
-            low = high
-            if self.peek() == ":":
-                self.take(":")
-                low = self.number()
-            self.take("]")
-            step = -1 if high >= low else 1
-            return [f"{word}[{index}]" for index in range(high, low + step, step)]
-        return module.bits(word)
-
-
-def read_netlist(path, name):
-    """Returns the module and the netlist text without physical-only instances."""
+def read_level(path, name):
+    """The module and the netlist text without physical-only instances."""
     if not path.exists():
-        raise Failure(f"{path} does not exist")
+        raise ViewError(f"{path} does not exist")
     text, dropped = PHYSICAL_ONLY.subn("", path.read_text())
-    modules = Parser(text).modules()
-    if name not in modules:
-        raise Failure(f"{path} has no module {name}")
-    return modules[name], text, dropped
+    return read_netlist(path, name, text), text, dropped
 
 
 def is_constant(bit):
@@ -244,19 +92,19 @@ def liberty_models(cells, folder):
     for cell in cells:
         suffix = re.search(r"_ASAP7_75t_([A-Z]+)$", cell)
         if not suffix or suffix.group(1) not in THRESHOLDS:
-            raise Failure(f"cell {cell} is not an ASAP7 7.5-track cell")
+            raise ViewError(f"cell {cell} is not an ASAP7 7.5-track cell")
         thresholds.add(THRESHOLDS[suffix.group(1)])
     files = [KIT / "lib" / "NLDM" / ("asap7sc7p5t_" + group.format(vt=vt))
              for vt in sorted(thresholds) for group in LIBERTY_GROUPS]
     missing = [str(path) for path in files if not path.exists()]
     if missing:
-        raise Failure(f"Liberty file missing: {missing[0]}")
+        raise ViewError(f"Liberty file missing: {missing[0]}")
     everything = folder / "liberty_cells.v"
     script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in files)
     script += f"write_verilog -noattr {everything}"
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0 or not everything.exists():
-        raise Failure(f"Yosys could not read the Liberty: {(result.stderr or result.stdout).strip()[-300:]}")
+        raise ViewError(f"Yosys could not read the Liberty: {(result.stderr or result.stdout).strip()[-300:]}")
     return module_texts(everything.read_text())
 
 
@@ -327,7 +175,7 @@ def prove_models(originals, models, folder):
     with open(log, "w") as output:
         result = subprocess.run(["yosys", "-p", "; ".join(script)], stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        raise Failure(f"the folded cell models differ from the Liberty ones (see {log})")
+        raise ViewError(f"the folded cell models differ from the Liberty ones (see {log})")
 
 
 def clock_gate_wrapper(cell):
@@ -371,7 +219,7 @@ def build_library(netlists, folder):
         elif cell.startswith("ICG"):
             instance, pins = used[cell]
             if not pins <= CLOCK_GATE_PINS:
-                raise Failure(f"clock gate {instance} ({cell}) has pins {sorted(pins)}, "
+                raise ViewError(f"clock gate {instance} ({cell}) has pins {sorted(pins)}, "
                               f"the model has {sorted(CLOCK_GATE_PINS)}")
             gate_texts.append(clock_gate_wrapper(cell))
             library.add(cell, {"CLK": "input", "ENA": "input", "SE": "input", "GCLK": "output"}, {})
@@ -382,9 +230,9 @@ def build_library(netlists, folder):
             cell_texts[cell] = lean_model(text)
             library.add(cell, directions, {})
         else:
-            raise Failure(f"no simulation model for {cell} ({used[cell][0]} first)")
+            raise ViewError(f"no simulation model for {cell} ({used[cell][0]} first)")
     if any(cell.startswith("ICG") for cell in used) and CLOCK_GATE_MODEL not in sim_modules:
-        raise Failure(f"sim/ has no model {CLOCK_GATE_MODEL} for the clock gates")
+        raise ViewError(f"sim/ has no model {CLOCK_GATE_MODEL} for the clock gates")
 
     (folder / "cells.v").write_text("\n".join(cell_texts.values()))
     prove_models(liberty, cell_texts, folder)
@@ -412,7 +260,7 @@ class Connectivity:
             for pin, bits in pins.items():
                 pin_bits = library.pin_bits(cell, pin, len(bits))
                 if pin not in directions or len(pin_bits) != len(bits):
-                    raise Failure(f"{instance} ({cell}) connects {len(bits)} bits to pin {pin}, which the model "
+                    raise ViewError(f"{instance} ({cell}) connects {len(bits)} bits to pin {pin}, which the model "
                                   + ("lacks" if pin not in directions else f"has {len(pin_bits)} bits wide"))
                 for pin_bit, bit in zip(pin_bits, bits):
                     nets[pin_bit] = bit
@@ -429,7 +277,7 @@ class Connectivity:
     def driver(self, net):
         drivers = self.drivers.get(net, [])
         if len(drivers) != 1:
-            raise Failure(f"net {net} has {len(drivers)} drivers")
+            raise ViewError(f"net {net} has {len(drivers)} drivers")
         return drivers[0]
 
 
@@ -494,7 +342,7 @@ class Tracer:
                 break
             try:
                 driver = self.connectivity.driver(net)
-            except Failure as error:
+            except ViewError as error:
                 result = str(error)
                 break
             if driver[0] == "port":
@@ -546,7 +394,7 @@ class Tracer:
                 return chain
             try:
                 driver = self.connectivity.driver(net)
-            except Failure as error:
+            except ViewError as error:
                 chain.faults.append(str(error))
                 return chain
             if driver[0] == "port":
@@ -609,7 +457,7 @@ def trace_level(module, library, block_chains):
     tracer = Tracer(Connectivity(module, library), block_chains)
     count = len(module.bits("scan_in"))
     if count != len(module.bits("scan_out")) or "scan_in" not in module.directions:
-        raise Failure(f"{module.name} has no matching scan_in and scan_out buses")
+        raise ViewError(f"{module.name} has no matching scan_in and scan_out buses")
     chains = {index: tracer.trace(index) for index in range(count)}
     owners = Counter(flop for chain in chains.values() for flop in chain.flops)
     scan_flops = [name for name, (cell, _) in module.instances.items() if cell.startswith("SDF")]
@@ -621,7 +469,7 @@ def trace_level(module, library, block_chains):
 def settings_chains(level):
     match = re.search(r"^set scan_chains (\d+)", (ROOT / "flow" / f"{level}.tcl").read_text(), re.M)
     if not match:
-        raise Failure(f"flow/{level}.tcl sets no scan_chains")
+        raise ViewError(f"flow/{level}.tcl sets no scan_chains")
     return int(match.group(1))
 
 
@@ -724,12 +572,12 @@ def run_logged(command, log, cwd, timeout, what):
         try:
             result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
         except subprocess.TimeoutExpired:
-            raise Failure(f"{what} timed out after {timeout} s (see {log})")
+            raise ViewError(f"{what} timed out after {timeout} s (see {log})")
         except FileNotFoundError:
-            raise Failure(f"{what}: {command[0]} not found")
+            raise ViewError(f"{what}: {command[0]} not found")
     if result.returncode != 0:
         tail = Path(log).read_text().strip().splitlines()[-5:]
-        raise Failure(f"{what} failed with exit code {result.returncode} (see {log}): " + " | ".join(tail))
+        raise ViewError(f"{what} failed with exit code {result.returncode} (see {log}): " + " | ".join(tail))
     return time.time() - started
 
 
@@ -765,14 +613,14 @@ def simulate(folder, files, module, chains, streams, seed, threads):
                               f"+stimulus={stimulus_path}", f"+samples={samples_path}"],
                              folder / "run.log", folder, RUN_TIMEOUT_S, "simulation")
     if not samples_path.exists():
-        raise Failure("the simulation wrote no samples")
+        raise ViewError("the simulation wrote no samples")
     lines = samples_path.read_text().split()
     if len(lines) != cycles:
-        raise Failure(f"the simulation wrote {len(lines)} samples, {cycles} expected")
+        raise ViewError(f"the simulation wrote {len(lines)} samples, {cycles} expected")
     samples = [[None] * cycles for _ in range(chains)]
     for cycle, line in enumerate(lines):
         if len(line) != chains:
-            raise Failure(f"sample {cycle} has {len(line)} bits, {chains} expected")
+            raise ViewError(f"sample {cycle} has {len(line)} bits, {chains} expected")
         for chain, bit in enumerate(reversed(line)):
             samples[chain][cycle] = int(bit) if bit in "01" else bit
     return samples, build_seconds, run_seconds
@@ -843,7 +691,7 @@ def check_level(level, netlist_paths, seed, threads, folder, figures):
     modules = {}
     texts = {}
     for name in LEVELS[level]:
-        module, text, dropped = read_netlist(netlist_paths[name], name)
+        module, text, dropped = read_level(netlist_paths[name], name)
         modules[name] = module
         texts[name] = folder / f"{name}.v"
         texts[name].write_text(text)
@@ -910,7 +758,7 @@ def pin_pattern(instance, pin):
 def connection(text, instance, pin):
     match = pin_pattern(instance, pin).search(text)
     if not match:
-        raise Failure(f"pin {pin} of {instance} not found")
+        raise ViewError(f"pin {pin} of {instance} not found")
     return match.group(2)
 
 
@@ -936,11 +784,11 @@ def break_netlist(kind, text, module, chain):
     if kind == "clock-gate":
         gates = sorted(name for name, (cell, _) in module.instances.items() if cell.startswith("ICG"))
         if not gates:
-            raise Failure("no clock gate to break")
+            raise ViewError("no clock gate to break")
         return reconnect(text, gates[0], "SE", "1'b0"), f"SE of clock gate {gates[0]} tied low"
     if kind == "lockup-bypassed":
         if not chain.latches:
-            raise Failure("chain 0 has no lockup latch")
+            raise ViewError("chain 0 has no lockup latch")
         latch = chain.latches[0]
         cell = module.instances[latch][0]
         data = connection(text, latch, "D")
@@ -989,21 +837,21 @@ def self_test(netlist_paths, seed, threads):
     for level in sorted({level for _, level in BREAKS}, reverse=True):
         text = netlist_paths[level].read_text()
         names = LEVELS[level]
-        modules = {name: read_netlist(netlist_paths[name], name)[0] for name in names}
+        modules = {name: read_level(netlist_paths[name], name)[0] for name in names}
         library, _ = build_library(modules, folder / f"models_{level}")
         block_chains = {}
         for name in names:
             block_chains = trace_level(modules[name], library, block_chains if name != BLOCK else {})[0]
         chain = block_chains[0]
         if chain.faults or chain.length < 300:
-            raise Failure(f"chain 0 of {netlist_paths[level]} is not fit to break: {chain.length} flops, "
+            raise ViewError(f"chain 0 of {netlist_paths[level]} is not fit to break: {chain.length} flops, "
                           f"{chain.faults[0] if chain.faults else 'too short'}")
         for kind, broken_level in BREAKS:
             if broken_level != level:
                 continue
             broken, what = break_netlist(kind, text, modules[level], chain)
             if broken == text:
-                raise Failure(f"{kind}: the copy could not be broken")
+                raise ViewError(f"{kind}: the copy could not be broken")
             path = folder / f"{kind}.v"
             path.write_text(broken)
             jobs.append((kind, level, path, what))
@@ -1030,14 +878,15 @@ def self_test(netlist_paths, seed, threads):
 def main():
     parser = argparse.ArgumentParser(description="Traces and shifts every scan chain of the routed netlists.")
     parser.add_argument("levels", nargs="*", help="fsync_slice, fsync_top or both (default)")
+    top_option(parser)
     parser.add_argument("--slice-netlist", type=Path, default=ROOT / "build" / "fsync_slice" / "final.v")
-    parser.add_argument("--top-netlist", type=Path, default=ROOT / "build" / "fsync_top" / "final.v")
+    parser.add_argument("--top-netlist", type=Path, help="top netlist instead of the one in --top")
     parser.add_argument("--seed", type=int, default=1, help="stimulus and start state seed")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", type=Path, help="build folder (default build/scan_shift)")
     parser.add_argument("--self-test", action="store_true", help="check broken copies, each of which must fail")
     args = parser.parse_args()
-    netlist_paths = {"fsync_slice": args.slice_netlist.resolve(), "fsync_top": args.top_netlist.resolve()}
+    netlist_paths = {"fsync_slice": args.slice_netlist.resolve(), "fsync_top": (args.top_netlist or args.top.netlist).resolve()}
     unknown = [level for level in args.levels if level not in LEVELS]
     if unknown:
         parser.error(f"unknown level {unknown[0]}")
@@ -1045,7 +894,7 @@ def main():
     if args.self_test:
         try:
             return self_test(netlist_paths, args.seed, args.threads)
-        except (Failure, OSError) as error:
+        except (ViewError, OSError) as error:
             print(f"FAIL self-test: {error}")
             return 1
     passed = True
@@ -1054,7 +903,7 @@ def main():
         folder = (args.out or AREA) / level
         try:
             passed &= check_level(level, netlist_paths, args.seed, args.threads, folder, figures)
-        except (Failure, OSError) as error:
+        except (ViewError, OSError) as error:
             print(f"FAIL {level}: {error}", flush=True)
             figures.append(f"FAIL {level}: {error}")
             passed = False

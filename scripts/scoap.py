@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
 import math
 import os
 import re
@@ -10,7 +9,8 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from layout_views import ROOT, Expression, Lef, Liberty, NetlistParser, SelfTest, ViewError, port_bits, top_option
+
 INF = math.inf
 
 # The tester holds test_mode at 1 through shift and capture and toggles
@@ -45,7 +45,7 @@ def read_settings():
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT,
                             env=environment, timeout=60)
     if result.returncode != 0:
-        raise CheckError(f"flow/settings.tcl does not evaluate: {result.stderr.strip()[:200]}")
+        raise ViewError(f"flow/settings.tcl does not evaluate: {result.stderr.strip()[:200]}")
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("=")
@@ -53,196 +53,7 @@ def read_settings():
     return settings
 
 
-class CheckError(Exception):
-    pass
-
-
-# LIBERTY
-TOKEN = re.compile(rb"""\s*(?:
-    (?P<group>[A-Za-z_]\w*)\s*\((?P<args>[^)]*)\)\s*\{ |
-    (?P<close>\}) |
-    (?P<attr>[A-Za-z_]\w*)\s*:\s*(?P<value>"(?:[^"\\]|\\.)*"|[^;\n]*);? |
-    (?P<complex>[A-Za-z_]\w*)\s*\((?P<cargs>(?:"(?:[^"\\]|\\.)*"|[^;"])*?)\)\s*;? |
-    (?P<comment>/\*.*?\*/) |
-    (?P<skip>\\|;)
-    )""", re.S | re.X)
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attrs = {}
-        self.children = []
-
-    def find(self, kind):
-        return [child for child in self.children if child.kind == kind]
-
-
-def parse_groups(text, start=0, end=None):
-    end = len(text) if end is None else end
-    root = Group("root", [])
-    stack = [root]
-    position = start
-    while position < end:
-        match = TOKEN.match(text, position, end)
-        if not match or match.end() == position:
-            if text[position:end].strip():
-                raise CheckError(f"unreadable Liberty text near {text[position:position + 60]!r}")
-            break
-        position = match.end()
-        if match.group("group"):
-            kind = match.group("group").decode()
-            if kind not in KEPT_GROUPS:
-                position = skip_group(text, position, end)
-                continue
-            args = [arg.strip().strip(b'"').decode() for arg in match.group("args").split(b",")]
-            group = Group(kind, args)
-            stack[-1].children.append(group)
-            stack.append(group)
-        elif match.group("close"):
-            if len(stack) > 1:
-                stack.pop()
-        elif match.group("attr"):
-            value = match.group("value").decode()
-            stack[-1].attrs[match.group("attr").decode()] = value.strip().strip('"')
-    return root
-
-
-def skip_group(text, position, end):
-    depth = 1
-    for brace in BRACES.finditer(text, position, end):
-        depth += 1 if brace.group() == b"{" else -1
-        if depth == 0:
-            return brace.end()
-    raise CheckError("a Liberty group is not closed")
-
-
-KEPT_GROUPS = {"library", "cell", "pin", "bus", "ff", "latch", "statetable", "type"}
-BRACES = re.compile(rb"[{}]")
-CELL_START = re.compile(rb"cell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{")
-
-
-def read_liberty(path, wanted, cells):
-    opener = gzip.open if str(path).endswith(".gz") else open
-    with opener(path, "rb") as handle:
-        text = handle.read()
-    starts = [match for match in CELL_START.finditer(text)
-              if match.start() == 0 or not (text[match.start() - 1:match.start()].isalnum()
-                                            or text[match.start() - 1:match.start()] == b"_")]
-    header = parse_groups(text, 0, starts[0].start() if starts else len(text))
-    types = {}
-    for group in _walk(header):
-        if group.kind == "type":
-            types[group.args[0]] = group
-    for index, match in enumerate(starts):
-        name = match.group(1).decode()
-        if name not in wanted or name in cells:
-            continue
-        stop = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-        tree = parse_groups(text, match.start(), stop)
-        cell = tree.find("cell")[0]
-        for group in _walk(cell):
-            if group.kind == "type":
-                types[group.args[0]] = group
-        cells[name] = (cell, types, str(path))
-
-
-def _walk(group):
-    yield group
-    for child in group.children:
-        yield from _walk(child)
-
-
 # BOOLEAN FUNCTIONS
-# Liberty binds ! and ' first, then ^, then & * and space, then | and +.
-class Expression:
-    def __init__(self, text):
-        self.tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'^&*|+()]", text)
-        if "".join(self.tokens) != re.sub(r"\s+", "", text):
-            raise CheckError(f"function {text!r} has characters that are not Liberty operators")
-        self.position = 0
-        self.tree = self._or()
-        if self.position != len(self.tokens):
-            raise CheckError(f"function {text!r} does not parse")
-
-    def names(self):
-        return sorted({token for token in self.tokens if re.match(r"[A-Za-z_]", token)})
-
-    def _peek(self):
-        return self.tokens[self.position] if self.position < len(self.tokens) else None
-
-    def _take(self):
-        token = self._peek()
-        self.position += 1
-        return token
-
-    def _or(self):
-        node = self._and()
-        while self._peek() in ("|", "+"):
-            self._take()
-            node = ("or", node, self._and())
-        return node
-
-    def _and(self):
-        node = self._xor()
-        while self._peek() in ("&", "*") or (self._peek() not in (None, "|", "+", ")", "^", "'")):
-            if self._peek() in ("&", "*"):
-                self._take()
-            node = ("and", node, self._xor())
-        return node
-
-    def _xor(self):
-        node = self._not()
-        while self._peek() == "^":
-            self._take()
-            node = ("xor", node, self._not())
-        return node
-
-    def _not(self):
-        if self._peek() == "!":
-            self._take()
-            return ("not", self._not())
-        node = self._atom()
-        while self._peek() == "'":
-            self._take()
-            node = ("not", node)
-        return node
-
-    def _atom(self):
-        token = self._take()
-        if token == "(":
-            node = self._or()
-            if self._take() != ")":
-                raise CheckError("unbalanced parentheses in a function")
-            return node
-        if token in ("0", "1"):
-            return ("const", int(token))
-        if token is None or not re.match(r"[A-Za-z_]", token):
-            raise CheckError(f"unexpected {token!r} in a function")
-        return ("var", token)
-
-    def table(self, variables):
-        size = 1 << len(variables)
-        full = (1 << size) - 1
-        masks = {name: sum(1 << minterm for minterm in range(size) if minterm >> index & 1)
-                 for index, name in enumerate(variables)}
-
-        def evaluate(node):
-            kind = node[0]
-            if kind == "var":
-                if node[1] not in masks:
-                    raise CheckError(f"function uses {node[1]}, which is not an input")
-                return masks[node[1]]
-            if kind == "const":
-                return full if node[1] else 0
-            if kind == "not":
-                return full ^ evaluate(node[1])
-            left, right = evaluate(node[1]), evaluate(node[2])
-            return left & right if kind == "and" else left | right if kind == "or" else left ^ right
-        return evaluate(self.tree)
-
-
 class Function:
     def __init__(self, variables, table):
         self.variables = list(variables)
@@ -339,36 +150,19 @@ class Model:
         self.output_pins = []
 
 
-def pin_groups(cell, types):
-    for group in cell.children:
-        if group.kind == "pin":
-            for name in group.args:
-                yield name, group
-        elif group.kind == "bus":
-            type_name = group.attrs.get("bus_type", "")
-            bus_type = types.get(type_name)
-            if bus_type is None:
-                raise CheckError(f"bus {group.args[0]} of {cell.args[0]} has no type {type_name!r}")
-            first = int(bus_type.attrs["bit_from"])
-            last = int(bus_type.attrs["bit_to"])
-            step = 1 if last >= first else -1
-            for bit in range(first, last + step, step):
-                yield f"{group.args[0]}[{bit}]", group
-
-
-def build_model(name, cell, types, scanned_masters, macro):
+def build_model(name, cell, library, scanned_masters, macro):
     pins = {}
-    for pin, group in pin_groups(cell, types):
-        direction = group.attrs.get("direction")
+    for pin, group in library.pins(cell).items():
+        direction = group.attributes.get("direction")
         if direction not in ("input", "output", "inout", "internal"):
-            raise CheckError(f"pin {pin} of {name} has no direction")
+            raise ViewError(f"pin {pin} of {name} has no direction")
         pins[pin] = group
-    inputs = [pin for pin, group in pins.items() if group.attrs["direction"] == "input"]
-    outputs = [pin for pin, group in pins.items() if group.attrs["direction"] in ("output", "inout")]
-    clocks = {pin for pin in inputs if pins[pin].attrs.get("clock") == "true"}
-    flops = cell.find("ff")
-    latches = cell.find("latch")
-    tables = cell.find("statetable")
+    inputs = [pin for pin, group in pins.items() if group.attributes["direction"] == "input"]
+    outputs = [pin for pin, group in pins.items() if group.attributes["direction"] in ("output", "inout")]
+    clocks = {pin for pin in inputs if pins[pin].attributes.get("clock") == "true"}
+    flops = cell.children("ff")
+    latches = cell.children("latch")
+    tables = cell.children("statetable")
 
     if name in scanned_masters:
         model = Model(name, "scanned")
@@ -378,16 +172,16 @@ def build_model(name, cell, types, scanned_masters, macro):
         model = latch_model(name, latches[0], pins, inputs, outputs)
     elif tables:
         model = gate_model(name, cell, tables[0], pins, inputs, outputs, clocks)
-    elif outputs and all("function" in pins[pin].attrs for pin in outputs):
+    elif outputs and all("function" in pins[pin].attributes for pin in outputs):
         model = Model(name, "comb")
         for pin in outputs:
-            expression = Expression(pins[pin].attrs["function"])
+            expression = Expression(pins[pin].attributes["function"])
             variables = [variable for variable in inputs if variable in expression.names()]
             model.outputs[pin] = Function(variables, expression.table(variables))
-    elif macro and not any("function" in pins[pin].attrs for pin in outputs):
+    elif macro and not any("function" in pins[pin].attributes for pin in outputs):
         model = Model(name, "blackbox")
     else:
-        raise CheckError(f"cell {name} has an output without a function")
+        raise ViewError(f"cell {name} has an output without a function")
     model.inputs = inputs
     model.clocks |= clocks
     model.pins = set(inputs) | set(outputs)
@@ -397,8 +191,8 @@ def build_model(name, cell, types, scanned_masters, macro):
 
 def flop_model(name, cell, flop, pins, inputs, outputs):
     model = Model(name, "flop")
-    model.clocks = set(Expression(flop.attrs.get("clocked_on", "")).names())
-    state = Expression(flop.attrs.get("next_state", ""))
+    model.clocks = set(Expression(flop.attributes.get("clocked_on", "")).names())
+    state = Expression(flop.attributes.get("next_state", ""))
     variables = state.names()
     function = Function(variables, state.table(variables))
     if len(variables) == 1:
@@ -416,28 +210,28 @@ def flop_model(name, cell, flop, pins, inputs, outputs):
             model.scan_enable, model.data, model.scan_in = select, picked[0][0], picked[1][0]
             break
     if model.data is None:
-        raise CheckError(f"flop {name}: next_state {flop.attrs.get('next_state')!r} is neither D nor a scan mux")
+        raise ViewError(f"flop {name}: next_state {flop.attributes.get('next_state')!r} is neither D nor a scan mux")
     for pin in outputs:
-        text = pins[pin].attrs.get("function", "")
+        text = pins[pin].attributes.get("function", "")
         if not text or not set(Expression(text).names()) <= set(flop.args):
-            raise CheckError(f"flop {name}: output {pin} function {text!r} is not the state")
+            raise ViewError(f"flop {name}: output {pin} function {text!r} is not the state")
         model.outputs[pin] = None
     return model
 
 
 def latch_model(name, latch, pins, inputs, outputs):
     model = Model(name, "latch")
-    enable = Expression(latch.attrs.get("enable", ""))
+    enable = Expression(latch.attributes.get("enable", ""))
     model.clocks = set(enable.names())
-    data = Expression(latch.attrs.get("data_in", "")).names()
+    data = Expression(latch.attributes.get("data_in", "")).names()
     if len(data) != 1:
-        raise CheckError(f"latch {name}: data_in is not one pin")
+        raise ViewError(f"latch {name}: data_in is not one pin")
     model.data = data[0]
     states = latch.args
     for pin in outputs:
-        text = pins[pin].attrs.get("function", "")
+        text = pins[pin].attributes.get("function", "")
         if text.strip() not in states:
-            raise CheckError(f"latch {name}: output {pin} function {text!r} is not the state")
+            raise ViewError(f"latch {name}: output {pin} function {text!r} is not the state")
         inverted = states.index(text.strip()) == 1
         model.outputs[pin] = Function([model.data], 0b01 if inverted else 0b10)
     return model
@@ -447,18 +241,18 @@ def gate_model(name, cell, table, pins, inputs, outputs, clocks):
     model = Model(name, "gate")
     columns = table.args[0].split()
     if len(clocks) != 1 or len(outputs) != 1:
-        raise CheckError(f"clock gate {name} has {len(clocks)} clock pins and {len(outputs)} outputs")
+        raise ViewError(f"clock gate {name} has {len(clocks)} clock pins and {len(outputs)} outputs")
     model.clock = next(iter(clocks))
     enables = [column for column in columns if column != model.clock]
 
     # enable from the rows with the clock low
-    rows = [row.strip() for row in table.attrs.get("table", "").replace("\\", "").split(",") if row.strip()]
+    rows = [row.strip() for row in table.attributes.get("table", "").replace("\\", "").split(",") if row.strip()]
     enable_table = 0
     covered = 0
     for row in rows:
         fields = row.split(":")
         if len(fields) != 3:
-            raise CheckError(f"clock gate {name}: statetable row {row!r}")
+            raise ViewError(f"clock gate {name}: statetable row {row!r}")
         levels = dict(zip(columns, fields[0].split()))
         if levels.get(model.clock) != "L":
             continue
@@ -469,15 +263,15 @@ def gate_model(name, cell, table, pins, inputs, outputs, clocks):
                 if fields[2].strip() == "H":
                     enable_table |= 1 << minterm
                 elif fields[2].strip() != "L":
-                    raise CheckError(f"clock gate {name}: statetable row {row!r} is not a level")
+                    raise ViewError(f"clock gate {name}: statetable row {row!r} is not a level")
     if covered != (1 << (1 << len(enables))) - 1:
-        raise CheckError(f"clock gate {name}: statetable leaves enable values open")
+        raise ViewError(f"clock gate {name}: statetable leaves enable values open")
 
     output = outputs[0]
-    state_function = pins[output].attrs.get("state_function", pins[output].attrs.get("function", ""))
-    internal = {pin for pin, group in pins.items() if group.attrs.get("direction") == "internal"}
+    state_function = pins[output].attributes.get("state_function", pins[output].attributes.get("function", ""))
+    internal = {pin for pin, group in pins.items() if group.attributes.get("direction") == "internal"}
     if set(Expression(state_function).names()) - {model.clock} - internal:
-        raise CheckError(f"clock gate {name}: output function {state_function!r}")
+        raise ViewError(f"clock gate {name}: output function {state_function!r}")
     model.enable = Function(enables, enable_table)
     variables = [model.clock] + enables
     gated = 0
@@ -488,100 +282,28 @@ def gate_model(name, cell, table, pins, inputs, outputs, clocks):
     return model
 
 
-def read_lef_pins(paths):
-    pins = {}
-    for path in paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-                pins[macro] = {}
-            elif macro and len(words) >= 2 and words[0] == "PIN":
-                pin = words[1]
-                pins[macro][pin] = "SIGNAL"
-            elif macro and len(words) >= 2 and words[0] == "USE" and pins[macro]:
-                pins[macro][pin] = words[1].rstrip(";")
-            elif macro and words[:2] == ["END", macro]:
-                macro = None
-    return pins
-
-
 # NETLIST
-INSTANCE = re.compile(rb"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
-CONNECTION = re.compile(rb"\.([A-Za-z_]\w*)\s*\(([^()]*)\)")
-DECLARATION = re.compile(rb"(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+)$")
-CONSTANT = re.compile(r"(\d+)'[bB]([01xXzZ]+)$")
-
-
 class Netlist:
+    """The routed netlist's one module: ports by bit, connected instances and the count of unconnected ones."""
+
     def __init__(self, path):
-        self.ports = {}
+        modules = NetlistParser(Path(path).read_text()).modules()
+        if len(modules) != 1:
+            raise ViewError(f"{path} holds {len(modules)} modules, not one")
+        module = next(iter(modules.values()))
+        if module.assigns:
+            raise ViewError(f"{path}: assign statements are not modelled")
+        self.ports = port_bits(module)
         self.instances = []
         self.unconnected = {}
-        for statement in Path(path).read_bytes().split(b";"):
-            statement = statement.strip()
-            if statement.startswith(b"endmodule"):
-                statement = statement[len(b"endmodule"):].strip()
-            if not statement:
+        for name, (cell, pins) in module.instances.items():
+            if not pins:
+                self.unconnected[cell] = self.unconnected.get(cell, 0) + 1
                 continue
-            if statement.endswith(b"()") and b"." not in statement:
-                words = statement.split()
-                if len(words) == 3 or (len(words) == 2 and words[1].endswith(b"()")):
-                    master = words[0].decode()
-                    self.unconnected[master] = self.unconnected.get(master, 0) + 1
-                    continue
-            keyword = statement.split(None, 1)[0]
-            if keyword in (b"module", b"wire"):
-                continue
-            if keyword in (b"input", b"output"):
-                self._declare(statement)
-                continue
-            match = INSTANCE.match(statement)
-            if not match:
-                raise CheckError(f"unreadable netlist statement {statement[:60]!r}")
-            name = match.group(2).decode().lstrip("\\")
-            body = match.group(3)
-            connections = [(pin.decode(), expression.decode().strip()) for pin, expression in CONNECTION.findall(body)]
-            if CONNECTION.sub(b"", body).replace(b",", b"").strip():
-                raise CheckError(f"instance {name}: unreadable connections")
-            self.instances.append((name, match.group(1).decode(), connections))
+            self.instances.append((name.lstrip("\\"), cell,
+                                   [(pin, [bit.lstrip("\\") for bit in bits]) for pin, bits in pins.items()]))
         if not self.instances:
-            raise CheckError(f"{path} holds no instances")
-
-    def _declare(self, statement):
-        match = DECLARATION.match(statement)
-        if not match:
-            raise CheckError(f"unreadable declaration {statement[:60]!r}")
-        direction = match.group(1).decode()
-        for name in match.group(4).decode().split(","):
-            name = name.strip()
-            if match.group(2) is None:
-                self.ports[name] = direction
-            else:
-                high, low = int(match.group(2)), int(match.group(3))
-                for bit in range(min(high, low), max(high, low) + 1):
-                    self.ports[f"{name}[{bit}]"] = direction
-
-
-def split_expression(expression):
-    expression = expression.strip()
-    if expression.startswith("{"):
-        if not expression.endswith("}"):
-            raise CheckError(f"unreadable concatenation {expression[:60]!r}")
-        bits = []
-        for part in expression[1:-1].split(","):
-            bits.extend(split_expression(part))
-        return bits
-    constant = CONSTANT.match(expression)
-    if constant:
-        digits = constant.group(2)
-        width = int(constant.group(1))
-        digits = digits.rjust(width, "0")[-width:]
-        return [f"1'b{digit.lower()}" for digit in digits]
-    if not expression:
-        return []
-    return [expression.lstrip("\\").strip()]
+            raise ViewError(f"{path} holds no instances")
 
 
 # DESIGN GRAPH
@@ -602,10 +324,9 @@ class Design:
         for name, master, connections in netlist.instances:
             model = models.get(master)
             if model is None:
-                raise CheckError(f"no model for cell {master} ({name})")
+                raise ViewError(f"no model for cell {master} ({name})")
             pins = {}
-            for pin, expression in connections:
-                bits = split_expression(expression)
+            for pin, bits in connections:
                 if not bits:
                     continue
                 bus = [candidate for candidate in model.pins if candidate.startswith(pin + "[")]
@@ -615,11 +336,11 @@ class Design:
                     numbers = sorted((int(candidate[len(pin) + 1:-1]) for candidate in bus), reverse=True)
                     names = [f"{pin}[{number}]" for number in numbers]
                 else:
-                    raise CheckError(f"instance {name}: pin {pin} of {master} does not take {len(bits)} bits")
+                    raise ViewError(f"instance {name}: pin {pin} of {master} does not take {len(bits)} bits")
                 for pin_name, bit in zip(names, bits):
                     pins[pin_name] = self.net(bit)
             if model.kind == "physical" and pins:
-                raise CheckError(f"instance {name}: {master} has no signal pins but is connected")
+                raise ViewError(f"instance {name}: {master} has no signal pins but is connected")
             index = len(self.instances)
             self.instances.append((name, model, pins))
             for pin, net in pins.items():
@@ -629,7 +350,7 @@ class Design:
                     self.loads[net].append((index, pin))
         for net, drivers in enumerate(self.drivers):
             if len(drivers) > 1:
-                raise CheckError(f"net {self.net_names[net]} has {len(drivers)} drivers")
+                raise ViewError(f"net {self.net_names[net]} has {len(drivers)} drivers")
 
     def net(self, name):
         index = self.net_index.get(name)
@@ -670,32 +391,37 @@ class Design:
             position += 1
         if len(order) != len(passing):
             stuck = next(index for index in passing if waiting[index] > 0)
-            raise CheckError(f"combinational loop through {self.instances[stuck][0]}")
+            raise ViewError(f"combinational loop through {self.instances[stuck][0]}")
         return order
+
+
+KEPT_GROUPS = {"library", "cell", "pin", "bus", "ff", "latch", "statetable", "type"}
 
 
 def load_models(settings, netlist):
     masters = {master for _, master, _ in netlist.instances} | set(netlist.unconnected)
     found = {}
-    for path in settings["cell_libs"] + settings["macro_libs"]:
-        full = ROOT / path if not os.path.isabs(path) else Path(path)
-        if not full.exists():
-            raise CheckError(f"Liberty file {path} does not exist")
-        read_liberty(full, masters, found)
-    macro_paths = {str(ROOT / path if not os.path.isabs(path) else Path(path)) for path in settings["macro_libs"]}
-    lefs = read_lef_pins(settings["cell_lefs"])
+    macro_paths = {ROOT / path for path in settings["macro_libs"]}
+    for path in [ROOT / path for path in settings["cell_libs"] + settings["macro_libs"]]:
+        if not path.exists():
+            raise ViewError(f"Liberty file {path} does not exist")
+        library = Liberty(path, masters - set(found), KEPT_GROUPS)
+        found.update({name: (library, cell, path in macro_paths) for name, cell in library.cells.items()})
+    lef_pins = {}
+    for path in settings["cell_lefs"]:
+        lef_pins.update({name: [pin.use for pin in macro.pins.values()] for name, macro in Lef(path).macros.items()})
     scanned = set(settings["slice_master"])
     models = {}
     for master in sorted(masters):
         if master in netlist.unconnected and master in found:
-            raise CheckError(f"{netlist.unconnected[master]} instances of {master} have no connections")
+            raise ViewError(f"{netlist.unconnected[master]} instances of {master} have no connections")
         if master in found:
-            cell, types, path = found[master]
-            models[master] = build_model(master, cell, types, scanned, path in macro_paths)
-        elif master in lefs and all(use in ("POWER", "GROUND") for use in lefs[master].values()):
+            library, cell, macro = found[master]
+            models[master] = build_model(master, cell, library, scanned, macro)
+        elif master in lef_pins and all(use in ("POWER", "GROUND") for use in lef_pins[master]):
             models[master] = Model(master, "physical")
         else:
-            raise CheckError(f"cell {master} is in no Liberty file and is not a cell without signal pins")
+            raise ViewError(f"cell {master} is in no Liberty file and is not a cell without signal pins")
     return models
 
 
@@ -821,7 +547,7 @@ class Scoap:
                         changed = True
             if not changed:
                 return
-        raise CheckError("macro output controllability does not settle")
+        raise ViewError("macro output controllability does not settle")
 
     def _propagate(self):
         design = self.design
@@ -952,10 +678,10 @@ class Scoap:
 def interface_cells(design, sensor_master):
     sensors = [index for index, (_, model, _) in enumerate(design.instances) if model.name == sensor_master]
     if len(sensors) != 1:
-        raise CheckError(f"{len(sensors)} instances of {sensor_master}, expected 1")
+        raise ViewError(f"{len(sensors)} instances of {sensor_master}, expected 1")
     named = [index for index, (name, _, _) in enumerate(design.instances) if name.startswith(INTERFACE_PREFIXES)]
     if not named:
-        raise CheckError("no cell carries the sensor interface's name")
+        raise ViewError("no cell carries the sensor interface's name")
     members = set(named) | set(sensors)
 
     def neighbours(index):
@@ -1258,11 +984,11 @@ def self_test(netlist_path):
         print(f"FAIL self-test: the check cannot run on {netlist_path}: {original.stdout.strip()[-200:]}")
         return 1
     known = findings_of(original.stdout)
-    caught = 0
+    tally = SelfTest()
     for kind in BREAKS:
         broken, note = break_netlist(kind, text, design, settings)
         if broken is None or broken == text:
-            print(f"FAIL {kind}: the copy could not be broken ({note})")
+            tally.result(kind, False, f"the copy could not be broken ({note})")
             continue
         path = folder / f"{kind}.v"
         path.write_text(broken)
@@ -1272,34 +998,33 @@ def self_test(netlist_path):
         # Only a finding that the design itself does not show counts.
         findings = [finding for finding in findings_of(result.stdout) if finding not in known]
         ok = result.returncode == 1 and findings
-        print(f"{'PASS' if ok else 'FAIL'} {kind}: {note}; the check "
-              + (f"fails as it must with {len(findings)} new findings ({', '.join(findings[:3])})" if ok
-                 else f"passes the copy or cannot run (exit {result.returncode})"))
-        caught += bool(ok)
-    missed = len(BREAKS) - caught
-    print(f"{caught} passed, {missed} failed")
-    return 1 if missed else 0
+        tally.result(kind, ok, f"{note}; the check " + (
+            f"fails as it must with {len(findings)} new findings ({', '.join(findings[:3])})" if ok
+            else f"passes the copy or cannot run (exit {result.returncode})"))
+    return tally.finish()
 
 
 def time_out(number, frame):
-    raise CheckError(f"no result within {TIME_LIMIT_S} s")
+    raise ViewError(f"no result within {TIME_LIMIT_S} s")
 
 
 def main():
     parser = argparse.ArgumentParser(description="SCOAP measures of the sensor interface on the scan netlist.")
-    parser.add_argument("--netlist", default=str(ROOT / "build" / "fsync_top" / "final.v"))
+    top_option(parser)
+    parser.add_argument("--netlist", help="netlist to check instead of the top's final.v")
     parser.add_argument("--report", default=str(ROOT / "build" / "scoap" / "report.txt"))
     parser.add_argument("--self-test", action="store_true", help="check broken copies, each of which must fail")
     args = parser.parse_args()
+    netlist = Path(args.netlist) if args.netlist else args.top.netlist
     signal.signal(signal.SIGALRM, time_out)
     signal.alarm(TIME_LIMIT_S * (4 if args.self_test else 1))
     try:
-        if not Path(args.netlist).exists():
-            raise CheckError(f"{args.netlist} does not exist")
+        if not netlist.exists():
+            raise ViewError(f"{netlist} does not exist")
         if args.self_test:
-            return self_test(args.netlist)
-        return run_check(args.netlist, Path(args.report))
-    except (CheckError, OSError, subprocess.SubprocessError) as error:
+            return self_test(netlist)
+        return run_check(netlist, Path(args.report))
+    except (ViewError, OSError, subprocess.SubprocessError) as error:
         print(f"FAIL scoap: {error}")
         return 2
 

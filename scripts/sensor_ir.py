@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from layout_views import ROOT, Def, Lef, SelfTest, ViewError, place_rect
 
 # TARGET
 SUPPLY_V = 0.63
@@ -26,135 +26,37 @@ class Undecided(Exception):
     pass
 
 
-# SENSOR VIEW
-def read_macro(path, name):
-    if not path.is_file():
-        raise Undecided(f"{path} is missing")
-    tokens = path.read_text().split()
-    try:
-        start = next(index for index in range(len(tokens) - 1)
-                     if tokens[index] == "MACRO" and tokens[index + 1] == name)
-    except StopIteration:
-        raise Undecided(f"{path} has no MACRO {name}")
-    size = None
-    pins = {}
-    index = start + 2
-    while index < len(tokens):
-        word = tokens[index]
-        if word == "END" and tokens[index + 1] == name:
-            break
-        if word == "SIZE":
-            size = (float(tokens[index + 1]), float(tokens[index + 3]))
-            index += 5
-        elif word == "PIN":
-            pin, index = read_pin(tokens, index + 1, path)
-            pins[pin["name"]] = pin
-        elif word == "OBS":
-            while tokens[index] != "END":
-                index += 1
-            index += 1
-        else:
-            index += 1
-    if size is None:
-        raise Undecided(f"{path} gives {name} no SIZE")
-    return size, pins
-
-
-def read_pin(tokens, index, path):
-    pin = {"name": tokens[index], "use": None, "shapes": []}
-    index += 1
-    layer = None
-    while not (tokens[index] == "END" and tokens[index + 1] == pin["name"]):
-        word = tokens[index]
-        if word == "USE":
-            pin["use"] = tokens[index + 1]
-            index += 3
-        elif word == "LAYER":
-            layer = tokens[index + 1]
-            index += 3
-        elif word == "RECT":
-            try:
-                box = tuple(float(value) for value in tokens[index + 1:index + 5])
-            except ValueError:
-                raise Undecided(f"{path}: pin {pin['name']} has a RECT that does not parse")
-            pin["shapes"].append((layer, box))
-            index += 6
-        elif word in ("POLYGON", "VIA"):
-            raise Undecided(f"{path}: pin {pin['name']} has a {word}, which this check does not read")
-        else:
-            index += 1
-    return pin, index + 2
-
-
-# PLACEMENT
-def read_placement(path):
-    if not path.is_file():
-        raise Undecided(f"{path} is missing")
-    units = None
-    statement = None
-    inside = False
-    with open(path) as lines:
-        for line in lines:
-            words = line.split()
-            if not words:
-                continue
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = float(words[3])
-            elif words[0] == "COMPONENTS":
-                inside = True
-            elif words[:2] == ["END", "COMPONENTS"]:
-                break
-            elif inside and statement is None and words[:2] == ["-", INSTANCE]:
-                statement = []
-            if statement is not None:
-                statement += words
-                if ";" in words:
-                    break
-    if units is None:
-        raise Undecided(f"{path} has no UNITS DISTANCE MICRONS")
-    if not statement:
-        raise Undecided(f"{path} has no component {INSTANCE}")
-    if statement[2] != MASTER:
-        raise Undecided(f"{INSTANCE} is a {statement[2]} in {path}, not a {MASTER}")
-    for index, word in enumerate(statement):
-        if word in ("PLACED", "FIXED", "FIRM", "COVER") and statement[index + 1] == "(":
-            origin = (float(statement[index + 2]) / units, float(statement[index + 3]) / units)
-            return origin, statement[index + 5]
-    raise Undecided(f"{INSTANCE} is not placed in {path}")
-
-
-def place_point(x, y, size, orient):
-    width, height = size
-    table = {
-        "N": (x, y), "S": (width - x, height - y),
-        "W": (height - y, x), "E": (y, width - x),
-        "FN": (width - x, y), "FS": (x, height - y),
-        "FW": (y, x), "FE": (height - y, width - x),
-    }
-    if orient not in table:
-        raise Undecided(f"{INSTANCE} has an unknown orientation {orient}")
-    return table[orient]
-
-
-def place_box(box, size, origin, orient):
-    corners = [place_point(box[0], box[1], size, orient), place_point(box[2], box[3], size, orient)]
-    xs = sorted(corner[0] + origin[0] for corner in corners)
-    ys = sorted(corner[1] + origin[1] for corner in corners)
-    return (xs[0], ys[0], xs[1], ys[1])
-
-
+# SENSOR PINS
 def sensor_shapes(run):
-    size, pins = read_macro(LEF, MASTER)
-    origin, orient = read_placement(run / "layout" / "final.def")
+    """The sensor's supply pin shapes where the run's layout places it, by rail."""
+    path = run / "layout" / "final.def"
+    try:
+        macro = Lef(LEF).macros.get(MASTER)
+        layout = Def(path)
+    except ViewError as error:
+        raise Undecided(str(error))
+    component = layout.component(INSTANCE)
+    if macro is None or macro.size is None:
+        raise Undecided(f"{LEF} has no MACRO {MASTER} with a SIZE")
+    if component is None:
+        raise Undecided(f"{path} has no component {INSTANCE}")
+    if component.master != MASTER:
+        raise Undecided(f"{INSTANCE} is a {component.master} in {path}, not a {MASTER}")
+    if component.origin is None:
+        raise Undecided(f"{INSTANCE} is not placed in {path}")
+    origin = layout.location(component)
     shapes = {}
     for rail, use in RAILS.items():
-        pin = pins.get(rail)
-        if pin is None or not pin["shapes"]:
+        pin = macro.pins.get(rail)
+        if pin is None or not pin.shapes:
             raise Undecided(f"{LEF} gives {MASTER} no {rail} pin shapes")
-        if pin["use"] != use:
-            raise Undecided(f"{LEF}: pin {rail} is USE {pin['use']}, not {use}")
-        shapes[rail] = [(layer, place_box(box, size, origin, orient)) for layer, box in pin["shapes"]]
-    return shapes, origin, orient
+        if pin.use != use:
+            raise Undecided(f"{LEF}: pin {rail} is USE {pin.use}, not {use}")
+        try:
+            shapes[rail] = [(layer, place_rect(box, macro.size, origin, component.orient)) for layer, box in pin.shapes]
+        except ViewError as error:
+            raise Undecided(f"{INSTANCE}: {error}")
+    return shapes, origin, component.orient
 
 
 def bounds(shapes):
@@ -290,7 +192,7 @@ def check(run, report_path):
     except Undecided as reason:
         verdict = UNDECIDED
         lines.append(f"sensor IR: UNDECIDED ({reason})")
-    except (IndexError, ValueError) as error:
+    except (IndexError, ValueError, ViewError) as error:
         verdict = UNDECIDED
         lines.append(f"sensor IR: UNDECIDED (the sensor's view or placement does not parse: {error})")
     text = "\n".join(lines) + "\n"
@@ -373,7 +275,7 @@ def self_test(real):
         ("unparsed-line", dict(healthy, VSS=bad_line), UNDECIDED, None),
     ]
     outcomes = {PASS: "pass", FAIL: "fail", UNDECIDED: "undecided"}
-    passed = failed = 0
+    tally = SelfTest()
     for name, voltages, expected, rail in cases:
         folder = broken / name
         make_run(folder, real, voltages)
@@ -383,11 +285,8 @@ def self_test(real):
         ok = result.returncode == expected and (rail is None or any(
             line.startswith(f"{rail}: worst") and line.endswith("FAIL") for line in result.stdout.splitlines()))
         wanted = outcomes[expected] + (f" on {rail}" if rail else "")
-        print(f"{'PASS' if ok else 'FAIL'} {name}: expected {wanted}, exit {result.returncode} ({last})")
-        passed += ok
-        failed += not ok
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        tally.result(name, ok, f"expected {wanted}, exit {result.returncode} ({last})")
+    return tally.finish()
 
 
 def main():
