@@ -195,6 +195,9 @@ sensor-gds-fails: views/thermal_droop_sensor.lef scripts/sensor_gds.py
 ECO_PATCH = eco/eco1.patch
 ECO_SRC = build/eco1/src
 ECO_TOP = build/fsync_top_eco1
+# The own checks read the ECO'd top of release 1.1; CHECK_TOP=build/fsync_top
+# points them at the top of release 1.0.
+CHECK_TOP ?= $(ECO_TOP)
 ECO_COPIED = rtl tb sim model tests
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
@@ -292,31 +295,31 @@ $(eval $(call top_view_rules,$(ECO_TOP)))
 # second target breaks copies of the LEF and DEF on purpose and passes only if
 # the check fails on each of them.
 .PHONY: top-abstract top-abstract-fails
-top-abstract: $(TOP_VIEWS)/fsync_top.lef build/fsync_top/final.def
-	$(PYTHON) scripts/top_abstract.py check
+top-abstract: $(CHECK_TOP)/views/fsync_top.lef $(CHECK_TOP)/final.def
+	$(PYTHON) scripts/top_abstract.py check --top $(CHECK_TOP)
 
-top-abstract-fails: $(TOP_VIEWS)/fsync_top.lef build/fsync_top/final.def
-	$(PYTHON) scripts/top_abstract.py --self-test
+top-abstract-fails: $(CHECK_TOP)/views/fsync_top.lef $(CHECK_TOP)/final.def
+	$(PYTHON) scripts/top_abstract.py --self-test --top $(CHECK_TOP)
 
 # PORT ARCS
 # The port arcs of the top's timing models against the top budgets. The
 # second target breaks copies of the slow model on purpose and passes only if
 # the check fails on each of them.
 .PHONY: port-arcs port-arcs-fails
-port-arcs: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/fsync_top_$(corner).lib) build/fsync_top/final.v
-	$(PYTHON) scripts/port_arcs.py
+port-arcs: $(foreach corner,$(CORNERS),$(CHECK_TOP)/views/fsync_top_$(corner).lib) $(CHECK_TOP)/final.v
+	$(PYTHON) scripts/port_arcs.py --top $(CHECK_TOP)
 
-port-arcs-fails: $(TOP_VIEWS)/fsync_top_SS.lib build/fsync_top/final.v
-	$(PYTHON) scripts/port_arcs.py --self-test
+port-arcs-fails: $(CHECK_TOP)/views/fsync_top_SS.lib $(CHECK_TOP)/final.v
+	$(PYTHON) scripts/port_arcs.py --self-test --top $(CHECK_TOP)
 
 # PICTURES
 # doc/layout.png is the README's small picture of the routed top.
 .PHONY: picture
 picture: build/fsync_slice/final.png build/fsync_top/final.png doc/layout.png
 
-doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=build/fsync_top/final.def \
-	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
+doc/layout.png: $(ECO_TOP)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(ECO_TOP)/final.def \
+	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_TOP)/picture_doc.log 2>&1 || { tail -25 $(ECO_TOP)/picture_doc.log; exit 1; }
 
 # SIGN-OFF
 # Release 1.1: the slice, then the ECO'd top, each with the release bars of
@@ -335,7 +338,7 @@ signoff: build/fsync_slice/final.gds $(ECO_TOP)/final.gds views-slice
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
 
-own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan top-abstract port-arcs
+own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan-routed top-abstract port-arcs
 
 # IR ESTIMATE
 # The power grid of a level solved with only its macros drawing current,
@@ -355,7 +358,7 @@ build/%/ir_estimate.figures: build/%/pdn.odb flow/ir_estimate.tcl
 # Static IR drop at the droop sensor's supply pins, from the voltage files of
 # the top's sign-off. The second target breaks copies of them on purpose and
 # passes only if the check fails on each of them.
-SENSOR_IR_RUN = build/signoff/fsync_top
+SENSOR_IR_RUN = $(TOP_SIGNOFF)
 SENSOR_IR_INPUTS = $(SENSOR_IR_RUN)/ir/VDD.voltage.csv $(SENSOR_IR_RUN)/ir/VSS.voltage.csv \
                    $(SENSOR_IR_RUN)/ir/VDD.current.csv $(SENSOR_IR_RUN)/ir/VSS.current.csv \
                    $(SENSOR_IR_RUN)/layout/final.def views/thermal_droop_sensor.lef
@@ -371,34 +374,34 @@ sensor-ir-fails: $(SENSOR_IR_INPUTS)
 # routed top netlist. The second target breaks copies of the netlist on
 # purpose and passes only if the check fails on each of them.
 .PHONY: scoap scoap-fails
-scoap: build/fsync_top/final.v
-	$(PYTHON) scripts/scoap.py
+scoap: $(CHECK_TOP)/final.v
+	$(PYTHON) scripts/scoap.py --top $(CHECK_TOP)
 
-scoap-fails: build/fsync_top/final.v
-	$(PYTHON) scripts/scoap.py --self-test
+scoap-fails: $(CHECK_TOP)/final.v
+	$(PYTHON) scripts/scoap.py --self-test --top $(CHECK_TOP)
 
 # SCAN SHIFT
 # Every scan chain of both routed levels, traced through the netlist and
 # shifted at gate level in Verilator. The second target breaks copies of the
 # netlists on purpose and passes only if the check fails on each of them.
 .PHONY: scan-shift scan-shift-fails
-scan-shift: build/fsync_slice/final.v build/fsync_top/final.v
-	$(PYTHON) scripts/scan_shift.py --threads 4
+scan-shift: build/fsync_slice/final.v $(CHECK_TOP)/final.v
+	$(PYTHON) scripts/scan_shift.py --threads 4 --top $(CHECK_TOP)
 
-scan-shift-fails: build/fsync_slice/final.v build/fsync_top/final.v
-	$(PYTHON) scripts/scan_shift.py --self-test --threads 4
+scan-shift-fails: build/fsync_slice/final.v $(CHECK_TOP)/final.v
+	$(PYTHON) scripts/scan_shift.py --self-test --threads 4 --top $(CHECK_TOP)
 
 # FLAT TIMING
 # The top with its four routed slices as netlists and SPEFs, one session for
 # each corner and mode. The second target breaks the inputs on purpose and
 # passes only if the check fails on each of them.
-FLAT_TIMING_INPUTS = build/fsync_top/final.v build/fsync_top/final.spef build/fsync_slice/final.v build/fsync_slice/final.spef
+FLAT_TIMING_INPUTS = $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef build/fsync_slice/final.v build/fsync_slice/final.spef
 .PHONY: flat-timing flat-timing-fails
 flat-timing: $(FLAT_TIMING_INPUTS)
-	$(PYTHON) scripts/flat_timing.py --jobs 4
+	$(PYTHON) scripts/flat_timing.py --jobs 4 --top $(CHECK_TOP)
 
 flat-timing-fails: $(FLAT_TIMING_INPUTS)
-	$(PYTHON) scripts/flat_timing.py --self-test --jobs 4
+	$(PYTHON) scripts/flat_timing.py --self-test --jobs 4 --top $(CHECK_TOP)
 
 # HAND-OFF
 # Every view of both levels and the sensor from one run, listed with its
@@ -435,6 +438,12 @@ equiv-slice: build/fsync_slice/place.odb
 check-floorplan: build/fsync_slice/place.odb build/fsync_top/place.odb
 	$(PYTHON) scripts/check_floorplan.py fsync_slice
 	$(PYTHON) scripts/check_floorplan.py fsync_top
+
+# The same check on the routed slice and the routed top that CHECK_TOP names
+.PHONY: check-floorplan-routed
+check-floorplan-routed: build/fsync_slice/final.def $(CHECK_TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py fsync_slice --def build/fsync_slice/final.def
+	$(PYTHON) scripts/check_floorplan.py fsync_top --def $(CHECK_TOP)/final.def
 
 check-floorplan-fails: build/fsync_slice/place.odb build/fsync_top/place.odb
 	$(PYTHON) scripts/check_floorplan.py --self-test fsync_slice

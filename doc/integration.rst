@@ -6,10 +6,14 @@ places four times, once for each FEC stream. Each copy holds four placements
 of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
-Measured figures come from the whole sign-off of both levels
+These notes describe release 1.1, which added the sensor event to the
+configuration unit by an ECO on the routed top of release 1.0
+(``runs/eco_1.rst``). Its outline, pins, abstract and pin order equal
+release 1.0's. Measured figures come from the whole sign-off of both levels
 (``runs/release_1_0.rst``) and the own checks on the same layouts
-(``runs/own_checks.rst``), and geometry from ``flow/floorplan_top.tcl``,
-``flow/pdn_top.tcl`` and the floorplan check (``make check-floorplan``).
+(``runs/own_checks.rst``) where the text names no other run, and geometry
+from ``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan
+check (``make check-floorplan``).
 
 Outline and pins
 ----------------
@@ -200,13 +204,15 @@ chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
 0           399        0            2,760        3,159
 2, 4, 6     400        0            2,760        3,160
-1, 3, 5, 7  400        1            2,761        3,161
+1, 5, 7     400        1            2,761        3,161
+3           402        1            2,761        3,163
 ==========  =========  ===========  ===========  ======
 
-The flop counts are the floorplan check's on the placed top and slice, and
-``make scan-shift`` shifted every chain at these lengths
-(``runs/own_checks.rst``). A load of the longest chain takes 3,161 cycles,
-15.8 us at 200 MHz.
+Release 1.1 added the two flops of the sensor event (``u_cfg.event_enable``
+and ``u_cfg.event_lost``) to chain 3, each after its nearest flop on the same
+clock, so no lockup was needed (``runs/eco_1.rst``). ``make scan-shift``
+traced and shifted every chain of the ECO'd top at these lengths. A load of
+the longest chain takes 3,163 cycles, 15.8 us at 200 MHz.
 
 Sensor
 ------
