@@ -144,9 +144,11 @@ Release 1.1: sensor event
 -------------------------
 
 The change of release 1.1 (SENSOR_CONTROL bit 8, event 5 and STATUS bit 2
-in :doc:`interface`) was reviewed before its RTL was written, against the
-requirements and the change's specification alone. Each case was worked
-edge by edge at the ports.
+in :doc:`interface`) was reviewed against the requirements and the change's
+specification alone, before the testbench and the model were written and
+while a first draft of the RTL was under way. Each case was worked edge by
+edge at the ports. Every finding was fixed in the specification; none
+needed a change of that draft.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,12 @@ on every broken copy. The failing-case targets ran on the layouts of commit
 20978e6, whose DEFs and netlists are byte for byte those of the release run
 (the release's top GDS adds the sensor's abstract, which no own check reads).
 
+In release 1.1 the same checks read the ECO'd top (``runs/release_1_1.rst``
+has their lines). After the readers moved into ``scripts/layout_views.py``,
+every check gave the verdicts and figures below again on the layouts of
+release 1.0, and every broken copy of every failing-case target failed
+again.
+
 Scan shift
 ----------
 

@@ -43,3 +43,7 @@ pin_tracks,fsync_slice,signoff,209.0,0,6.9,0,0,,5162.2,,SIGNOFF PASS; IR 0.31% V
 pin_tracks,fsync_top,signoff,112.0,0,8.1,0,0,,2413.6,,SIGNOFF PASS; IR 1.10% VDD 1.26% VSS; 199.5 mW; see runs/pin_tracks.rst
 release_1_0,fsync_slice,signoff,209.0,0,6.9,0,0,,5162.2,48.4,SIGNOFF PASS on a clean checkout of a71e260; see runs/release_1_0.rst
 release_1_0,fsync_top,signoff,112.0,0,8.1,0,0,,2413.6,83.6,SIGNOFF PASS on a clean checkout of a71e260; own checks and hand-off pass; see runs/release_1_0.rst
+eco_1_first,fsync_top,eco,80.3,0,8.1,0,0,,2533.3,83.6,flow figures; frozen placement failed: 233 cells removed and 5 moved by repair; see runs/eco_1.rst
+eco_1,fsync_top,signoff,112.8,0,8.1,0,0,,2462.2,83.7,SIGNOFF FAIL on gatesim only (bench's event_queue run from random starts); 537 cells added 0 moved 1100 nets rerouted; see runs/eco_1.rst
+release_1_1,fsync_slice,signoff,209.0,0,6.9,0,0,,5162.2,48.4,SIGNOFF PASS with --release on a clean checkout of 9d9b946; see runs/release_1_1.rst
+release_1_1,fsync_top-eco1,signoff,112.8,0,8.1,0,0,,2462.2,83.7,SIGNOFF PASS with --release on a clean checkout of 9d9b946; ECO 1; own checks and hand-off pass; see runs/release_1_1.rst
