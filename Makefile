@@ -157,6 +157,8 @@ build/$(1)/final.odb: build/$(1)/final.sum
 	$$(call layout_stage,$(1),flow/final.tcl,final)
 	@cat build/$(1)/final.figures
 
+build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef: build/$(1)/final.odb ;
+
 build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $(4)
 	GDS_TECH=$(KIT)/KLayout/asap7.lyt GDS_LEFS="$(KIT_LEFS) $(5)" GDS_CELLS="$(KIT_GDS) $(6)" \
 	$(PYTHON) flow/gds.py $(1) build/$(1)/final.def $$@ '$(GDS_EMPTY)' > build/$(1)/gds.log 2>&1 \
@@ -185,32 +187,38 @@ $(SENSOR_GDS): views/thermal_droop_sensor.lef scripts/sensor_gds.py
 sensor-gds-fails: views/thermal_droop_sensor.lef scripts/sensor_gds.py
 	$(PYTHON) scripts/sensor_gds.py --self-test
 
-# ECO 1
-# Release 1.1 is the routed top of release 1.0 with the sensor event added by a
-# functional ECO. eco/eco1.patch changes a copy of the RTL, the testbench and
-# the model in build/eco1/src; the sources in the tree still rebuild release
-# 1.0. The patched RTL is synthesized, its changed cones are found against the
-# released synthesis and added to the routed top, which is legalized, routed
-# again on the changed nets only, extracted and merged to GDS.
-ECO_PATCH = eco/eco1.patch
-ECO_SRC = build/eco1/src
-ECO_TOP = build/fsync_top_eco1
-# The own checks read the ECO'd top of release 1.1; CHECK_TOP=build/fsync_top
-# points them at the top of release 1.0.
-CHECK_TOP ?= $(ECO_TOP)
+# ECO
+# A functional ECO on a routed top, as release 1.1 was made from release 1.0
+# (runs/eco_1.rst). ECO_PATCH changes a copy of the RTL, the testbench and
+# the model in $(ECO_SRC). ECO_START is the folder of the routed top that the
+# ECO starts from (its synth.v, final.odb and final.v) and ECO_CONFIG the
+# ECO's sign-off configuration, with that start as [frozen] and the ECO's
+# goals. The patched RTL is synthesized, its changed cones are found against
+# the start's synthesis and added to the routed top, which is legalized,
+# routed again on the changed nets only, extracted and merged to GDS. No ECO
+# is set at release 2.0, and the ECO targets stop until one is.
+ECO_PATCH ?=
+ECO_NAME ?= eco
+ECO_START ?= build/fsync_top
+ECO_CONFIG ?=
+ECO_SRC = build/$(ECO_NAME)/src
+ECO_TOP = build/fsync_top_$(ECO_NAME)
 ECO_COPIED = rtl tb sim model tests
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
            $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(TOP_MACRO_LIBS)
-.PHONY: eco-sources eco1 final-eco1
+.PHONY: eco-sources eco final-eco signoff-eco eco-set
 eco-sources: $(ECO_SRC)/.applied
-eco1: $(ECO_TOP)/route.odb
-final-eco1: $(ECO_TOP)/final.gds
+eco: $(ECO_TOP)/route.odb
+final-eco: $(ECO_TOP)/final.gds
 
-build/eco1/src.sum: FORCE $(ECO_PATCH)
+eco-set:
+	@[ -n "$(ECO_PATCH)" ] && [ -f "$(ECO_PATCH)" ] || { echo "eco: set ECO_PATCH to the ECO's patch"; exit 1; }
+
+build/$(ECO_NAME)/src.sum: FORCE eco-set
 	$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort),patch --version | head -1,)
 
-$(ECO_SRC)/.applied: build/eco1/src.sum
+$(ECO_SRC)/.applied: build/$(ECO_NAME)/src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_PATCH)
@@ -225,18 +233,18 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
 	SYNTH_RESETS="rst_n sensor_rst_n" $(SYNTH) > $(ECO_TOP)/synth.log 2>&1 || { tail -25 $(ECO_TOP)/synth.log; exit 1; }
 	@$(SYNTH_RESULT) $(ECO_TOP)/synth.log
 
-# The changed register inputs, proved against the released synthesis, and
+# The changed register inputs, proved against the start's synthesis, and
 # the cones that feed them, as data for the layout stage.
-$(ECO_TOP)/patch.tcl: build/fsync_top/synth.v $(ECO_TOP)/synth.v build/fsync_top/final.odb scripts/eco_patch.py
-	$(PYTHON) scripts/eco_patch.py --old build/fsync_top/synth.v --new $(ECO_TOP)/synth.v --routed build/fsync_top/final.v \
-	    $(addprefix --lib ,$(ECO_LIBS)) --out $@ --report $(ECO_TOP)/patch.report
+$(ECO_TOP)/patch.tcl: $(ECO_START)/synth.v $(ECO_TOP)/synth.v $(ECO_START)/final.odb scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --old $(ECO_START)/synth.v --new $(ECO_TOP)/synth.v --routed $(ECO_START)/final.v \
+	    $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_NAME) --out $@ --report $(ECO_TOP)/patch.report
 
-$(ECO_TOP)/eco.sum: FORCE build/fsync_top/final.odb $(ECO_TOP)/patch.tcl $(TOP_CORNER_LIBS)
-	$(call stamp,build/fsync_top/final.odb $(ECO_TOP)/patch.tcl $(TOP_CORNER_LIBS) $(call level_constraints,fsync_top) $(CLOSING_COMMON) flow/fsync_top.tcl flow/fsync_top_closing.tcl flow/eco.tcl tools/eco_hooks.tcl,$(PNR_VERSION),$(THREADS))
+$(ECO_TOP)/eco.sum: FORCE $(ECO_START)/final.odb $(ECO_TOP)/patch.tcl $(TOP_CORNER_LIBS)
+	$(call stamp,$(ECO_START)/final.odb $(ECO_TOP)/patch.tcl $(TOP_CORNER_LIBS) $(call level_constraints,fsync_top) $(CLOSING_COMMON) flow/fsync_top.tcl flow/fsync_top_closing.tcl flow/eco.tcl tools/eco_hooks.tcl,$(PNR_VERSION),$(THREADS))
 
 $(ECO_TOP)/route.odb: $(ECO_TOP)/eco.sum
-	LEVEL=fsync_top BUILD=$(ECO_TOP) ECO_START=../fsync_top/final.odb $(PNR) flow/eco.tcl > $(ECO_TOP)/eco.log 2>&1 \
-	    || { tail -25 $(ECO_TOP)/eco.log; exit 1; }
+	LEVEL=fsync_top BUILD=$(ECO_TOP) ECO_START=$(shell realpath -m --relative-to=$(ECO_TOP) $(ECO_START))/final.odb $(PNR) flow/eco.tcl \
+	    > $(ECO_TOP)/eco.log 2>&1 || { tail -25 $(ECO_TOP)/eco.log; exit 1; }
 	@cat $(ECO_TOP)/eco.figures
 
 $(ECO_TOP)/final.sum: FORCE $(ECO_TOP)/route.odb
@@ -253,10 +261,15 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb flow/gds.py $(KIT_GDS) build/fsync_sl
 	$(PYTHON) flow/gds.py fsync_top $(ECO_TOP)/final.def $@ '$(GDS_EMPTY)' > $(ECO_TOP)/gds.log 2>&1 \
 	    || { tail -25 $(ECO_TOP)/gds.log; exit 1; }
 
+# The ECO's sign-off, on the slice's pass on the same GDS
+signoff-eco: eco-set build/fsync_slice/final.gds $(ECO_TOP)/final.gds views-slice
+	@[ -n "$(ECO_CONFIG)" ] || { echo "eco: set ECO_CONFIG to the ECO's sign-off configuration"; exit 1; }
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) $(ECO_CONFIG)
+
 # TOP VIEWS
 # The abstract of a routed top, with the DSP's M7 tracks open, one timing
 # model a corner, each from a session of its own, and its constraints by mode,
-# for the top of release 1.0 in $(1) = build/fsync_top and for the ECO'd top.
+# for the top in $(1) = build/fsync_top and for an ECO'd top.
 TOP_VIEW_LIBS = $(KIT)/lib/NLDM/fakeram7_256x32.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
                 $(foreach corner,ss tt ff,views/thermal_droop_sensor_$(corner).lib) \
                 $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/fsync_slice_$(corner).lib)
@@ -284,11 +297,14 @@ $(1)/views/fsync_top_%.sdc: $(1)/views/views.sum
 endef
 
 TOP_VIEWS = build/fsync_top/views
-.PHONY: views-top views-eco1
+.PHONY: views-top views-eco
 views-top: $(call top_view_files,build/fsync_top)
-views-eco1: $(call top_view_files,$(ECO_TOP))
+views-eco: $(call top_view_files,$(ECO_TOP))
 $(eval $(call top_view_rules,build/fsync_top))
 $(eval $(call top_view_rules,$(ECO_TOP)))
+
+# The own checks read the top in CHECK_TOP, which may name an ECO'd top.
+CHECK_TOP ?= build/fsync_top
 
 # TOP ABSTRACT
 # The top's LEF against the DSP's stripe rule and the routed layout. The
@@ -317,23 +333,23 @@ port-arcs-fails: $(CHECK_TOP)/views/fsync_top_SS.lib $(CHECK_TOP)/final.v
 .PHONY: picture
 picture: build/fsync_slice/final.png build/fsync_top/final.png doc/layout.png
 
-doc/layout.png: $(ECO_TOP)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(ECO_TOP)/final.def \
-	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_TOP)/picture_doc.log 2>&1 || { tail -25 $(ECO_TOP)/picture_doc.log; exit 1; }
+doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=build/fsync_top/final.def \
+	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
 
 # SIGN-OFF
-# Release 1.1: the slice, then the ECO'd top, each with the release bars of
-# the sign-off command, since the top's run asks for the slice's pass on the
-# same GDS. The top's run reads the slice's models at every corner, so the
-# slice's views come first. The own checks and the hand-off run even when a
-# level fails, so that all reports stand. The sensor-pin IR check reads the
-# top's run. SIGNOFF_BARS= runs the command without the release bars.
+# The slice, then the top, each with the release bars of the sign-off
+# command, since the top's run asks for the slice's pass on the same GDS. The
+# top's run reads the slice's models at every corner, so the slice's views
+# come first. The own checks and the hand-off run even when a level fails, so
+# that all reports stand. The sensor-pin IR check reads the top's run.
+# SIGNOFF_BARS= runs the command without the release bars.
 SIGNOFF_BARS ?= --release
-TOP_SIGNOFF = build/signoff/fsync_top-eco1
+TOP_SIGNOFF = build/signoff/fsync_top
 .PHONY: signoff own-checks
-signoff: build/fsync_slice/final.gds $(ECO_TOP)/final.gds views-slice
+signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
 	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_slice.toml; slice=$$?; \
-	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_top_eco1.toml; top=$$?; \
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_top.toml; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
@@ -408,18 +424,21 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 # level, corner or mode and what made it in build/handoff/README.rst, after
 # sign-off, whose verdicts it states. The second target gives it incomplete
 # hand-offs, each of which must fail.
-HANDOFF_VIEWS = build/fsync_slice/final.gds $(ECO_TOP)/final.gds $(SENSOR_GDS) doc/integration.rst
-# Hashes of release 1.0's abstract and pin order of the top (runs/release_1_0.rst)
+HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds $(SENSOR_GDS) doc/integration.rst
+# Hashes of release 1.0's abstract of the top and pin orders of both levels
+# (runs/release_1_0.rst)
 RELEASE_1_0_TOP_LEF = dd6b38b7f6725169
 RELEASE_1_0_TOP_PINS = 2f6353d2d5db19d1
+RELEASE_1_0_SLICE_PINS = 8cffd473b8776287
 .PHONY: handoff handoff-fails
-handoff: views-slice views-eco1 $(HANDOFF_VIEWS)
+handoff: views-slice views-top $(HANDOFF_VIEWS) build/fsync_slice/final.def build/fsync_top/final.def
 	@mkdir -p build/handoff_work
 	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def build/handoff_work/fsync_slice_pins.csv
-	$(PYTHON) scripts/pin_order.py $(ECO_TOP)/final.def build/handoff_work/fsync_top_pins.csv
-	$(PYTHON) scripts/handoff.py --out build/handoff --top $(ECO_TOP) --top-made "make final-eco1: ECO 1 on the top of release 1.0" \
+	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def build/handoff_work/fsync_top_pins.csv
+	$(PYTHON) scripts/handoff.py --out build/handoff --top build/fsync_top --top-made "make final-top" \
 	    --top-report $(TOP_SIGNOFF)/report.json \
-	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS)
+	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS) \
+	    --unchanged fsync_slice_pins.csv=$(RELEASE_1_0_SLICE_PINS)
 
 handoff-fails:
 	$(PYTHON) scripts/handoff.py --self-test
@@ -522,37 +541,10 @@ signoff-sources:
 	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
 	signoff run signoff/fsync_slice.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
 
-# SOURCES OF ECO 1
-# The patch applied to its copy, the model's tests and the bench there in the
-# simulator, and the ECO configuration's lock, design and bench checks.
-ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-.PHONY: sim-eco1 model-test-eco1 signoff-sources-eco1
-sim-eco1: $(ECO_SRC)/.applied
-	@mkdir -p build/sim_eco1
-	@printf '%s\n' $(ECO_BENCH_FILES) > build/sim_eco1/files.f
-	@passed=0; failed=0; index=0; \
-	while read -r args; do \
-	  [ -n "$$args" ] || continue; index=$$((index + 1)); \
-	  log=build/sim_eco1/run$$index.log; \
-	  if $(SIM) -f build/sim_eco1/files.f --top fsync_tb $$args $(BENCH_PERIOD) > $$log 2>&1 \
-	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
-	    passed=$$((passed + 1)); echo "sim-eco1: pass  $$args"; \
-	  else \
-	    failed=$$((failed + 1)); echo "sim-eco1: FAIL  $$args (see $$log)"; grep -m5 -E 'ERROR|FAIL' $$log; \
-	  fi; \
-	done < $(ECO_SRC)/tb/runs.txt; \
-	echo "sim-eco1: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
-
-model-test-eco1: $(ECO_SRC)/.applied
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/model
-
-signoff-sources-eco1: $(ECO_SRC)/.applied
-	signoff run signoff/fsync_top_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/sources_eco1
-
 # INTEGRATION
 .PHONY: test ci
-test: sim-eco1 sim-slice model-test model-test-eco1
-ci: test signoff-sources signoff-sources-eco1 place-top check-floorplan check-floorplan-fails equiv-slice early
+test: sim sim-slice model-test
+ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top
 clean-slice:

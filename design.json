@@ -67,7 +67,9 @@
       "+test=loss +seed=1",
       "+test=decisions +seed=1",
       "+test=sensor +seed=1",
-      "+test=corrections +seed=1"
+      "+test=corrections +seed=1",
+      "+test=sensor_events +seed=1",
+      "+test=event_queue +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

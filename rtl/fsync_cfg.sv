@@ -112,6 +112,8 @@ module fsync_cfg (
   logic        result_new;
   logic [9:0]  result_temperature;
   logic [7:0]  result_droop;
+  logic        event_enable;
+  logic        event_lost;
 
   // RESPONSE SLOT
   // One response at a time. A SCORE response may offer its header before the
@@ -152,12 +154,12 @@ module fsync_cfg (
   assign start_request = take_data && response_addr == ADDR_SENSOR_CONTROL && in_beat_q[0];
   assign start_issue = start_request && !sensor_busy_q;
 
-  assign sensor_control_value = {24'd0, sensor_mode, 1'b0, sensor_in_reset_q, sensor_busy_q, 1'b0};
+  assign sensor_control_value = {23'd0, event_enable, sensor_mode, 1'b0, sensor_in_reset_q, sensor_busy_q, 1'b0};
 
   always_comb begin
     case (access_addr)
       ADDR_ID: read_value = DESIGN_ID;
-      ADDR_STATUS: read_value = {search_count_q, best_score_q, phase_q, 6'd0, state_q};
+      ADDR_STATUS: read_value = {search_count_q, best_score_q, phase_q, 5'd0, event_lost, state_q};
       ADDR_THRESHOLD: read_value = {24'd0, threshold};
       ADDR_MARGIN: read_value = {24'd0, margin};
       ADDR_CONFIRM_LIMIT: read_value = {22'd0, confirm_limit};
@@ -178,7 +180,7 @@ module fsync_cfg (
       ADDR_CONFIRM_LIMIT: write_value = {22'd0, in_beat_q[9:0]};
       ADDR_LOSS_THRESHOLD: write_value = {24'd0, in_beat_q[7:0]};
       ADDR_LOSS_COUNT: write_value = {24'd0, in_beat_q[7:0]};
-      ADDR_SENSOR_CONTROL: write_value = {start_request, 23'd0, in_beat_q[7:4], 1'b0, sensor_in_reset_q, sensor_busy_q, 1'b0};
+      ADDR_SENSOR_CONTROL: write_value = {start_request, 22'd0, in_beat_q[8:4], 1'b0, sensor_in_reset_q, sensor_busy_q, 1'b0};
       default: write_value = read_value;
     endcase
   end
@@ -296,7 +298,7 @@ module fsync_cfg (
     end else if (exec_state == EXEC_SCORE && score_valid_q) begin
       response_data <= {24'd0, score_data_q};
     end else if (exec_state == EXEC_SENSOR && sensor_wait == 3'd0) begin
-      response_data <= {!sensor_busy_q, 23'd0, sensor_mode, 1'b0, sensor_in_reset_q, sensor_busy_q, 1'b0};
+      response_data <= {!sensor_busy_q, 22'd0, event_enable, sensor_mode, 1'b0, sensor_in_reset_q, sensor_busy_q, 1'b0};
     end
   end
 
@@ -321,6 +323,7 @@ module fsync_cfg (
       loss_threshold <= 8'd8;
       loss_count <= 8'd4;
       sensor_mode <= 4'd0;
+      event_enable <= 1'b0;
       restart <= 1'b0;
     end else begin
       restart <= write_strobe && response_addr == ADDR_CONTROL && in_beat_q[0];
@@ -331,7 +334,10 @@ module fsync_cfg (
           ADDR_CONFIRM_LIMIT: confirm_limit <= in_beat_q[9:0];
           ADDR_LOSS_THRESHOLD: loss_threshold <= in_beat_q[7:0];
           ADDR_LOSS_COUNT: loss_count <= in_beat_q[7:0];
-          ADDR_SENSOR_CONTROL: sensor_mode <= in_beat_q[7:4];
+          ADDR_SENSOR_CONTROL: begin
+            sensor_mode <= in_beat_q[7:4];
+            event_enable <= in_beat_q[8];
+          end
           default: ;
         endcase
       end
@@ -341,8 +347,10 @@ module fsync_cfg (
   // SENSOR RESULT
   // A result that arrives with the read that clears bit 31 sets it again
   logic result_read;
+  logic result_take;
 
   assign result_read = take_header && !request_write && in_beat_q[15:0] == ADDR_SENSOR_RESULT;
+  assign result_take = sensor_result_valid_q && !sensor_in_reset_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || sensor_in_reset_q) begin
@@ -359,16 +367,33 @@ module fsync_cfg (
   end
 
   // EVENT QUEUE
+  // A lock-control event and a sensor event can enter at one edge, the
+  // lock-control event first. An entry popped at that edge counts as free.
+  localparam logic [3:0] EVENT_SENSOR = 4'd5;
+
   logic [35:0] event_queue [4];
   logic [1:0]  event_write_ptr;
   logic [1:0]  event_read_ptr;
   logic [2:0]  event_count;
-  logic        event_push;
   logic        event_pop;
   logic [3:0]  event_head_code;
   logic [31:0] event_head_data;
+  logic        sensor_event;
+  logic [2:0]  count_after_pop;
+  logic [2:0]  count_after_lock;
+  logic        lock_push;
+  logic        sensor_push;
+  logic [1:0]  sensor_write_ptr;
+  logic        event_drop;
+  logic        status_read;
 
-  assign event_push = event_valid_q && (event_count != 3'd4 || event_pop);
+  assign sensor_event = result_take && event_enable;
+  assign count_after_pop = event_count - {2'b0, event_pop};
+  assign lock_push = event_valid_q && count_after_pop != 3'd4;
+  assign count_after_lock = count_after_pop + {2'b0, lock_push};
+  assign sensor_push = sensor_event && count_after_lock != 3'd4;
+  assign sensor_write_ptr = event_write_ptr + {1'b0, lock_push};
+  assign event_drop = (event_valid_q && !lock_push) || (sensor_event && !sensor_push);
   assign {event_head_code, event_head_data} = event_queue[event_read_ptr];
 
   always_ff @(posedge clk) begin
@@ -377,15 +402,32 @@ module fsync_cfg (
       event_read_ptr <= '0;
       event_count <= '0;
     end else begin
-      event_write_ptr <= event_write_ptr + {1'b0, event_push};
+      event_write_ptr <= sensor_write_ptr + {1'b0, sensor_push};
       event_read_ptr <= event_read_ptr + {1'b0, event_pop};
-      event_count <= event_count + {2'b0, event_push} - {2'b0, event_pop};
+      event_count <= count_after_lock + {2'b0, sensor_push};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_push) begin
-      event_queue[event_write_ptr] <= {event_code_q, event_data_q};
+    for (int entry = 0; entry < 4; entry++) begin
+      if (lock_push && event_write_ptr == 2'(entry)) begin
+        event_queue[entry] <= {event_code_q, event_data_q};
+      end else if (sensor_push && sensor_write_ptr == 2'(entry)) begin
+        event_queue[entry] <= {EVENT_SENSOR, 14'd0, sensor_droop_q, sensor_temperature_q};
+      end
+    end
+  end
+
+  // A drop at the edge of the STATUS read that clears the flag sets it again
+  assign status_read = take_header && !request_write && in_beat_q[15:0] == ADDR_STATUS;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_lost <= 1'b0;
+    end else if (event_drop) begin
+      event_lost <= 1'b1;
+    end else if (status_read) begin
+      event_lost <= 1'b0;
     end
   end
 

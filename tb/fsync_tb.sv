@@ -20,6 +20,14 @@ module fsync_tb;
   localparam int READ_CYCLES = 8;
   localparam int PIPELINE_SLACK = 240;
   localparam int LOSS_EVENT_CYCLES = 64;
+  // The search-end event enters the queue 12 edges after the edge that takes row n_end, the lock event at the first
+  // edge that samples tx_lock high and the loss event at the first that samples it low.
+  localparam int SEARCH_END_ENTRY = 12;
+  // On an error-free stream at full rate tx_lock is first sampled high 838 edges after the edge that takes the last
+  // row of B(c), and low 11 edges after the edge that takes row 254 of the low pair. Only the aim of the queue tests
+  // rests on these.
+  localparam int LOCK_AFTER_BLOCK_C = 838;
+  localparam int LOSS_AFTER_ROW = 11;
   // Start to result: up to one sensor_clk period to reach the sensor, the model's six periods of conversion,
   // one period back, and the register and polling delays.
   localparam int SENSOR_CYCLES = 96;
@@ -44,7 +52,8 @@ module fsync_tb;
   localparam int EVENT_LOCK = 2;
   localparam int EVENT_CONFIRM_FAILED = 3;
   localparam int EVENT_LOSS = 4;
-  localparam int EVENT_CONFIRM_OUTCOME = 5;   // lock or failure, settled when the event arrives
+  localparam int EVENT_SENSOR = 5;
+  localparam int EVENT_CONFIRM_OUTCOME = 6;   // lock or failure, settled when the event arrives
 
   // STREAM KINDS
   localparam int STREAM_CODE = 0;
@@ -124,6 +133,8 @@ module fsync_tb;
     int          latest;
     int          busy_base;
     int          origin_edge;
+    int          enter_edge;                 // edge at which it enters the queue, -1 until known
+    bit          formed;
   } expected_event_t;
 
   expected_event_t expected_events [$];
@@ -271,6 +282,7 @@ module fsync_tb;
     bit          has_data;
     logic [31:0] data;
     int          ticket;
+    int          at_edge;                    // edge for the last beat, -1 for the first chance
   } request_t;
 
   localparam int TICKETS = 1 << 16;
@@ -280,6 +292,7 @@ module fsync_tb;
   bit          cfg_in_took = 1'b0;
   real         cfg_gap_rate = 0.0;
   real         cfg_ready_rate = 1.0;
+  bit          cfg_ready_hold = 1'b0;     // cfg_out_ready low unless a test takes a beat
   int          ticket_count = 0;
   byte         ticket_state [TICKETS];    // 0 queued, 1 taken, 2 answered, 3 dropped
   logic [31:0] ticket_data [TICKETS];
@@ -291,7 +304,13 @@ module fsync_tb;
   int          ticket_address [TICKETS];
   bit          ticket_write [TICKETS];
   logic [31:0] ticket_write_data [TICKETS];
+  logic [31:0] ticket_expected [TICKETS];  // response data where the mask is set
+  logic [31:0] ticket_expected_mask [TICKETS];
+  int          ticket_wait_edge [TICKETS]; // edge from which the response waits
   int          response_queue [$];
+  int          request_open_edge = -1;     // P of the request whose response is not yet taken
+  int          request_close_edge = -1;    // D + 1 of the last response
+  bit          ready_was_high = 1'b0;
 
   // CONFIGURATION MONITOR
   bit          out_offered = 1'b0;
@@ -301,6 +320,8 @@ module fsync_tb;
   logic [31:0] out_header = 32'd0;
   int          out_header_edge = 0;
   int          out_ticket = -1;
+  int          last_data_edge = -1;       // D of the last packet
+  int          out_previous_data_edge = -1;
   int          busy_total = 0;
   int          ready_low_total = 0;
   int          event_busy_total = 0;
@@ -311,6 +332,69 @@ module fsync_tb;
   int sensor_results_seen = 0;
   int sensor_start_edge = 0;              // edge of the data beat of the last start
   int sensor_latency_max = 0;
+
+  // SENSOR INTERFACE MODEL
+  localparam int SENSOR_CLOCK_FIRST = 9;           // first sensor_clk edge after E
+  localparam int SENSOR_START_TO_RESULT = 67;      // A to R
+  localparam int SENSOR_CORE_RESET = 64;           // the interface leaves reset at E + 64
+  localparam int BUSY_UNKNOWN = 2;
+  bit          sensor_enable = 1'b0;               // SENSOR_CONTROL bit 8
+  int          sensor_mode = 0;
+  logic [31:0] sensor_result = 32'd0;              // SENSOR_RESULT after the edge
+  int          control_write_edge = -1;            // P + 1 of a SENSOR_CONTROL write
+  bit          control_write_enable = 1'b0;
+  int          control_write_mode = 0;
+  int          result_clear_edge = -1;
+  int          judge_edge = -1;                    // P + 2 of a start passed on
+  int          judge_ticket = -1;
+  int          judge_mode = 0;
+  int          refusal_edge = -1;                  // P + 5 of a start passed on
+  int          refusal_ticket = -1;
+  int          finish_edge = -1;                   // W - 1 of a SENSOR_CONTROL write response
+  int          finish_ticket = -1;
+  bit          conversion_live = 1'b0;
+  int          conversion_start = 0;               // P
+  int          conversion_result_edge = 0;         // R
+  logic [17:0] conversion_value = 18'd0;           // droop and temperature
+  int          conversion_mode = 0;
+  int          cut_edge = -1;                      // a reset drops the conversion here
+  int          cut_busy_until = -1;
+  bit          reset_ring [16];                    // interface in reset after the edge
+  int          busy_ring [16];                     // 0, 1 or BUSY_UNKNOWN after the edge
+  bit          sensor_event_now = 1'b0;
+  logic [31:0] sensor_event_value = 32'd0;
+  int          sensor_events_seen = 0;
+
+  // EVENT QUEUE MODEL
+  localparam int QUEUE_ENTRIES = 4;
+  typedef struct {
+    int          code;
+    logic [31:0] data;
+    int          enter_edge;
+  } queued_event_t;
+  typedef struct {
+    int edge_number;
+    int code;
+    bit entered;
+  } queue_record_t;
+  bit            exact_port = 1'b0;                // every packet on cfg_out is predicted
+  queued_event_t events_waiting [$];               // entered, packet not started
+  queued_event_t sensor_expected [$];              // sensor events that entered
+  queue_record_t queue_log [$];
+  int            queue_used = 0;                   // entries held, the packet in progress included
+  int            queue_free_edge = -1;             // D of the event packet whose entry goes free
+  int            packet_kind = 0;                  // 0 none, 1 response, 2 event
+  int            packet_start = 0;                 // C
+  int            packet_data_edge = -1;            // D
+  bit            packet_header_taken = 1'b0;
+  logic [31:0]   packet_header = 32'd0;
+  queued_event_t packet_event;
+  int            response_wait_edge = -1;
+  int            response_wait_ticket = -1;
+  bit            status_lost = 1'b0;               // STATUS bit 2 after the edge
+  int            status_clear_edge = -1;
+  int            lock_event_edge = -1;
+  int            loss_event_edge = -1;
 
   // INITIAL STATE
   initial begin
@@ -342,7 +426,7 @@ module fsync_tb;
     for (int i = 0; i < 6; i++) begin
       event_count[i] = 0;
     end
-    driver_request = '{header: 32'd0, has_data: 1'b0, data: 32'd0, ticket: -1};
+    driver_request = '{header: 32'd0, has_data: 1'b0, data: 32'd0, ticket: -1, at_edge: -1};
   end
 
   function automatic void end_run();
@@ -541,7 +625,11 @@ module fsync_tb;
 
     drive_rows(next_edge);
     drive_cfg();
-    cfg_out_ready = (cfg_ready_rate >= 1.0) ? 1'b1 : (uniform() < cfg_ready_rate);
+    if (cfg_ready_hold) begin
+      cfg_out_ready = 1'b0;
+    end else begin
+      cfg_out_ready = (cfg_ready_rate >= 1.0) ? 1'b1 : (uniform() < cfg_ready_rate);
+    end
   endfunction
 
   function automatic void reset_begin(input int edge_number);
@@ -565,6 +653,20 @@ module fsync_tb;
     out_in_packet = 1'b0;
     out_offered = 1'b0;
     expected_events.delete();
+    last_data_edge = -1;
+    request_open_edge = -1;
+    request_close_edge = -1;
+    ready_was_high = 1'b0;
+
+    // Event queue and STATUS bit 2
+    events_waiting.delete();
+    sensor_expected.delete();
+    queue_used = 0;
+    queue_free_edge = -1;
+    packet_kind = 0;
+    response_wait_edge = -1;
+    status_lost = 1'b0;
+    status_clear_edge = -1;
 
     // Models restart
     search_start_pending = 1'b0;
@@ -884,6 +986,8 @@ module fsync_tb;
     expected.latest = edge_number + VERDICT_CYCLES + EVENT_CYCLES;
     expected.busy_base = busy_total;
     expected.origin_edge = search_first_edge;
+    expected.enter_edge = edge_number + SEARCH_END_ENTRY;
+    expected.formed = 1'b0;
     expected_events.push_back(expected);
 
     if (outcome == 0) begin
@@ -998,6 +1102,8 @@ module fsync_tb;
     expected.latest = latest;
     expected.busy_base = busy_total;
     expected.origin_edge = edge_number;
+    expected.enter_edge = -1;
+    expected.formed = 1'b0;
     expected_events.push_back(expected);
 
     lock_window_open = 1'b1;
@@ -1051,6 +1157,8 @@ module fsync_tb;
         expected.latest = edge_number + LOSS_EVENT_CYCLES;
         expected.busy_base = busy_total;
         expected.origin_edge = edge_number;
+        expected.enter_edge = -1;
+        expected.formed = 1'b0;
         expected_events.push_back(expected);
         lock_window_open = 1'b1;
         lock_window_target = 1'b0;
@@ -1083,23 +1191,25 @@ module fsync_tb;
   endfunction
 
   function automatic int request_read(input int address, input logic [1:0] opcode = 2'b01,
-                                      input logic [13:0] ignored = 14'd0);
+                                      input logic [13:0] ignored = 14'd0, input int at_edge = -1);
     request_t request;
     request.ticket = new_ticket(address, 1'b0, 32'd0);
     request.header = {opcode, ignored, 16'(address)};
     request.has_data = 1'b0;
     request.data = 32'd0;
+    request.at_edge = at_edge;
     request_queue.push_back(request);
     return request.ticket;
   endfunction
 
   function automatic int request_write(input int address, input logic [31:0] value,
-                                       input logic [13:0] ignored = 14'd0);
+                                       input logic [13:0] ignored = 14'd0, input int at_edge = -1);
     request_t request;
     request.ticket = new_ticket(address, 1'b1, value);
     request.header = {2'b10, ignored, 16'(address)};
     request.has_data = 1'b1;
     request.data = value;
+    request.at_edge = at_edge;
     request_queue.push_back(request);
     return request.ticket;
   endfunction
@@ -1127,6 +1237,19 @@ module fsync_tb;
       cfg_in_data = {cfg_in_data[30:0], cfg_in_data[31]} ^ 32'h5a5a_c3c3;
       return;
     end
+    // A placed request holds its last beat back until the cycle before its edge
+    if (driver_request.at_edge >= 0 && (driver_phase == 2 || !driver_request.has_data)) begin
+      if (cycle + 1 < driver_request.at_edge) begin
+        cfg_in_valid = 1'b0;
+        cfg_in_data = ~cfg_in_data;
+        return;
+      end
+      if (cycle + 1 == driver_request.at_edge && cfg_in_ready !== 1'b1) begin
+        fail($sformatf("bench: cfg_in_ready is low at edge %0d, where a request beat was placed",
+                       driver_request.at_edge));
+      end
+    end
+
     // Gaps go only before a beat is offered, never into one
     if (!cfg_in_valid && cfg_gap_rate > 0.0 && uniform() < cfg_gap_rate) begin
       cfg_in_data = ~cfg_in_data;
@@ -1151,6 +1274,7 @@ module fsync_tb;
       return;
     end
 
+    sensor_model_edge();
     if (!rst_n) begin
       if (cycle > reset_first_edge && cfg_in_ready !== 1'b0) begin
         fail("cfg_in_ready is not low during reset");
@@ -1167,8 +1291,11 @@ module fsync_tb;
       if (cycle == reset_release_edge + 1 && cfg_in_ready !== 1'b1) begin
         fail("cfg_in_ready is not high at the edge after the first edge with rst_n high");
       end
+      monitor_ready();
+      queue_model_edge();
       monitor_cfg_in();
       monitor_cfg_out();
+      port_model_start();
     end
     monitor_tx();
     monitor_lock();
@@ -1194,8 +1321,11 @@ module fsync_tb;
       ticket_take_edge[ticket] = cycle;
       ticket_ready_base[ticket] = ready_low_total;
       ticket_event_base[ticket] = event_busy_total;
-      ticket_status_base[ticket] = (expected_events.size() == 0 && !control_busy) ? status_version : -1;
+      ticket_status_base[ticket] = (status_settled() && !control_busy) ? status_version : -1;
       response_queue.push_back(ticket);
+    end
+    if (driver_phase == 2 || (driver_phase == 1 && !driver_request.has_data)) begin
+      request_taken(driver_request.ticket, cycle);
     end
   endfunction
 
@@ -1206,6 +1336,7 @@ module fsync_tb;
       return;
     end
     event_beat = out_in_packet ? out_is_event : (cfg_out_valid && cfg_out_data[31:30] == 2'b11);
+    port_model_check();
 
     // Busy accounting for the event and read bounds
     if (!cfg_out_ready) begin
@@ -1242,6 +1373,7 @@ module fsync_tb;
       take_out_header(cfg_out_data, out_offer_edge);
     end else begin
       out_in_packet = 1'b0;
+      last_data_edge = cycle;
       if (out_is_event) begin
         handle_event(int'(out_header[27:24]), cfg_out_data, out_header_edge);
       end else if (out_ticket >= 0) begin
@@ -1265,6 +1397,7 @@ module fsync_tb;
 
   function automatic void take_out_header(input logic [31:0] header, input int offer_edge);
     out_in_packet = 1'b1;
+    out_previous_data_edge = last_data_edge;
     out_header = header;
     out_header_edge = offer_edge;
     out_ticket = -1;
@@ -1303,9 +1436,415 @@ module fsync_tb;
     end
   endfunction
 
+  // SENSOR INTERFACE MODEL
+  function automatic bit sensor_in_reset(input int edge_number);
+    if (!rst_n || !sensor_rst_n) begin
+      return 1'b1;
+    end
+    return reset_release_edge >= 0 && edge_number < reset_release_edge + SENSOR_CORE_RESET;
+  endfunction
+
+  // A conversion dropped by a reset leaves bit 1 open while the reset lasts
+  function automatic int busy_now(input int edge_number);
+    if (conversion_live && edge_number >= conversion_start + 3 && edge_number <= conversion_result_edge - 3) begin
+      return 1;
+    end
+    if (cut_edge >= 0 && edge_number >= cut_edge && edge_number <= cut_busy_until && sensor_in_reset(edge_number)) begin
+      return BUSY_UNKNOWN;
+    end
+    return 0;
+  endfunction
+
+  // Edge R at which SENSOR_RESULT takes the result of a start whose data beat is taken at P
+  function automatic int result_edge_for(input int data_edge);
+    int first;
+    int arrival;
+    first = reset_release_edge + SENSOR_CLOCK_FIRST;
+    arrival = first;
+    if (data_edge + 4 > first) begin
+      arrival = first + ((data_edge + 4 - first + 7) / 8) * 8;
+    end
+    return arrival + SENSOR_START_TO_RESULT;
+  endfunction
+
+  function automatic void cut_conversion(input int edge_number);
+    if (conversion_live) begin
+      cut_edge = edge_number;
+      cut_busy_until = conversion_result_edge - 3;
+    end
+    conversion_live = 1'b0;
+  endfunction
+
+  function automatic void sensor_model_edge();
+    sensor_event_now = 1'b0;
+
+    // rst_n
+    if (!rst_n) begin
+      if (cycle == reset_first_edge) begin
+        cut_conversion(cycle);
+        sensor_enable = 1'b0;
+        sensor_mode = 0;
+        sensor_result = 32'd0;
+        control_write_edge = -1;
+        result_clear_edge = -1;
+        judge_edge = -1;
+        refusal_edge = -1;
+        finish_edge = -1;
+      end
+      reset_ring[cycle % 16] = 1'b1;
+      busy_ring[cycle % 16] = busy_now(cycle);
+      return;
+    end
+
+    // Result, its event and the read that clears bit 31
+    if (!sensor_rst_n && cycle == sensor_reset_first_edge && conversion_live
+        && conversion_result_edge >= cycle + 2) begin
+      cut_conversion(cycle);
+    end
+    if (result_clear_edge == cycle) begin
+      sensor_result[31] = 1'b0;
+      result_clear_edge = -1;
+    end
+    if (conversion_live && conversion_result_edge == cycle) begin
+      conversion_live = 1'b0;
+      sensor_result = {1'b1, 13'd0, conversion_value};
+      if (sensor_enable) begin
+        sensor_event_now = 1'b1;
+        sensor_event_value = {14'd0, conversion_value};
+      end
+    end
+    if (!sensor_rst_n && cycle == sensor_reset_first_edge + 2) begin
+      sensor_result = 32'd0;
+    end
+
+    // Register write
+    if (control_write_edge == cycle) begin
+      sensor_enable = control_write_enable;
+      sensor_mode = control_write_mode;
+      control_write_edge = -1;
+    end
+
+    // Start passed on
+    if (judge_edge == cycle) begin
+      judge_edge = -1;
+      if (sensor_in_reset(cycle)) begin
+        ticket_expected[judge_ticket][31] = 1'b1;
+        ticket_expected_mask[judge_ticket][31] = 1'b1;
+        refusal_edge = -1;
+      end else begin
+        conversion_live = 1'b1;
+        conversion_start = cycle - 2;
+        conversion_result_edge = result_edge_for(cycle - 2);
+        conversion_mode = judge_mode;
+      end
+    end
+
+    // The sensor latches its codes 19 edges before R
+    if (conversion_live && cycle == conversion_result_edge - 19) begin
+      conversion_value = {thermal_droop_sensor_pkg::droop_code,
+                          10'(thermal_droop_sensor_pkg::temperature_code + 10'(conversion_mode))};
+    end
+    if (refusal_edge == cycle) begin
+      refusal_edge = -1;
+      if (busy_now(cycle) != BUSY_UNKNOWN) begin
+        ticket_expected[refusal_ticket][31] = (busy_now(cycle) == 0);
+        ticket_expected_mask[refusal_ticket][31] = 1'b1;
+      end
+    end
+    reset_ring[cycle % 16] = sensor_in_reset(cycle);
+    busy_ring[cycle % 16] = busy_now(cycle);
+    if (finish_edge == cycle) begin
+      finish_edge = -1;
+      finish_control_response(finish_ticket, cycle);
+    end
+  endfunction
+
+  // Bits 1 and 2 of a SENSOR_CONTROL write response whose response waits from W = edge + 1, where the state after
+  // W - 2 and after W - 1 agree.
+  function automatic void finish_control_response(input int ticket, input int edge_number);
+    int busy_before;
+    int busy_after;
+    busy_before = busy_ring[(edge_number + 15) % 16];
+    busy_after = busy_ring[edge_number % 16];
+    if (busy_before == busy_after && busy_after != BUSY_UNKNOWN) begin
+      ticket_expected[ticket][1] = (busy_after == 1);
+      ticket_expected_mask[ticket][1] = 1'b1;
+    end
+    if (reset_ring[(edge_number + 15) % 16] == reset_ring[edge_number % 16]) begin
+      ticket_expected[ticket][2] = reset_ring[edge_number % 16];
+      ticket_expected_mask[ticket][2] = 1'b1;
+    end
+  endfunction
+
+  // Expectations of a request whose last beat is taken at P
+  function automatic void request_taken(input int ticket, input int p);
+    int address;
+    int busy_before;
+    logic [31:0] value;
+    address = ticket_address[ticket];
+    value = ticket_write_data[ticket];
+    busy_before = busy_ring[(p + 15) % 16];
+    ticket_expected[ticket] = 32'd0;
+    ticket_expected_mask[ticket] = 32'd0;
+    ticket_wait_edge[ticket] = p + 1;
+    request_open_edge = p;
+    request_close_edge = -1;
+    if (address == ADDR_SENSOR_CONTROL && !ticket_write[ticket]) begin
+      ticket_expected[ticket] = {23'd0, sensor_enable, 4'(sensor_mode), 1'b0, reset_ring[(p + 15) % 16],
+                                 busy_before == 1, 1'b0};
+      ticket_expected_mask[ticket] = (busy_before == BUSY_UNKNOWN) ? 32'hffff_fffd : 32'hffff_ffff;
+    end else if (address == ADDR_SENSOR_CONTROL) begin
+      control_write_edge = p + 1;
+      control_write_enable = value[8];
+      control_write_mode = int'(value[7:4]);
+      ticket_expected[ticket] = {23'd0, value[8], value[7:4], 4'd0};
+      ticket_expected_mask[ticket] = 32'h7fff_fff9;
+      if (value[0] && busy_before == 1) begin
+        ticket_expected[ticket][31] = 1'b1;
+        ticket_expected_mask[ticket][31] = 1'b1;
+        finish_control_response(ticket, p);
+      end else if (value[0]) begin
+        ticket_wait_edge[ticket] = (busy_before == 0) ? p + 7 : -1;
+        judge_edge = p + 2;
+        judge_ticket = ticket;
+        judge_mode = int'(value[7:4]);
+        refusal_edge = p + 5;
+        refusal_ticket = ticket;
+        finish_edge = p + 6;
+        finish_ticket = ticket;
+      end else begin
+        ticket_expected_mask[ticket][31] = 1'b1;
+        finish_control_response(ticket, p);
+      end
+    end else if (address == ADDR_SENSOR_RESULT && !ticket_write[ticket]) begin
+      ticket_expected[ticket] = sensor_result;
+      ticket_expected_mask[ticket] = 32'hffff_ffff;
+      result_clear_edge = p + 1;
+    end else if (address == ADDR_STATUS) begin
+      ticket_expected[ticket] = {29'd0, status_lost, 2'd0};
+      ticket_expected_mask[ticket] = (ticket_write[ticket] && exact_port) ? 32'h0000_00f8 : 32'h0000_00fc;
+      if (!ticket_write[ticket]) begin
+        status_clear_edge = p + 1;
+      end
+    end
+    if (exact_port) begin
+      if (ticket_wait_edge[ticket] < 0) begin
+        fail("bench: a start is passed on while the busy state is open, so its response cannot be placed");
+      end
+      response_wait_edge = ticket_wait_edge[ticket];
+      response_wait_ticket = ticket;
+    end
+  endfunction
+
+  // EVENT QUEUE MODEL
+  // Lock-control event formed for the edge, the search end placed by its row and lock and loss by tx_lock
+  function automatic int lock_control_event(output int index);
+    int wanted;
+    index = -1;
+    foreach (expected_events[i]) begin
+      if (index < 0 && !expected_events[i].formed && expected_events[i].code == EVENT_SEARCH_END
+          && expected_events[i].enter_edge == cycle) begin
+        index = i;
+      end
+    end
+    if (index < 0 && cycle > reset_first_edge + 8 && !$isunknown(tx_lock) && tx_lock !== lock_level) begin
+      wanted = tx_lock ? EVENT_CONFIRM_OUTCOME : EVENT_LOSS;
+      foreach (expected_events[i]) begin
+        if (index < 0 && !expected_events[i].formed && expected_events[i].code == wanted) begin
+          index = i;
+        end
+      end
+    end
+    if (index < 0) begin
+      return 0;
+    end
+    expected_events[index].formed = 1'b1;
+    expected_events[index].enter_edge = cycle;
+    case (expected_events[index].code)
+      EVENT_SEARCH_END: begin
+        return EVENT_SEARCH_END;
+      end
+      EVENT_LOSS: begin
+        loss_event_edge = cycle;
+        return EVENT_LOSS;
+      end
+      default: begin
+        lock_event_edge = cycle;
+        return EVENT_LOCK;
+      end
+    endcase
+  endfunction
+
+  function automatic void enter_event(input int code, input logic [31:0] data, input int index);
+    queued_event_t entry;
+    queue_record_t record;
+    entry.code = code;
+    entry.data = data;
+    entry.enter_edge = cycle;
+    record.edge_number = cycle;
+    record.code = code;
+    record.entered = !exact_port || queue_used < QUEUE_ENTRIES;
+    queue_log.push_back(record);
+    if (exact_port && (code == EVENT_LOCK || code == EVENT_LOSS)) begin
+      release_rows(code == EVENT_LOSS);
+    end
+    if (exact_port && index >= 0) begin
+      apply_event(code, (code == EVENT_LOCK) ? {6'd0, 10'(confirm_failures), 8'd0, 8'(confirm_phase)}
+                                             : expected_events[index].data, -1, expected_events[index].origin_edge);
+    end
+    if (!record.entered) begin
+      status_lost = 1'b1;
+      if (index >= 0) begin
+        expected_events.delete(index);
+      end
+      return;
+    end
+    if (code == EVENT_SENSOR) begin
+      sensor_expected.push_back(entry);
+    end
+    if (exact_port) begin
+      queue_used++;
+      events_waiting.push_back(entry);
+    end
+  endfunction
+
+  // Entries freed at D are free from D + 1, a read clears STATUS bit 2 at P + 1, and a drop at that edge sets it
+  // again. The lock-control event enters ahead of the sensor event.
+  function automatic void queue_model_edge();
+    int code;
+    int index;
+    if (queue_free_edge >= 0 && queue_free_edge < cycle) begin
+      queue_used--;
+      queue_free_edge = -1;
+    end
+    if (status_clear_edge == cycle) begin
+      status_lost = 1'b0;
+      status_clear_edge = -1;
+    end
+    code = lock_control_event(index);
+    if (code != 0) begin
+      enter_event(code, 32'd0, index);
+    end
+    if (sensor_event_now) begin
+      enter_event(EVENT_SENSOR, sensor_event_value, -1);
+    end
+  endfunction
+
+  function automatic bit queue_entered(input int edge_number, input int code);
+    foreach (queue_log[i]) begin
+      if (queue_log[i].edge_number == edge_number && queue_log[i].code == code) begin
+        return queue_log[i].entered;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit queue_formed(input int edge_number, input int code);
+    foreach (queue_log[i]) begin
+      if (queue_log[i].edge_number == edge_number && queue_log[i].code == code) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // PORT MODEL
+  // A packet is in progress from its start C up to and including D + 1. At an edge C with no packet in progress the
+  // response goes first if it waited before C, else the oldest event that entered before C. The header is offered
+  // from C, so a port sample first sees it at C + 1. A beat not yet taken may be withdrawn in between.
+  function automatic void port_model_check();
+    bit offering;
+    if (!exact_port) begin
+      return;
+    end
+    offering = packet_kind != 0 && !packet_header_taken && packet_data_edge < 0;
+    if (offering) begin
+      if ((cycle == packet_start + 1 && cfg_out_valid !== 1'b1)
+          || (cfg_out_valid === 1'b1 && cfg_out_data !== packet_header)) begin
+        fail($sformatf("cfg_out shows valid %b data %h, expected the header %h offered from edge %0d", cfg_out_valid,
+                       cfg_out_data, packet_header, packet_start));
+      end
+      if ($isunknown(cfg_out_valid)) begin
+        fail("cfg_out_valid is unknown");
+      end
+    end else if (packet_kind == 0 || packet_data_edge >= 0) begin
+      if (cfg_out_valid !== 1'b0) begin
+        fail($sformatf("cfg_out_valid is high with data %h where no packet starts", cfg_out_data));
+      end
+    end
+    if (cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1 && packet_kind != 0 && packet_data_edge < 0) begin
+      if (!packet_header_taken) begin
+        packet_header_taken = 1'b1;
+      end else begin
+        packet_data_edge = cycle;
+        if (packet_kind == 2) begin
+          queue_free_edge = cycle;
+          if (packet_event.code == EVENT_SENSOR && cfg_out_data !== packet_event.data) begin
+            fail($sformatf("sensor event data %h, expected %h", cfg_out_data, packet_event.data));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void port_model_start();
+    if (!exact_port) begin
+      return;
+    end
+    if (packet_kind != 0) begin
+      if (packet_data_edge < 0 || cycle <= packet_data_edge + 1) begin
+        return;
+      end
+      packet_kind = 0;
+    end
+    if (response_wait_edge >= 0 && response_wait_edge < cycle) begin
+      packet_kind = 1;
+      packet_header = {ticket_write[response_wait_ticket] ? 2'b10 : 2'b01, 14'd0,
+                       16'(ticket_address[response_wait_ticket])};
+      response_wait_edge = -1;
+    end else if (events_waiting.size() > 0 && events_waiting[0].enter_edge < cycle) begin
+      packet_event = events_waiting.pop_front();
+      packet_kind = 2;
+      packet_header = {2'b11, 2'b00, 4'(packet_event.code), 24'd0};
+    end else begin
+      return;
+    end
+    packet_start = cycle;
+    packet_data_edge = -1;
+    packet_header_taken = 1'b0;
+  endfunction
+
+  function automatic void monitor_ready();
+    if (cfg_in_ready === 1'b1 && ready_was_high) begin
+      fail("cfg_in_ready is high in two cycles in a row");
+    end
+    if (cfg_in_ready === 1'b1 && request_open_edge >= 0 && cycle > request_open_edge) begin
+      fail($sformatf("cfg_in_ready is high while the request taken at edge %0d has no response", request_open_edge));
+    end
+    if (cfg_in_ready === 1'b1 && request_close_edge >= 0 && cycle <= request_close_edge) begin
+      fail($sformatf("cfg_in_ready is high at edge %0d, before the edge after the last response data beat",
+                     cycle));
+    end
+    ready_was_high = (cfg_in_ready === 1'b1);
+  endfunction
+
   // RESPONSE CHECKS
   function automatic bit status_quiet(input int ticket);
-    return ticket_status_base[ticket] == status_version && expected_events.size() == 0 && !control_busy;
+    return ticket_status_base[ticket] == status_version && status_settled() && !control_busy;
+  endfunction
+
+  // STATUS follows the lock control's decisions. With exact port timing an event's status is applied at the edge it
+  // enters the queue, so only events not yet formed leave STATUS open.
+  function automatic bit status_settled();
+    if (!exact_port) begin
+      return expected_events.size() == 0;
+    end
+    foreach (expected_events[i]) begin
+      if (!expected_events[i].formed) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic logic [31:0] status_expected();
@@ -1315,14 +1854,14 @@ module fsync_tb;
   function automatic void check_status(input int ticket, input logic [31:0] value);
     logic [31:0] expected;
     logic [31:0] mask;
-    if (value[7:2] != 6'd0) begin
-      fail($sformatf("STATUS %h has nonzero bits 7:2", value));
+    if (value[7:3] != 5'd0) begin
+      fail($sformatf("STATUS %h has nonzero bits 7:3", value));
     end
     if (!status_quiet(ticket)) begin
       return;
     end
     expected = status_expected();
-    mask = status_phase_known ? 32'hffff_ffff : 32'hffff_00ff;
+    mask = status_phase_known ? 32'hffff_fffb : 32'hffff_00fb;
     if ((value & mask) !== (expected & mask)) begin
       fail($sformatf("STATUS reads %h, expected %h (mask %h)", value, expected, mask));
     end
@@ -1417,7 +1956,7 @@ module fsync_tb;
       check_status(ticket, value);
     end else if (address == ADDR_SENSOR_CONTROL) begin
       exact = 1'b0;
-      if ((value & ~32'h8000_00f6) != 32'd0 || (!ticket_write[ticket] && value[31])) begin
+      if ((value & ~32'h8000_01f6) != 32'd0 || (!ticket_write[ticket] && value[31])) begin
         fail($sformatf("SENSOR_CONTROL %s response %h has reserved bits set", ticket_write[ticket] ? "write" : "read",
                        value));
       end
@@ -1434,6 +1973,14 @@ module fsync_tb;
       fail($sformatf("%s of address %h returned %h, expected %h", ticket_write[ticket] ? "write" : "read", address,
                      value, expected));
     end
+    if ((value & ticket_expected_mask[ticket]) !== (ticket_expected[ticket] & ticket_expected_mask[ticket])) begin
+      fail($sformatf("%s of address %h taken at edge %0d returned %h, expected %h under mask %h",
+                     ticket_write[ticket] ? "write" : "read", address,
+                     ticket_write[ticket] ? ticket_data_edge[ticket] : ticket_take_edge[ticket], value,
+                     ticket_expected[ticket] & ticket_expected_mask[ticket], ticket_expected_mask[ticket]));
+    end
+    request_open_edge = -1;
+    request_close_edge = cycle + 1;
   endfunction
 
   // EVENT CHECKS
@@ -1450,8 +1997,12 @@ module fsync_tb;
     int expected_code;
     logic [31:0] expected_data;
     int latest;
-    if (code >= 1 && code <= 4) begin
+    if (code >= 1 && code <= 5) begin
       event_count[code]++;
+    end
+    if (code == EVENT_SENSOR) begin
+      handle_sensor_event(value, header_edge);
+      return;
     end
     if (expected_events.size() == 0) begin
       fail($sformatf("unexpected event code %0d data %h", code, value));
@@ -1475,6 +2026,42 @@ module fsync_tb;
     if (header_edge > latest) begin
       fail($sformatf("event code %0d offered at edge %0d, after the latest edge %0d", code, header_edge, latest));
     end
+    if (!exact_port && expected.enter_edge >= 0 && quiet_since(expected.enter_edge)
+        && header_edge != expected.enter_edge + 2) begin
+      fail($sformatf("event code %0d entered at edge %0d on a quiet port, header first seen at edge %0d, expected %0d",
+                     code, expected.enter_edge, header_edge, expected.enter_edge + 2));
+    end
+    if (!exact_port) begin
+      apply_event(expected_code, expected_data, header_edge, expected.origin_edge);
+    end
+  endfunction
+
+  // A packet that waited or was in progress when the event entered keeps the port busy beyond the next edge, so the
+  // port was quiet when the packet before the event ended before the entry.
+  function automatic bit quiet_since(input int enter_edge);
+    return out_previous_data_edge < enter_edge;
+  endfunction
+
+  function automatic void handle_sensor_event(input logic [31:0] value, input int header_edge);
+    queued_event_t expected;
+    sensor_events_seen++;
+    if (sensor_expected.size() == 0) begin
+      fail($sformatf("unexpected sensor event with data %h", value));
+      return;
+    end
+    expected = sensor_expected.pop_front();
+    if (value !== expected.data) begin
+      fail($sformatf("sensor event data %h, expected %h from the result at edge %0d", value, expected.data,
+                     expected.enter_edge));
+    end
+    if (header_edge < expected.enter_edge + 2) begin
+      fail($sformatf("sensor event of edge %0d offered at edge %0d", expected.enter_edge, header_edge));
+    end
+  endfunction
+
+  // Status side of a lock-control event, sent or dropped
+  function automatic void apply_event(input int expected_code, input logic [31:0] expected_data, input int header_edge,
+                                      input int origin_edge);
     status_version++;
 
     case (expected_code)
@@ -1482,7 +2069,7 @@ module fsync_tb;
         status_searches++;
         status_best = int'(expected_data[15:8]);
         search_end_header_edge = header_edge;
-        last_search_cycles = header_edge - expected.origin_edge;
+        last_search_cycles = header_edge - origin_edge;
         lock_rises_before = lock_rises;
         lock_events_before = event_count[EVENT_LOCK];
         if (expected_data[25:24] == 2'd0) begin
@@ -1496,7 +2083,9 @@ module fsync_tb;
       end
       EVENT_LOCK: begin
         status_state = 2;
-        release_rows(1'b0);
+        if (!exact_port) begin
+          release_rows(1'b0);
+        end
       end
       EVENT_CONFIRM_FAILED: begin
         status_state = 0;
@@ -1504,12 +2093,17 @@ module fsync_tb;
         if (lock_window_open && lock_window_target) begin
           lock_window_open = 1'b0;
         end
+        if (exact_port) begin
+          fail("bench: a failed confirmation has no port anchor, so the exact port model cannot place it");
+        end
         release_rows(1'b1);
       end
       default: begin
         status_state = 0;
         status_phase_known = 1'b0;
-        release_rows(1'b1);
+        if (!exact_port) begin
+          release_rows(1'b1);
+        end
       end
     endcase
   endfunction
@@ -1747,7 +2341,7 @@ module fsync_tb;
     logic [31:0] value;
     logic [31:0] mask;
     read_register(ADDR_STATUS, value);
-    mask = phase_known ? 32'hffff_ffff : 32'hffff_00ff;
+    mask = phase_known ? 32'hffff_fffb : 32'hffff_00fb;
     check_value("STATUS", value & mask, {8'(searches), 8'(best), 8'(phase), 6'd0, 2'(state)} & mask);
   endtask
 
@@ -2729,6 +3323,643 @@ module fsync_tb;
     check_status_now(2, true_phase, 255, CORRECTION_ROUNDS);
   endtask
 
+  // EXACT PORT HELPERS
+  // Tests act after the falling edge, so cfg_out_valid and cfg_in_ready now are the values of the next edge.
+  task automatic take_beat(output int taken_edge);
+    int limit;
+    limit = cycle + 3000;
+    while (cfg_out_valid !== 1'b1) begin
+      if (cycle > limit) begin
+        fail("no beat offered on cfg_out within 3000 cycles");
+        end_run();
+      end
+      step();
+    end
+    cfg_out_ready = 1'b1;
+    step();
+    taken_edge = cycle;
+  endtask
+
+  task automatic take_beat_at(input int target);
+    if (cycle >= target) begin
+      fail($sformatf("bench: edge %0d for a beat has passed", target));
+      return;
+    end
+    while (cycle < target - 1) begin
+      step();
+    end
+    if (cfg_out_valid !== 1'b1) begin
+      fail($sformatf("no beat offered on cfg_out for edge %0d", target));
+    end
+    cfg_out_ready = 1'b1;
+    step();
+  endtask
+
+  task automatic take_packet();
+    int taken_edge;
+    take_beat(taken_edge);
+    take_beat(taken_edge);
+  endtask
+
+  // Every beat taken until the ticket's response is in
+  task automatic serve_until(input int ticket);
+    int limit;
+    limit = cycle + 6000;
+    while (ticket_state[ticket] < 2) begin
+      if (cycle > limit) begin
+        fail($sformatf("no response to the request for address %h within 6000 cycles", ticket_address[ticket]));
+        end_run();
+      end
+      if (cfg_out_valid === 1'b1) begin
+        cfg_out_ready = 1'b1;
+      end
+      step();
+    end
+  endtask
+
+  task automatic serve_for(input int cycles);
+    repeat (cycles) begin
+      if (cfg_out_valid === 1'b1) begin
+        cfg_out_ready = 1'b1;
+      end
+      step();
+    end
+  endtask
+
+  task automatic serve_read(input int address, output logic [31:0] value);
+    int ticket;
+    ticket = request_read(address);
+    serve_until(ticket);
+    value = ticket_data[ticket];
+  endtask
+
+  task automatic serve_write(input int address, input logic [31:0] written, output logic [31:0] response);
+    int ticket;
+    ticket = request_write(address, written);
+    serve_until(ticket);
+    response = ticket_data[ticket];
+  endtask
+
+  // With no request open cfg_in_ready is high every other cycle
+  function automatic bit ready_at(input int target);
+    return ((target - cycle - 1) % 2 == 0) == (cfg_in_ready === 1'b1);
+  endfunction
+
+  // Each request answered at once moves the phase of cfg_in_ready by one edge, so reads of ID bring it onto the
+  // target edge.
+  task automatic align_ready(input int target);
+    int ticket;
+    for (int attempt = 0; attempt < 3 && !ready_at(target); attempt++) begin
+      ticket = request_read(ADDR_ID);
+      serve_until(ticket);
+    end
+    if (!ready_at(target)) begin
+      fail($sformatf("bench: cfg_in_ready could not be aligned on edge %0d", target));
+    end
+  endtask
+
+  function automatic int place_read(input int address, input int target);
+    if (!ready_at(target) || target < cycle + 2) begin
+      fail($sformatf("bench: a read cannot be placed at edge %0d", target));
+    end
+    return request_read(address, 2'b01, 14'd0, target);
+  endfunction
+
+  function automatic int place_write(input int address, input logic [31:0] written, input int target);
+    if (!ready_at(target) || target < cycle + 4) begin
+      fail($sformatf("bench: a write cannot be placed at edge %0d", target));
+    end
+    return request_write(address, written, 14'd0, target);
+  endfunction
+
+  task automatic wait_edge(input int target);
+    while (cycle < target) begin
+      step();
+    end
+  endtask
+
+  function automatic logic [31:0] control_value(input bit enable, input int mode, input bit start);
+    return {23'd0, enable, 4'(mode), 3'd0, start};
+  endfunction
+
+  function automatic int grid_offset(input int result_edge);
+    return ((result_edge - reset_release_edge - SENSOR_CLOCK_FIRST - SENSOR_START_TO_RESULT) % 8 + 8) % 8;
+  endfunction
+
+  // A start placed so that SENSOR_RESULT takes its result at the given edge, which must be a result edge
+  function automatic int aim_start(input int result_edge, input int mode, input bit enable);
+    int arrival;
+    arrival = result_edge - SENSOR_START_TO_RESULT;
+    if (grid_offset(result_edge) != 0) begin
+      fail($sformatf("bench: edge %0d is not one at which a result can be taken", result_edge));
+    end
+    for (int p = arrival - 4; p >= arrival - 11; p--) begin
+      if (p >= cycle + 4 && ready_at(p)) begin
+        return request_write(ADDR_SENSOR_CONTROL, control_value(enable, mode, 1'b1), 14'd0, p);
+      end
+    end
+    fail($sformatf("bench: no edge left for a start whose result is taken at edge %0d", result_edge));
+    return -1;
+  endfunction
+
+  // A start at the next edge with cfg_in_ready high, its response taken, and the edge R of its result
+  task automatic start_conversion(input int mode, input bit enable, output int result_edge);
+    int p;
+    int ticket;
+    p = ready_at(cycle + 4) ? cycle + 4 : cycle + 5;
+    ticket = request_write(ADDR_SENSOR_CONTROL, control_value(enable, mode, 1'b1), 14'd0, p);
+    result_edge = result_edge_for(p);
+    serve_until(ticket);
+    check(ticket_data[ticket][31] == 1'b0, $sformatf("start at edge %0d refused: %h", p, ticket_data[ticket]));
+  endtask
+
+  // Rows held back so that an event anchored on a row with the given latency enters at an edge where a result can
+  // be taken. Rows run without gaps from the next edge.
+  task automatic align_row_event(input int row, input int latency, output int enter_edge);
+    int shift;
+    enter_edge = cycle + 2 + (row - rows_in) + latency;
+    shift = (8 - grid_offset(enter_edge)) % 8;
+    if (shift > 0) begin
+      hold_rows(shift);
+    end
+    enter_edge += shift;
+    if (row < rows_in) begin
+      fail($sformatf("bench: row %0d was taken before the rows were aligned", row));
+    end
+  endtask
+
+  task automatic hold_rows(input int cycles);
+    rx_hold = 1'b1;
+    step(cycles);
+    rx_hold = 1'b0;
+  endtask
+
+  function automatic bit event_before(input int edge_number, input int first, input int second);
+    int first_index;
+    int second_index;
+    first_index = -1;
+    second_index = -1;
+    foreach (queue_log[i]) begin
+      if (queue_log[i].edge_number == edge_number && queue_log[i].code == first) begin
+        first_index = i;
+      end
+      if (queue_log[i].edge_number == edge_number && queue_log[i].code == second) begin
+        second_index = i;
+      end
+    end
+    return first_index >= 0 && second_index > first_index;
+  endfunction
+
+  task automatic wait_locked();
+    int limit;
+    limit = cycle + 4000;
+    while (!locked_active) begin
+      if (cycle > limit) begin
+        fail("tx_lock did not rise within 4000 cycles");
+        end_run();
+      end
+      step();
+    end
+  endtask
+
+  // SENSOR EVENTS
+  task automatic expect_sensor_events(input int count, input int seen_before, input string what);
+    check(sensor_events_seen - seen_before == count, $sformatf("%s: %0d sensor events, expected %0d", what,
+                                                               sensor_events_seen - seen_before, count));
+  endtask
+
+  // Start of a conversion, a write of the enable only at P = R - lead, and whether the result forms an event
+  task automatic enable_around_result(input bit old_enable, input bit new_enable, input int lead, input int temperature,
+                                      input int droop);
+    int result_edge;
+    int ticket;
+    int events_before;
+    logic [31:0] value;
+    set_sensor_values(temperature, droop);
+    start_conversion(6, old_enable, result_edge);
+    align_ready(result_edge - lead);
+    events_before = sensor_events_seen;
+    ticket = place_write(ADDR_SENSOR_CONTROL, control_value(new_enable, 6, 1'b0), result_edge - lead);
+    serve_until(ticket);
+    check(ticket_data_edge[ticket] == result_edge - lead, "bench: enable write not at its edge");
+    check(ticket_data[ticket][8] == new_enable && ticket_data[ticket][31] == 1'b0,
+          $sformatf("enable write at R - %0d: response %h", lead, ticket_data[ticket]));
+    wait_edge(result_edge + 12);
+    serve_for(12);
+    expect_sensor_events(int'((lead == 1) ? old_enable : new_enable), events_before,
+                         $sformatf("enable %0d to %0d written at R - %0d", old_enable, new_enable, lead));
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after the enable write", value,
+                {1'b1, 13'd0, 8'(droop), 10'(temperature + 6)});
+  endtask
+
+  task automatic test_sensor_events();
+    logic [31:0] value;
+    int ticket;
+    int result_edge;
+    int events_before;
+    int first_edge;
+    int enter_edges [3];
+    int loss_row_number;
+    watchdog_cycles = SEARCH_ROWS + 16000;
+    exact_port = 1'b1;
+    cfg_ready_hold = 1'b1;
+    start_code_stream(choose_phase());
+    set_sensor_values(412, 77);
+
+    // ENABLE WHILE rst_n KEEPS THE INTERFACE IN RESET
+    ticket = request_read(ADDR_SENSOR_CONTROL);
+    serve_until(ticket);
+    check(ticket_take_edge[ticket] == reset_release_edge + 1, "the first request after rst_n was not taken at once");
+    check_value("SENSOR_CONTROL after rst_n", ticket_data[ticket], 32'h0000_0004);
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 3, 1'b0), value);
+    check_value("enable written with start 0 in reset", value, 32'h0000_0134);
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b0, 5, 1'b1), value);
+    check(value[31] && !value[8] && value[7:4] == 4'd5, $sformatf("start in reset clearing the enable: %h", value));
+    align_ready(reset_release_edge + 61);
+    ticket = place_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 7, 1'b1), reset_release_edge + 61);
+    serve_until(ticket);
+    check(ticket_data[ticket][31] && ticket_data[ticket][8],
+          $sformatf("start at E + 61 not refused or enable not set: %h", ticket_data[ticket]));
+    serve_read(ADDR_SENSOR_CONTROL, value);
+    check_value("SENSOR_CONTROL read back after the refused start", value, 32'h0000_0170);
+
+    // AN EVENT PER RESULT WHILE ENABLED
+    events_before = sensor_events_seen;
+    set_sensor_values(530, 201);
+    start_conversion(9, 1'b1, result_edge);
+    wait_edge(result_edge + 1);
+    serve_for(8);
+    expect_sensor_events(1, events_before, "enabled conversion");
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after its event", value, {1'b1, 13'd0, 8'd201, 10'd539});
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT read again", value, {14'd0, 8'd201, 10'd539});
+
+    // A START REFUSED FOR BUSY CLEARS THE ENABLE
+    events_before = sensor_events_seen;
+    set_sensor_values(17, 3);
+    start_conversion(2, 1'b1, result_edge);
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b0, 2, 1'b1), value);
+    check(value[31] && value[1] && !value[8], $sformatf("start while busy: %h", value));
+    wait_edge(result_edge + 20);
+    serve_for(4);
+    expect_sensor_events(0, events_before, "conversion with the enable cleared by a refused start");
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT without an event", value, {1'b1, 13'd0, 8'd3, 10'd19});
+
+    // BUSY UP TO R - 2, AND A START'S RESPONSE WAITING FROM P + 7
+    set_sensor_values(50, 5);
+    start_conversion(3, 1'b0, result_edge);
+    align_ready(result_edge - 2);
+    ticket = place_write(ADDR_SENSOR_CONTROL, control_value(1'b0, 3, 1'b1), result_edge - 2);
+    serve_until(ticket);
+    check(ticket_data[ticket][31], $sformatf("start at R - 2 not refused: %h", ticket_data[ticket]));
+    start_conversion(3, 1'b1, result_edge);
+    align_ready(result_edge - 1);
+    events_before = sensor_events_seen;
+    ticket = place_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 3, 1'b1), result_edge - 1);
+    serve_until(ticket);
+    check(!ticket_data[ticket][31], $sformatf("start at R - 1 refused: %h", ticket_data[ticket]));
+    check(sensor_events_seen == events_before + 1, "the event of P + 1 did not go ahead of the start's response");
+    result_edge = result_edge_for(result_edge - 1);
+    align_ready(result_edge - 2);
+    ticket = place_read(ADDR_SENSOR_CONTROL, result_edge - 2);
+    serve_until(ticket);
+    check(ticket_data[ticket][1], "SENSOR_CONTROL read at R - 2 does not show busy");
+    start_conversion(3, 1'b0, result_edge);
+    align_ready(result_edge - 1);
+    ticket = place_read(ADDR_SENSOR_CONTROL, result_edge - 1);
+    serve_until(ticket);
+    check(!ticket_data[ticket][1], "SENSOR_CONTROL read at R - 1 shows busy");
+
+    // THE ENABLE WRITTEN AT P = R - 1 AND R - 2
+    enable_around_result(1'b0, 1'b1, 1, 100, 10);
+    enable_around_result(1'b1, 1'b0, 1, 200, 20);
+    enable_around_result(1'b0, 1'b1, 2, 300, 30);
+    enable_around_result(1'b1, 1'b0, 2, 400, 40);
+
+    // A RESPONSE THAT STARTS WAITING AT THE EDGE OF A RESULT GOES FIRST
+    set_sensor_values(611, 61);
+    start_conversion(1, 1'b1, result_edge);
+    wait_edge(result_edge + 1);
+    serve_for(8);
+    set_sensor_values(622, 62);
+    start_conversion(1, 1'b1, result_edge);
+    align_ready(result_edge - 1);
+    events_before = sensor_events_seen;
+    ticket = place_read(ADDR_SENSOR_RESULT, result_edge - 1);
+    serve_until(ticket);
+    check_value("SENSOR_RESULT read at R - 1", ticket_data[ticket], {1'b1, 13'd0, 8'd61, 10'd612});
+    check(sensor_events_seen == events_before, "the event of edge R went ahead of the response waiting from R");
+    serve_for(8);
+    expect_sensor_events(1, events_before, "event behind the response");
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after a result at P + 1 of a read", value, {1'b1, 13'd0, 8'd62, 10'd623});
+
+    // ONE EDGE EARLIER THE EVENT GOES FIRST
+    set_sensor_values(633, 63);
+    start_conversion(1, 1'b1, result_edge);
+    align_ready(result_edge);
+    events_before = sensor_events_seen;
+    ticket = place_read(ADDR_SENSOR_RESULT, result_edge);
+    serve_until(ticket);
+    check(sensor_events_seen == events_before + 1, "the response waiting from R + 1 went ahead of the event of R");
+    check_value("SENSOR_RESULT read at R", ticket_data[ticket], {1'b1, 13'd0, 8'd63, 10'd634});
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT read after R", value, {14'd0, 8'd63, 10'd634});
+
+    // rst_n WITH ONE SENSOR EVENT IN PROGRESS AND ONE QUEUED
+    events_before = sensor_events_seen;
+    set_sensor_values(701, 71);
+    start_conversion(4, 1'b1, result_edge);
+    wait_edge(result_edge + 1);
+    take_beat(first_edge);
+    check(first_edge == result_edge + 2, $sformatf("sensor event header taken at edge %0d, result at %0d", first_edge,
+                                                   result_edge));
+    set_sensor_values(702, 72);
+    ticket = aim_start(result_edge + 80, 4, 1'b1);
+    while (ticket_data_edge[ticket] < 0) begin
+      step();
+    end
+    wait_edge(result_edge + 80 + 3);
+    check(queue_used == 2 && events_waiting.size() == 1, "bench: the second sensor event is not queued");
+    pulse_resets(4, 0);
+    step(6);
+    check(ticket_state[ticket] == 3, "the start response waiting behind the cut packet was not dropped");
+    first_edge = reset_release_edge;
+    serve_read(ADDR_SENSOR_CONTROL, value);
+    check_value("SENSOR_CONTROL after rst_n with the enable set", value, 32'h0000_0004);
+    set_sensor_values(300, 40);
+    align_ready(first_edge + 62);
+    ticket = place_write(ADDR_SENSOR_CONTROL, control_value(1'b0, 8, 1'b1), first_edge + 62);
+    serve_until(ticket);
+    check(ticket_data[ticket][31] == 1'b0 && ticket_data[ticket][8] == 1'b0,
+          $sformatf("start at E + 62 after rst_n: %h", ticket_data[ticket]));
+    check(sensor_events_seen == events_before, "a packet cut by rst_n was sent again");
+
+    // SEARCH END AND SENSOR EVENT AT ONE EDGE WITH FOUR FREE ENTRIES
+    serve_write(ADDR_LOSS_THRESHOLD, 32'd255, value);
+    serve_write(ADDR_LOSS_COUNT, 32'd0, value);
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 8, 1'b0), value);
+    while (!search_active) begin
+      step();
+    end
+    wait_rows(search_end_row - 300);
+    align_row_event(search_end_row, SEARCH_END_ENTRY, enter_edges[0]);
+    set_sensor_values(810, 81);
+    ticket = aim_start(enter_edges[0], 0, 1'b1);
+    serve_until(ticket);
+    wait_rows(search_end_row + 1);
+    align_row_event(confirm_first_row + 767, LOCK_AFTER_BLOCK_C, enter_edges[1]);
+    wait_edge(enter_edges[0] + 2);
+    check(queue_formed(enter_edges[0], EVENT_SEARCH_END), $sformatf("search end did not enter at edge %0d",
+                                                                    enter_edges[0]));
+    check(event_before(enter_edges[0], EVENT_SEARCH_END, EVENT_SENSOR),
+          "search end and sensor event at one edge with four free entries did not both enter, search end first");
+
+    // LOCK AND SENSOR EVENT WITH EXACTLY TWO FREE
+    set_sensor_values(820, 82);
+    ticket = aim_start(enter_edges[1], 0, 1'b1);
+    while (ticket_data_edge[ticket] < 0) begin
+      step();
+    end
+    wait_edge(enter_edges[1] + 1);
+    check(queue_formed(enter_edges[1], EVENT_LOCK), $sformatf("lock event did not enter at edge %0d (entered at %0d)",
+                                                              enter_edges[1], lock_event_edge));
+    check(event_before(enter_edges[1], EVENT_LOCK, EVENT_SENSOR),
+          "lock and sensor event at one edge with two free entries did not both enter, lock first");
+    check(queue_used == 4, $sformatf("bench: %0d entries held after the lock", queue_used));
+
+    // LOSS AND SENSOR EVENT WITH ONE FREE
+    wait_locked();
+    loss_row_number = locked_first_row + 256 + 254;
+    lower_pair_score(locked_first_row + 256, 1);
+    wait_rows(loss_row_number - 200);
+    align_row_event(loss_row_number, LOSS_AFTER_ROW, enter_edges[2]);
+    take_packet();
+    serve_until(ticket);
+    set_sensor_values(830, 83);
+    ticket = aim_start(enter_edges[2], 0, 1'b1);
+    while (ticket_data_edge[ticket] < 0) begin
+      step();
+    end
+    wait_edge(enter_edges[2] + 1);
+    check(queue_formed(enter_edges[2], EVENT_LOSS), $sformatf("loss event did not enter at edge %0d (entered at %0d)",
+                                                              enter_edges[2], loss_event_edge));
+    check(queue_entered(enter_edges[2], EVENT_LOSS) && queue_formed(enter_edges[2], EVENT_SENSOR)
+          && !queue_entered(enter_edges[2], EVENT_SENSOR),
+          "loss and sensor event at one edge with one free entry: not loss entered and sensor event dropped");
+    check(status_lost, "bench: STATUS bit 2 not set by the drop");
+
+    // THE DROPPED RESULT STILL SETS SENSOR_RESULT BIT 31
+    take_packet();
+    serve_until(ticket);
+    ticket = request_read(ADDR_SENSOR_RESULT);
+    serve_until(ticket);
+    check_value("SENSOR_RESULT of a result whose event was dropped", ticket_data[ticket],
+                {1'b1, 13'd0, 8'd83, 10'd830});
+
+    // rst_n WITH A PACKET IN PROGRESS AND STATUS BIT 2 SET
+    events_before = sensor_events_seen;
+    take_beat(first_edge);
+    check(out_in_packet && out_is_event && out_header[27:24] == 4'(EVENT_SENSOR),
+          "bench: the packet cut by rst_n is not a sensor event");
+    step(3);
+    pulse_resets(4, 0);
+    step(6);
+    first_edge = reset_release_edge;
+    serve_for(60);
+    align_ready(first_edge + 65);
+    ticket = place_read(ADDR_SENSOR_CONTROL, first_edge + 65);
+    serve_until(ticket);
+    check_value("SENSOR_CONTROL at E + 65 after rst_n", ticket_data[ticket], 32'd0);
+    serve_read(ADDR_STATUS, value);
+    check_value("STATUS after rst_n cleared bit 2", value, 32'd0);
+    check(sensor_events_seen == events_before, "a packet cut by rst_n was sent again");
+    check(request_queue.size() == 0 && response_queue.size() == 0, "requests left without a response");
+  endtask
+
+  // FULL EVENT QUEUE
+  task automatic test_event_queue();
+    logic [31:0] value;
+    int ticket;
+    int result_edge;
+    int events_before;
+    int taken_edge;
+    int reset_edge;
+    int target;
+    int lock_target;
+    int loss_row_number;
+    int offsets [4] = '{0, 1, 2, 30};
+    watchdog_cycles = 2 * SEARCH_ROWS + 14000;
+    exact_port = 1'b1;
+    cfg_ready_hold = 1'b1;
+    start_code_stream(choose_phase());
+
+    // SENSOR_CONTROL BIT 2 UP TO E + 64
+    // E is known only once the power-on reset has ended.
+    while (reset_release_edge < 0) begin
+      step();
+    end
+    align_ready(reset_release_edge + 64);
+    ticket = place_read(ADDR_SENSOR_CONTROL, reset_release_edge + 64);
+    serve_until(ticket);
+    check_value("SENSOR_CONTROL at E + 64", ticket_data[ticket], 32'h0000_0004);
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 0, 1'b0), value);
+
+    // sensor_rst_n WITH ONE SENSOR EVENT IN PROGRESS AND ONE QUEUED
+    events_before = sensor_events_seen;
+    set_sensor_values(901, 91);
+    start_conversion(11, 1'b1, result_edge);
+    wait_edge(result_edge + 1);
+    take_beat(taken_edge);
+    set_sensor_values(902, 92);
+    ticket = aim_start(result_edge + 80, 12, 1'b1);
+    while (ticket_data_edge[ticket] < 0) begin
+      step();
+    end
+    wait_edge(result_edge + 80 + 2);
+    check(queue_used == 2 && events_waiting.size() == 1, "bench: the second sensor event is not queued");
+    set_sensor_values(999, 99);
+    pulse_resets(0, 64);
+    step(12);
+    take_beat(taken_edge);
+    serve_until(ticket);
+    take_packet();
+    expect_sensor_events(2, events_before, "sensor events across sensor_rst_n");
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b0, 4, 1'b1), value);
+    check(value[31] && value[2] && !value[8], $sformatf("start in sensor_rst_n clearing the enable: %h", value));
+    serve_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 4, 1'b0), value);
+    check(value[8] && value[2], $sformatf("enable written in sensor_rst_n: %h", value));
+    wait_edge(sensor_reset_first_edge + 66);
+    serve_read(ADDR_SENSOR_CONTROL, value);
+    check_value("SENSOR_CONTROL after sensor_rst_n", value, 32'h0000_0140);
+    serve_read(ADDR_STATUS, value);
+    check(value[2] == 1'b0, "sensor_rst_n set STATUS bit 2");
+
+    // RESULTS AT X, X + 1, X + 2 AND LATER
+    foreach (offsets[i]) begin
+      events_before = sensor_events_seen;
+      set_sensor_values(100 + i, 10 + i);
+      start_conversion(5, 1'b1, result_edge);
+      reset_edge = result_edge - offsets[i];
+      target = reset_edge + 1 + offsets[i];
+      wait_edge(reset_edge - 16);
+      align_ready(target);
+      wait_edge(reset_edge - 2);
+      pulse_resets(0, 64);
+      if (offsets[i] <= 1) begin
+        ticket = place_read(ADDR_SENSOR_RESULT, target);
+        serve_until(ticket);
+        check_value($sformatf("SENSOR_RESULT at X + %0d, result at X + %0d", target - reset_edge, offsets[i]),
+                    ticket_data[ticket], (offsets[i] == 0) ? {1'b1, 13'd0, 8'(10 + i), 10'(105 + i)} : 32'd0);
+      end
+      wait_edge(reset_edge + 70);
+      serve_for(8);
+      expect_sensor_events((offsets[i] <= 1) ? 1 : 0, events_before,
+                           $sformatf("result at X + %0d", offsets[i]));
+      serve_read(ADDR_SENSOR_RESULT, value);
+      check_value($sformatf("SENSOR_RESULT after a reset at R - %0d", offsets[i]), value, 32'd0);
+      serve_read(ADDR_STATUS, value);
+      check(value[2] == 1'b0, "a result dropped by sensor_rst_n set STATUS bit 2");
+      serve_read(ADDR_SENSOR_CONTROL, value);
+      check_value("SENSOR_CONTROL kept through sensor_rst_n", value, 32'h0000_0150);
+    end
+
+    // FOUR ENTRIES HELD BY A SENSOR EVENT, SEARCH END, LOCK AND LOSS
+    serve_write(ADDR_LOSS_THRESHOLD, 32'd255, value);
+    serve_write(ADDR_LOSS_COUNT, 32'd0, value);
+    set_sensor_values(450, 45);
+    start_conversion(0, 1'b1, result_edge);
+    wait_edge(result_edge + 2);
+    check(queue_used == 1 && packet_kind == 2, "bench: the first held event is not in progress");
+    wait_rows(search_end_row + 1);
+    wait_locked();
+    loss_row_number = locked_first_row + 256 + 254;
+    lower_pair_score(locked_first_row + 256, 1);
+    wait_rows(loss_row_number + 20);
+    check(queue_used == 4, $sformatf("bench: %0d entries held after search end, lock and loss", queue_used));
+
+    // SEARCH END AND SENSOR EVENT WITH NONE FREE, AN ENTRY FREED AT THAT EDGE INCLUDED
+    // The start for the search end follows a conversion whose result enters first, so that the queue is full again
+    // when the search end comes. A beat waiting on cfg_out is offered every other cycle, so the edges of the data
+    // beats taken below follow from the packets before them, and rows are held for one cycle where needed.
+    while (!search_active) begin
+      step();
+    end
+    wait_rows(search_end_row - 600);
+    align_row_event(search_end_row, SEARCH_END_ENTRY, target);
+    set_sensor_values(460, 46);
+    ticket = aim_start(target - 72, 0, 1'b1);
+    while (ticket_data_edge[ticket] < 0) begin
+      step();
+    end
+    wait_edge(ticket_data_edge[ticket] + 8);
+    take_packet();
+    serve_until(ticket);
+    set_sensor_values(470, 47);
+    ticket = place_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 0, 1'b1), target - 73);
+    check(result_edge_for(target - 73) == target, "bench: the chained start does not meet the search end");
+    take_beat(taken_edge);
+    wait_rows(search_end_row + 1);
+    lock_target = cycle + 2 + (confirm_first_row + 767 - rows_in) + LOCK_AFTER_BLOCK_C;
+    if ((lock_target - 1 - target) % 2 != 0) begin
+      hold_rows(1);
+      lock_target++;
+    end
+    take_beat_at(target);
+    step();
+    check(queue_formed(target, EVENT_SEARCH_END) && queue_formed(target, EVENT_SENSOR)
+          && !queue_entered(target, EVENT_SEARCH_END) && !queue_entered(target, EVENT_SENSOR),
+          $sformatf("search end and sensor event at edge %0d with no free entry were not both dropped", target));
+    check(status_lost, "bench: STATUS bit 2 not set by the drops");
+
+    // THE ENTRY FREED AT D IS FREE FOR THE LOCK EVENT AT D + 1
+    serve_until(ticket);
+    take_beat(taken_edge);
+    set_sensor_values(480, 48);
+    ticket = request_write(ADDR_SENSOR_CONTROL, control_value(1'b1, 0, 1'b1));
+    while (events_waiting.size() < 3) begin
+      step();
+    end
+    check(queue_used == 4, $sformatf("bench: %0d entries held before the lock", queue_used));
+    take_beat_at(lock_target - 1);
+    step();
+    check(queue_entered(lock_target, EVENT_LOCK), $sformatf("lock event at D + 1 = %0d did not enter (entered at %0d)",
+                                                            lock_target, lock_event_edge));
+
+    // A DROP AT P + 1 OF A STATUS READ LEAVES BIT 2 SET
+    wait_locked();
+    loss_row_number = locked_first_row + 256 + 254;
+    lower_pair_score(locked_first_row + 256, 1);
+    target = cycle + 2 + (loss_row_number - rows_in) + LOSS_AFTER_ROW;
+    if ((target - lock_target - 1) % 2 != 0) begin
+      hold_rows(1);
+      target++;
+    end
+    serve_until(ticket);
+    ticket = place_read(ADDR_STATUS, target - 1);
+    take_beat(taken_edge);
+    take_beat_at(target);
+    step();
+    check(queue_formed(target, EVENT_LOSS) && !queue_entered(target, EVENT_LOSS),
+          $sformatf("loss event at edge %0d with no free entry was not dropped (entered at %0d)", target,
+                    loss_event_edge));
+    serve_until(ticket);
+    check(ticket_data[ticket][2] == 1'b1, "STATUS read before the drop does not show the earlier drops");
+    check(status_lost, "a drop at P + 1 of a STATUS read did not leave bit 2 set");
+
+    // DRAIN, THEN BIT 2 UNTIL A READ CLEARS IT
+    serve_for(60);
+    check(queue_used == 0 && events_waiting.size() == 0, "bench: events left in the queue");
+    serve_read(ADDR_STATUS, value);
+    check(value[2] == 1'b1, "STATUS bit 2 lost by the read at the edge of a drop");
+    serve_read(ADDR_STATUS, value);
+    check(value[2] == 1'b0, "STATUS bit 2 not cleared by a read");
+    check(request_queue.size() == 0 && response_queue.size() == 0, "requests left without a response");
+  endtask
+
   // MAIN
   // BENCH STATE AT TIME ZERO
   // A two-state simulation from a random start state also randomizes the bench's own arrays, so every array that a
@@ -2778,6 +4009,15 @@ module fsync_tb;
     for (int index = 0; index < 19; index++) begin
       case_check_bits[index] = '0;
     end
+    for (int index = 0; index < TICKETS; index++) begin
+      ticket_expected[index] = '0;
+      ticket_expected_mask[index] = '0;
+      ticket_wait_edge[index] = 0;
+    end
+    for (int index = 0; index < 16; index++) begin
+      reset_ring[index] = 1'b1;
+      busy_ring[index] = 0;
+    end
   endfunction
 
   initial begin : main
@@ -2808,6 +4048,8 @@ module fsync_tb;
       "sensor": test_sensor();
       "decisions": test_decisions();
       "corrections": test_corrections();
+      "sensor_events": test_sensor_events();
+      "event_queue": test_event_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(40);
