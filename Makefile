@@ -76,7 +76,7 @@ build/$(1)/scan.odb: build/$(1)/scan.sum
 	$$(call layout_stage,$(1),flow/scan_swap.tcl,scan)
 
 build/$(1)/place.sum: FORCE build/$(1)/scan.odb
-	$$(call stamp,build/$(1)/scan.odb $(call level_constraints,$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/report.tcl flow/scan_stitch.tcl flow/$(1)_chains.tcl,$(PNR_VERSION),$(THREADS))
+	$$(call stamp,build/$(1)/scan.odb $(call level_constraints,$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/spares.tcl flow/report.tcl flow/scan_stitch.tcl flow/$(1)_chains.tcl,$(PNR_VERSION),$(THREADS))
 
 build/$(1)/place.odb: build/$(1)/place.sum
 	$$(call layout_stage,$(1),flow/place.tcl,place)
@@ -420,9 +420,10 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 	$(PYTHON) scripts/flat_timing.py --self-test --jobs 4 --top $(CHECK_TOP)
 
 # HAND-OFF
-# Every view of both levels and the sensor from one run, listed with its
-# level, corner or mode and what made it in build/handoff/README.rst, after
-# sign-off, whose verdicts it states. The second target gives it incomplete
+# Every view of both levels and the sensor from one run, with the pin order
+# and the spare cells of each level, listed with its level, corner or mode
+# and what made it in build/handoff/README.rst, after sign-off, whose
+# verdicts it states. The second target gives it incomplete
 # hand-offs, each of which must fail.
 HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds $(SENSOR_GDS) doc/integration.rst
 # Hashes of release 1.0's abstract of the top and pin orders of both levels
@@ -435,6 +436,8 @@ handoff: views-slice views-top $(HANDOFF_VIEWS) build/fsync_slice/final.def buil
 	@mkdir -p build/handoff_work
 	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def build/handoff_work/fsync_slice_pins.csv
 	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def build/handoff_work/fsync_top_pins.csv
+	$(PYTHON) scripts/spare_list.py build/fsync_slice/final.def build/handoff_work/fsync_slice_spares.csv
+	$(PYTHON) scripts/spare_list.py build/fsync_top/final.def build/handoff_work/fsync_top_spares.csv
 	$(PYTHON) scripts/handoff.py --out build/handoff --top build/fsync_top --top-made "make final-top" \
 	    --top-report $(TOP_SIGNOFF)/report.json \
 	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS) \

@@ -236,6 +236,95 @@ split by x, and each chain snakes through its part in vertical bands of 10 um.
   latch that is open while clk is low, and chain j of slice k, whose scan_out
   already drives scan_out[2k+j].
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fault found after the
+base layers are made can be fixed in metal only. Each group stands in one
+row and holds ten cells (4.536 um):
+
+=========  ============  =================================================
+kind       cell          inputs
+=========  ============  =================================================
+tielo      TIELOx1       -
+sdf        SDFHx1        D, SI and SE on the group's TIELO
+nand2      NAND2x1       on the TIELO
+aoi22      AOI22x1       on the TIELO
+inv        INVx2         on the TIELO
+buf        BUFx2         on the TIELO
+xor2       XOR2x1        on the TIEHI
+oai22      OAI22x1       on the TIEHI
+nor2       NOR2x1        on the TIEHI
+tiehi      TIEHIx1       -
+=========  ============  =================================================
+
+The gates cover inversion, decode, the mux of a register input (AOI22 and
+OAI22), parity and a buffer. Every input is tied by the group's own tie
+cells, and both constants are there because a fix that uses part of a gate
+ties off the rest. Outputs are left open. The cells are FIRM and
+dont_touch in the database, and their tie nets dont_touch, so that
+legalization, repair and fill leave them.
+
+The spare flop's clock pin is on the clock root when the group is placed,
+so the tree builder takes it as a sink and gives it a leaf near it, and it
+is timed like any register. A fix then needs no new clock wiring, which is
+the hardest net to reach in metal. Its SE, SI and D are tied low, so it
+stays off the scan chains: stitching it in would put a register that
+captures only a constant into a chain. A fix that uses it joins it to the
+local chain in the same metal change.
+
+Reach
+~~~~~
+
+A fix in metal only takes a signal to a spare gate and back, on wires
+without buffers. The spare NAND2x1 at SS drives about 11.5 ps more output
+transition for each fF (rise, 20 ps input slew, in the kit's SS Liberty),
+and the signal wire estimate is 32.3 ohm and 0.173 fF per um. With 2.2
+times the wire's own Elmore delay (r c L^2 / 2) added, the transition at
+the far end is
+
+  t(L) = 9.6 + 1.996 L + 0.00615 L^2 ps
+
+for L in um, which reaches the Liberty limit of 320 ps at L = 115 um. A
+wire of that length adds about 145 ps (gate and wire), so a fix that goes
+out and back at full reach spends a third of the 888.88 ps period and
+leaves the rest to the logic of the path. Every standard cell must
+therefore have a spare group within 115 um.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+A fix in metal corrects a decode, an enable or a register's input: tens of
+gates. ECO 1 added 392 cells, but it was a new function, which goes into a
+full-layer revision. We size each level for four fixes of 40 gates and four
+flops. With seven gates and one flop a group, that is 23 groups for the
+gates and 16 for the flops, and since a fix can use only the groups within
+its reach and only the kinds it needs, each level gets about half as many
+again.
+
+* Slice: the core less the SRAMs with their halos and the areas within
+  5.4 um of a pin (the port band, the SRAM channels) leaves about
+  11,500 um2, which 40 groups divide into about 290 um2 each. The grid is
+  400 sites by 50 rows (21.6 x 13.5 um), from 10.8 um and 6.75 um into the
+  core: 56 points, 40 of them with a group. That is 400 cells, 1.2% of the
+  slice's 32,794 other cells.
+* Top: the spine is 45.9 um high, and the pins of the slices take 5.4 um at
+  each side, so the grid has two rows in the spine (27 um apart, at 117 um
+  and 144 um) and columns 400 sites apart, one of them in the middle of the
+  channels between the slices (x = 161 um). The score table, the register
+  files and the sensor keep-out leave 26 of the 30 spine points, and the
+  channel column adds 8: 34 groups, 340 cells, 1.9% of the top's 18,222
+  other cells.
+
+On both grids the farthest any cell stands from a group is well under the
+reach, since the pitches are a fifth of it.
+
+Each group sits at its grid point, in the row that holds it, moved by at
+most 2.7 um to clear the taps. ``flow/spares.tcl`` places the groups after
+the global placement and before legalization, so the logic is legalized
+around them. The cell counts above are from the routed levels of the
+release run (``runs/release_2_0.rst``).
+
 Clock tree
 ----------
 
@@ -299,6 +388,7 @@ Checks
 settings to these rules: utilization, sensor keep-out (empty halo, placement
 and M1 to M4 blockages), pin sides, macro positions and orientations, channel
 widths, outline aspect, the M7 share, scan flops and chains, the routing
-layers, and every signal pin of each macro, slice and port on a track of its
-layer in the layer's direction. ``make check-floorplan-fails`` breaks copies of the placed designs on
+layers, every signal pin of each macro, slice and port on a track of its
+layer in the layer's direction, the spare groups (grid, keep-outs, ties and
+reach), and that every cell but the spares drives a load. ``make check-floorplan-fails`` breaks copies of the placed designs on
 purpose and passes only if the check fails on each.

@@ -230,6 +230,40 @@ limit is 1.0%. The sign-off layout reads 3.10 mV (0.49%) on VDD and 2.59 mV
 (163.680, 131.162) um (``make sensor-ir``, ``runs/own_checks.rst``). Drop in
 the DSP's grid above our pins adds to what the sensor reads.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for fixes in metal only, so that a
+fault found once the base layers are made needs new masks for metal and
+vias only. A group is ten cells in one row: TIELO, SDFHx1, NAND2x1, AOI22x1,
+INVx2, BUFx2, XOR2x1, OAI22x1, NOR2x1 and TIEHI. The slice holds 40 groups
+(400 cells, in all four placements) and the top 34 (340 cells), on the
+grids that ``doc/floorplan.rst`` derives, so every cell has a group within
+115 um, the reach of a spare gate's unbuffered wire at SS.
+``fsync_slice_spares.csv`` and ``fsync_top_spares.csv`` of the hand-off
+list every spare cell with its master, location, orientation and group.
+
+The spares' inputs are on the group's own tie nets (``spare_CC_RR_zero``
+and ``spare_CC_RR_one``), their outputs are open, and the spare flop is
+clocked from the nearest leaf of the clock tree, with SE, SI and D tied
+low, so it is on no scan chain. A fix in metal only:
+
+* moves the chosen spares' inputs from the tie nets to the logic nets and
+  connects their outputs, with ``odb`` edits on the routed database;
+* for a spare flop, joins SE to scan_en and SI and QN to the chain it
+  is next to, so that scan still reaches every register;
+* destroys the wires of every net it touched, routes them again
+  (``global_route -start_incremental`` to ``-end_incremental``, then
+  ``detailed_route``) and extracts;
+* is signed off with ``[frozen]`` keeping ``base_layers``, ``ports``,
+  ``pins``, ``pin_order`` and ``outline`` against the routed database, so
+  that only metal and vias may differ, and with the spares used listed in
+  the fix's own goals.
+
+The spares are dont_touch, so repair in the fix's round leaves the unused
+ones, and the unused ones stay tied. They draw only leakage and the spare
+flops' clock load (about 0.1% of each level's power).
+
 Port budgets
 ------------
 

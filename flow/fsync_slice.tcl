@@ -51,3 +51,16 @@ set place_density 0.62
 
 # SCAN
 set scan_chains 2
+
+# SPARE CELLS
+# A group of ten cells (4.536 um) every 400 sites and 50 rows, as
+# doc/floorplan.rst derives, clear of the SRAMs and their halos and of the
+# SRAM and port pins by 5.4 um (the port band).
+set spare_pitch_x 21.6
+set spare_pitch_y 13.5
+set spare_origin_x 10.8
+set spare_origin_y 6.75
+set spare_shift 2.7
+set spare_pin_clearance 5.4
+set spare_macro_halo_x $macro_halo_x
+set spare_macro_halo_y $macro_halo_y

@@ -65,3 +65,17 @@ set place_density 0.55
 
 # SCAN
 set scan_chains 8
+
+# SPARE CELLS
+# A group of ten cells (4.536 um) every 400 sites and 100 rows, as
+# doc/floorplan.rst derives, with one column in the middle of the channels
+# and two rows in the spine, clear of the macros and their halos, the sensor
+# keep-out and the pins of the slices, macros and ports by 5.4 um.
+set spare_pitch_x 21.6
+set spare_pitch_y 27.0
+set spare_origin_x 9.26
+set spare_origin_y 8.46
+set spare_shift 2.7
+set spare_pin_clearance 5.4
+set spare_macro_halo_x $slice_halo
+set spare_macro_halo_y $slice_halo

@@ -13,6 +13,13 @@ source flow/${level}_chains.tcl
 
 # PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
+
+# SPARE CELLS
+# Placed on their grid once the logic has spread, before any legalization,
+# so that the detailed placer moves the logic around them.
+source flow/spares.tcl
+place_spare_groups
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement

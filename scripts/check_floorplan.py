@@ -16,6 +16,10 @@ M7_PITCH = 0.064
 M7_OFFSET = 0.016
 SLACK_UM = 0.001
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SPARE_SHARE_PCT = (1.0, 2.0)
+SPARE_REACH_UM = 115.0  # unbuffered reach of a spare NAND2x1 at SS, derived in doc/floorplan.rst
+SPARE_CELL = re.compile(r"(spare_(\d+)_(\d+))_(\w+)$")
+FILL_CELLS = ("FILLER", "DECAP", "TAPCELL")
 
 
 def lef_paths(level):
@@ -119,11 +123,15 @@ def check_chains(report, design, count):
             seen[flop] = seen.get(flop, 0) + 1
         report.check(f"chain {scan_in}", not faults and flops,
                      f"{len(flops)} flops to {scan_out}" + (f"; {faults[0]}" if faults else ""))
-    scan = {name for name, component in design.components.items() if component.master.startswith("SDF")}
+    # Spare flops stay off the chains, and the spare ties check their inputs.
+    spares = {name for name in design.components if SPARE_CELL.match(name)}
+    scan = {name for name, component in design.components.items()
+            if component.master.startswith("SDF") and name not in spares}
     missing = scan - set(seen)
     twice = [flop for flop, number in seen.items() if number > 1]
     report.check("chains cover all", not missing and not twice,
-                 f"{len(scan) - len(missing)} of {len(scan)} scan flops in a chain, {len(twice)} in two")
+                 f"{len(scan) - len(missing)} of {len(scan)} scan flops in a chain, {len(twice)} in two, "
+                 f"spare flops aside")
 
 
 def check_layers(report, settings, design, top_layer):
@@ -337,19 +345,393 @@ def check_top(report, design, settings, macros, directions):
     report.note(f"utilization: {utilization(design, macros, core_box(design, settings)):.1f}% of the core, slices included")
 
 
+# SPARE CELLS
+def spare_kinds():
+    """Kind, master and input ties of each cell of a group, left to right, the output pin of each tie cell and the
+    suffix of each tie net."""
+    text = (ROOT / "flow" / "spares.tcl").read_text()
+    block = re.search(r"^set spare_kinds \{\n(.*?)^\}", text, re.M | re.S)
+    tie_pins = re.search(r"^set spare_tie_pins \{([^}]*)\}", text, re.M)
+    tie_nets = dict(re.findall(r"\b(lo|hi) \[odb::dbNet_create \$block \"\$\{group\}_(\w+)\"\]", text))
+    if not block or not tie_pins or sorted(tie_nets) != ["hi", "lo"]:
+        raise ViewError("flow/spares.tcl sets no spare_kinds or spare_tie_pins, or makes no lo and hi tie nets")
+    kinds = []
+    for line in block.group(1).splitlines():
+        if not line.strip():
+            continue
+        match = re.fullmatch(r"\s*(\w+)\s+(\S+)\s+\{([^}]*)\}\s*", line)
+        if not match:
+            raise ViewError(f"flow/spares.tcl: spare kind '{line.strip()}' is not read")
+        words = match.group(3).split()
+        kinds.append((match.group(1), match.group(2), dict(zip(words[::2], words[1::2]))))
+    words = tie_pins.group(1).split()
+    return kinds, dict(zip(words[::2], words[1::2])), tie_nets
+
+
+def setting_um(settings, name):
+    value = settings[name]
+    while value.startswith("$"):
+        value = settings[value[1:]]
+    return float(value)
+
+
+def grown(box, x, y):
+    return (box[0] - x, box[1] - y, box[2] + x, box[3] + y)
+
+
+class SpareView:
+    """The spare groups of a level and what the rules share, in database units."""
+
+    def __init__(self, design, settings, macros):
+        self.design = design
+        self.settings = settings
+        self.macros = macros
+        self.kinds, self.tie_pins, self.tie_nets = spare_kinds()
+        self.groups = {}
+        for name, component in design.components.items():
+            match = SPARE_CELL.match(name)
+            if match:
+                self.groups.setdefault(match.group(1), {})[match.group(4)] = component
+        self.cells = sum(len(cells) for cells in self.groups.values())
+        self.standard = [component for name, component in design.components.items()
+                         if not SPARE_CELL.match(name) and not component.master.startswith(FILL_CELLS)
+                         and macros[component.master].macro_class[:1] != ["BLOCK"]]
+        self.net_of = {pin: net for net, pins in design.connections.items() for pin in pins}
+
+    def dbu(self, microns):
+        return round(microns * self.design.units)
+
+    def box(self, component):
+        width, height = self.macros[component.master].size
+        if component.orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component.origin
+        return (x, y, x + self.dbu(width), y + self.dbu(height))
+
+    def tie_net(self, group, tie):
+        return f"{group}_{self.tie_nets[tie]}"
+
+    def first(self, group):
+        return min((component.origin for component in self.groups[group].values() if component.origin), default=None)
+
+    def grid_point(self, group):
+        match = re.fullmatch(r"spare_(\d+)_(\d+)", group)
+        core = core_box(self.design, self.settings)
+        col, row = int(match.group(1)), int(match.group(2))
+        x = self.dbu(core[0]) + self.dbu(setting_um(self.settings, "spare_origin_x")) \
+            + col * self.dbu(setting_um(self.settings, "spare_pitch_x"))
+        y = self.dbu(core[1]) + self.dbu(setting_um(self.settings, "spare_origin_y")) \
+            + row * self.dbu(setting_um(self.settings, "spare_pitch_y"))
+        return x, y
+
+
+def check_spare_grid(report, view):
+    faults = []
+    shift = view.dbu(setting_um(view.settings, "spare_shift"))
+    height = view.dbu(view.macros[view.kinds[0][1]].size[1])
+    order = [kind for kind, _, _ in view.kinds]
+    for group, cells in sorted(view.groups.items()):
+        strays = sorted(set(cells) - set(order))
+        missing = [kind for kind in order if kind not in cells]
+        if strays or missing:
+            faults.append(f"{group} lacks {missing[0]}" if missing else f"{group} holds {group}_{strays[0]}")
+            continue
+        unplaced = [kind for kind in order if not cells[kind].origin]
+        if unplaced:
+            faults.append(f"{group}_{unplaced[0]} is not placed")
+            continue
+        grid_x, grid_y = view.grid_point(group)
+        x, y = cells[order[0]].origin
+        rows = [row for row in view.design.rows if row[1] <= grid_y < row[1] + height and row[0] <= x < row[3]]
+        if not rows or rows[0][1] != y:
+            faults.append(f"{group} is not in the row that holds its grid point ({grid_y / view.design.units:.3f} um)")
+            continue
+        if abs(x - grid_x) > shift:
+            faults.append(f"{group} starts {abs(x - grid_x) / view.design.units:.3f} um from its grid point")
+        for kind, master, _ in view.kinds:
+            cell = cells[kind]
+            if cell.master != master or cell.origin != (x, y) or cell.orient != rows[0][2] or cell.status != "FIXED":
+                faults.append(f"{group}_{kind} is not a FIXED {master} at ({x / view.design.units:.3f}, "
+                              f"{y / view.design.units:.3f}) {rows[0][2]}")
+                break
+            x += view.dbu(view.macros[master].size[0])
+        if x > rows[0][3]:
+            faults.append(f"{group} runs past the end of its row")
+    # The clock tree and the repairs add a third to the top's cells, so the
+    # share is judged on the routed layout only.
+    share = 100.0 * view.cells / len(view.standard) if view.standard else 0.0
+    low, high = SPARE_SHARE_PCT
+    routed = any(component.master.startswith("FILLER") for component in view.design.components.values())
+    report.check("spare grid", view.groups and not faults and (low <= share <= high or not routed),
+                 f"{len(view.groups)} groups, {view.cells} cells, {share:.2f}% of {len(view.standard):,} other cells "
+                 f"(target {low:g} to {high:g}% when routed)" + (f"; {faults[0]}" if faults else ""))
+
+
+def check_spare_keepouts(report, view):
+    design, macros = view.design, view.macros
+    halo_x = view.dbu(setting_um(view.settings, "spare_macro_halo_x"))
+    halo_y = view.dbu(setting_um(view.settings, "spare_macro_halo_y"))
+    clearance = view.dbu(setting_um(view.settings, "spare_pin_clearance"))
+    keepouts = []
+    faults = []
+
+    # Macros, their halos and signal pins
+    for name, component in sorted(design.components.items()):
+        macro = macros[component.master]
+        if macro.macro_class[:1] != ["BLOCK"]:
+            continue
+        if not component.origin:
+            faults.append(f"{name} is not placed")
+            continue
+        keepouts.append((f"{name} with its halo", grown(view.box(component), halo_x, halo_y)))
+        for pin in macro.pins.values():
+            if pin.use in ("POWER", "GROUND"):
+                continue
+            for _, rect in pin.shapes:
+                box = placed_rect(design, component, rect, macro.size)
+                keepouts.append((f"the clearance of {name}/{pin.name}", grown(box, clearance, clearance)))
+    macro_count = len(keepouts)
+
+    # Placement blockages and ports
+    for rect in design.blockages[1]:
+        keepouts.append(("a placement blockage", tuple(view.dbu(value) for value in rect)))
+    for pin in design.pins.values():
+        if pin.special or pin.use in ("POWER", "GROUND"):
+            continue
+        if not pin.ports or any(not shapes or not placement for shapes, placement in pin.ports):
+            faults.append(f"port {pin.name} has no placed shape the check can read")
+            continue
+        for shapes, placement in pin.ports:
+            for _, rect in shapes:
+                box = place_rect(rect, (0, 0), placement[:2], placement[2])
+                keepouts.append((f"the clearance of port {pin.name}", grown(box, clearance, clearance)))
+
+    hits = 0
+    for group, cells in sorted(view.groups.items()):
+        boxes = {kind: view.box(cell) for kind, cell in cells.items() if cell.origin}
+        if len(boxes) < len(cells):
+            faults.append(f"{group} has cells that are not placed")
+            continue
+        span = (min(box[0] for box in boxes.values()), min(box[1] for box in boxes.values()),
+                max(box[2] for box in boxes.values()), max(box[3] for box in boxes.values()))
+        near = [(label, rect) for label, rect in keepouts if overlaps(span, rect)]
+        for kind, box in sorted(boxes.items()):
+            hit = next((label for label, rect in near if overlaps(box, rect)), None)
+            if hit:
+                hits += 1
+                faults.append(f"{group}_{kind} overlaps {hit}")
+    blockages = len(design.blockages[1])
+    report.check("spare keep-outs", view.groups and not faults,
+                 f"{view.cells - hits} of {view.cells} spare cells clear of {macro_count} macro and macro pin "
+                 f"keep-outs, {blockages} placement blockages and {len(keepouts) - macro_count - blockages} port keep-outs"
+                 + (f"; {faults[0]}" if faults else ""))
+
+
+def check_spare_ties(report, view):
+    design, macros, net_of = view.design, view.macros, view.net_of
+    clocks = {net for net, pins in design.connections.items() if ("PIN", "clk") in pins}
+    faults = []
+    counts = {"inputs": [0, 0], "outputs": [0, 0], "clocks": [0, 0]}
+
+    def tally(what, ok, fault):
+        counts[what][0] += 1
+        counts[what][1] += ok
+        if not ok:
+            faults.append(fault)
+
+    for group, cells in sorted(view.groups.items()):
+        expected = {}
+        for kind, _, ties in view.kinds:
+            name = f"{group}_{kind}"
+            if kind not in cells:
+                faults.append(f"{name} is missing")
+                continue
+            for pin in macros[cells[kind].master].pins.values():
+                net = net_of.get((name, pin.name))
+                if pin.use in ("POWER", "GROUND"):
+                    continue
+                if kind in view.tie_pins and pin.name == view.tie_pins[kind]:
+                    tie_net = view.tie_net(group, kind[3:])
+                    expected.setdefault(tie_net, set()).add((name, pin.name))
+                    if net != tie_net:
+                        faults.append(f"{name}/{pin.name} drives {net or 'nothing'}, not {tie_net}")
+                elif pin.direction == "OUTPUT":
+                    tally("outputs", net is None, f"output {name}/{pin.name} is on {net}")
+                elif pin.name in ties:
+                    tie_net = view.tie_net(group, ties[pin.name])
+                    expected.setdefault(tie_net, set()).add((name, pin.name))
+                    tally("inputs", net == tie_net, f"{name}/{pin.name} is on {net or 'no net'}, not {tie_net}")
+                elif pin.use == "CLOCK":
+                    tally("clocks", net in clocks or (net or "").startswith("clknet_"),
+                          f"{name}/{pin.name} is on {net or 'no net'}, not on the clock")
+                else:
+                    faults.append(f"{name}/{pin.name} is neither tied nor clocked")
+        for net, pins in sorted(expected.items()):
+            extra = sorted(set(design.connections.get(net, [])) - pins)
+            if extra:
+                faults.append(f"{net} reaches {extra[0][0]}/{extra[0][1]}, which is not its group's")
+    inputs, outputs, clocks = (f"{good} of {total}" for total, good in counts.values())
+    report.check("spare ties", view.groups and not faults,
+                 f"{inputs} spare inputs on their group's tie net as flow/spares.tcl lists, {outputs} outputs open, "
+                 f"{clocks} flop clocks on the clock" + (f"; {len(faults)} faults, {faults[0]}" if faults else ""))
+
+
+def check_spare_reach(report, view):
+    reach = view.dbu(SPARE_REACH_UM)
+    buckets = {}
+    for group in view.groups:
+        if not view.first(group):
+            continue
+        x, y = view.first(group)
+        buckets.setdefault((x // reach, y // reach), []).append((x, y))
+    farthest = (-1, None)
+    far = []
+    for component in view.standard:
+        if not component.origin:
+            far.append(f"{component.name} is not placed")
+            continue
+        x, y = component.origin
+        column, row = x // reach, y // reach
+        distance = min((abs(x - group_x) + abs(y - group_y) for i in (-1, 0, 1) for j in (-1, 0, 1)
+                        for group_x, group_y in buckets.get((column + i, row + j), [])), default=reach + 1)
+        if distance > reach:
+            far.append(f"{component.name} has no spare group within {SPARE_REACH_UM:g} um")
+        elif distance > farthest[0]:
+            farthest = (distance, component.name)
+    report.check("spare reach", view.groups and view.standard and not far,
+                 f"{len(view.standard) - len(far):,} of {len(view.standard):,} standard cells within "
+                 f"{SPARE_REACH_UM:g} um of a spare group"
+                 + (f", the farthest {farthest[0] / view.design.units:.1f} um ({farthest[1]})" if farthest[1] else "")
+                 + (f"; {len(far)} faults, {far[0]}" if far else ""))
+
+
+def check_unloaded(report, view):
+    design, macros = view.design, view.macros
+    loads = {}
+    for net, pins in design.connections.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                loads.setdefault(net, set()).add(instance)
+                continue
+            component = design.components.get(instance)
+            macro_pin = macros[component.master].pins.get(pin) if component else None
+            if macro_pin and macro_pin.direction in ("INPUT", "INOUT"):
+                loads.setdefault(net, set()).add(instance)
+    driving = 0
+    unloaded = []
+    for name, component in sorted(design.components.items()):
+        if SPARE_CELL.match(name) or component.master.startswith(FILL_CELLS):
+            continue
+        pins = [pin.name for pin in macros[component.master].pins.values()
+                if pin.direction == "OUTPUT" and pin.use not in ("POWER", "GROUND")]
+        if not pins:
+            continue
+        driving += 1
+        if not any(loads.get(view.net_of.get((name, pin)), set()) - {name} for pin in pins):
+            unloaded.append(name)
+    report.check("unloaded outputs", driving and not unloaded,
+                 f"{len(unloaded)} of {driving:,} cells with outputs, spares aside, drive no load"
+                 + (f" ({', '.join(unloaded[:4])}{', ...' if len(unloaded) > 4 else ''})" if unloaded else ""))
+
+
+def check_spares(report, design, settings, macros):
+    view = SpareView(design, settings, macros)
+    check_spare_grid(report, view)
+    check_spare_keepouts(report, view)
+    check_spare_ties(report, view)
+    check_spare_reach(report, view)
+    check_unloaded(report, view)
+
+
 def run_checks(level, def_path, verbose=True):
     report = Report(verbose)
     settings = flow_settings(f"flow/{level}.tcl")
     macros = lef_macros(lef_paths(level))
     directions = {name: layer.direction for name, layer in Lef(TECH_LEF).layers.items()}
-    (check_slice if level == "fsync_slice" else check_top)(report, Def(def_path), settings, macros, directions)
+    design = Def(def_path)
+    (check_slice if level == "fsync_slice" else check_top)(report, design, settings, macros, directions)
+    check_spares(report, design, settings, macros)
     return report
 
 
 # BROKEN COPIES
-def break_design(kind, text):
+def split_nets(text):
+    start = text.index("\nNETS ")
+    return text[:start], text[start:]
+
+
+def first_spare_group(text):
+    return re.search(r"^\s*- (spare_\d+_\d+)_\w+ \S+ \+", text, re.M).group(1)
+
+
+def move_group(text, group, dx, dy):
+    def moved(match):
+        return f"{match.group(1)}( {int(match.group(2)) + dx} {int(match.group(3)) + dy} )"
+    return re.sub(rf"(- {group}_\w+ \S+ \+ \w+ )\( (-?\d+) (-?\d+) \)", moved, text)
+
+
+def group_origin(text, group):
+    return min((int(x), int(y)) for x, y in re.findall(rf"- {group}_\w+ \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text))
+
+
+def move_pin(text, cell, pin, net):
+    """Takes a cell pin off its net and puts it on another."""
+    head, nets = split_nets(text)
+    pair = f" ( {cell} {pin} )"
+    if pair not in nets:
+        return text
+    nets = nets.replace(pair, "", 1)
+    return head + re.sub(rf"(\n\s*- {re.escape(net)}) ", rf"\1{pair} ", nets, count=1)
+
+
+def break_spares(kind, text, settings):
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    group = first_spare_group(text)
+    kinds, _, tie_nets = spare_kinds()
+    if kind == "spare-keepout":
+        # Two rows above the sensor's south edge, 5 um west of it
+        sensor = re.search(r"- u_sensor thermal_droop_sensor \+ \w+ \( (\d+) (\d+) \)", text)
+        x, y = group_origin(text, group)
+        row = round(0.27 * units)
+        dy = ((int(sensor.group(2)) - y) // row + 2) * row
+        return move_group(text, group, int(sensor.group(1)) - 5 * units - x, dy)
+    if kind == "spare-off-grid":
+        def dbu(name):
+            return round(units * setting_um(settings, name))
+        die_left = int(re.search(r"^DIEAREA \( (-?\d+) ", text, re.M).group(1))
+        column = int(group.split("_")[1])
+        grid_x = die_left + dbu("core_margin") + dbu("spare_origin_x") + column * dbu("spare_pitch_x")
+        x, _ = group_origin(text, group)
+        return move_group(text, group, 3 * units if x >= grid_x else -3 * units, 0)
+    if kind == "spare-untied":
+        cell, pin, tie = next((f"{group}_{name}", pin, tie) for name, _, ties in kinds for pin, tie in ties.items())
+        return move_pin(text, cell, pin, f"{group}_{tie_nets['hi' if tie == 'lo' else 'lo']}")
+    if kind == "spare-clock":
+        return move_pin(text, f"{group}_sdf", "CLK", f"{group}_{tie_nets['lo']}")
+    if kind == "spare-output-used":
+        head, nets = split_nets(text)
+        return head + re.sub(rf"(\n\s*- {group}_{tie_nets['lo']}) ", rf"\1 ( {group}_inv Y ) ", nets, count=1)
+    if kind == "spare-incomplete":
+        head, nets = split_nets(text)
+        return re.sub(rf"^\s*- {group}_xor2 [^\n]*\n", "", head, count=1, flags=re.M) + nets
+    if kind == "spare-gap":
+        head, nets = split_nets(text)
+        return re.sub(rf"^\s*- (?!{group}_)spare_\d+_\d+_\w+ [^\n]*\n", "", head, flags=re.M) + nets
+    if kind == "unloaded-output":
+        head, nets = split_nets(text)
+        for match in re.finditer(r"^\s*- (\S+) (?:INV|BUF)x\w+ \+", head, re.M):
+            pair = f" ( {match.group(1)} Y )"
+            if not SPARE_CELL.match(match.group(1)) and pair in nets:
+                return head + nets.replace(pair, "", 1)
+        return text
+    raise ValueError(kind)
+
+
+def break_design(kind, text, settings):
+    if kind in EXPECTED:
+        return break_spares(kind, text, settings)
     if kind == "plain-flop":
-        return re.sub(r"( - \S+ )SDFHx1_ASAP7_75t_L ", r"\1DFFHQNx1_ASAP7_75t_L ", text, count=1)
+        return re.sub(r"( - (?!spare_)\S+ )SDFHx1_ASAP7_75t_L ", r"\1DFFHQNx1_ASAP7_75t_L ", text, count=1)
     if kind == "pin-side":
         die_top = re.search(r"DIEAREA \( \S+ \S+ \) \( \S+ (\d+) \)", text).group(1)
         return re.sub(r"(- in_data\[0\] .*?\+ (?:PLACED|FIXED) \( \d+ )\d+( \))",
@@ -385,9 +767,23 @@ def break_design(kind, text):
 
 
 BREAKS = {
-    "fsync_slice": ["plain-flop", "pin-side", "sram-turned", "utilization", "broken-chain", "sram-off-grid"],
+    "fsync_slice": ["plain-flop", "pin-side", "sram-turned", "utilization", "broken-chain", "sram-off-grid",
+                    "spare-off-grid", "spare-untied", "unloaded-output", "spare-gap", "spare-incomplete"],
     "fsync_top": ["plain-flop", "broken-chain", "sensor-halo", "m7-share", "slice-not-mirrored", "sensor-m3",
-                  "slice-off-grid"],
+                  "slice-off-grid", "spare-keepout", "spare-untied", "unloaded-output", "spare-clock",
+                  "spare-output-used"],
+}
+
+# The rule that must catch each spare-cell break
+EXPECTED = {
+    "spare-keepout": "spare keep-outs",
+    "spare-off-grid": "spare grid",
+    "spare-incomplete": "spare grid",
+    "spare-untied": "spare ties",
+    "spare-clock": "spare ties",
+    "spare-output-used": "spare ties",
+    "spare-gap": "spare reach",
+    "unloaded-output": "unloaded outputs",
 }
 
 
@@ -396,16 +792,17 @@ def self_test(level, def_path):
     folder = ROOT / "build" / "check_floorplan" / "broken" / level
     folder.mkdir(parents=True, exist_ok=True)
     known = {name for name, _ in run_checks(level, def_path, verbose=False).failures()}
+    settings = flow_settings(f"flow/{level}.tcl")
     tally = SelfTest()
     for kind in BREAKS[level]:
-        broken = break_design(kind, text)
+        broken = break_design(kind, text, settings)
         if broken == text:
             tally.result(kind, False, "the copy could not be broken")
             continue
         path = folder / f"{kind}.def"
         path.write_text(broken)
         try:
-            tally.judge(kind, run_checks(level, path, verbose=False), known)
+            tally.judge(kind, run_checks(level, path, verbose=False), known, EXPECTED.get(kind))
         except (ViewError, KeyError, ValueError) as error:
             tally.result(kind, False, f"the check cannot run on the copy ({error})")
     return tally.finish()

@@ -87,11 +87,14 @@ class SelfTest:
         else:
             self.missed += 1
 
-    def judge(self, kind, report, known):
-        """A broken copy is caught only by a failure that the intact input does not show."""
-        fresh = report.failures(known)
+    def judge(self, kind, report, known, expect=None):
+        """A broken copy is caught only by a failure that the intact input does not show (of the check expect, if
+        named)."""
+        fresh = [failure for failure in report.failures(known) if expect in (None, failure[0])]
         if report.failed and fresh:
             self.result(kind, True, f"the check fails as it must ({fresh[0][0]}: {fresh[0][1]})")
+        elif expect:
+            self.result(kind, False, f"{expect} passes a broken copy")
         else:
             self.result(kind, False, "the check passes a broken copy")
 
@@ -477,6 +480,18 @@ class Def:
                 raise ViewError(f"{self.path}: '{line.strip()}' is not read")
             axis, start, count, step, layer = match.groups()
             found.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
+        return found
+
+    @cached_property
+    def rows(self):
+        """Placement rows [(x, y, orient, x_end)] in database units."""
+        found = []
+        for line in re.findall(r"^ROW .*$", self.text, re.M):
+            match = re.fullmatch(r"ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) \d+ ;", line.strip())
+            if not match:
+                raise ViewError(f"{self.path}: '{line.strip()}' is not read")
+            x, y, orient, sites, step = match.groups()
+            found.append((int(x), int(y), orient, int(x) + int(sites) * int(step)))
         return found
 
     @cached_property

@@ -461,9 +461,27 @@ def trace_level(module, library, block_chains):
     chains = {index: tracer.trace(index) for index in range(count)}
     owners = Counter(flop for chain in chains.values() for flop in chain.flops)
     scan_flops = [name for name, (cell, _) in module.instances.items() if cell.startswith("SDF")]
-    unchained = [name for name in scan_flops if name not in owners]
+    spares = [name for name in scan_flops if name not in owners and tied_spare(tracer.connectivity, name)]
+    unchained = [name for name in scan_flops if name not in owners and name not in spares]
     twice = [name for name, number in owners.items() if number > 1]
-    return chains, scan_flops, unchained, twice
+    return chains, scan_flops, spares, unchained, twice
+
+
+# SPARE FLOPS
+# A spare flop stays off the chains with its D, SI and SE on its group's
+# TIELO, so it needs no shift test. A spare that is wired otherwise counts
+# as a scan flop on no chain.
+def tied_spare(connectivity, name):
+    if not re.fullmatch(r"spare_\d+_\d+_sdf", name):
+        return False
+    tie = name[:-len("sdf")] + "tielo"
+    if tie not in connectivity.module.instances or not connectivity.cell(tie).startswith("TIELO"):
+        return False
+    for pin in ("D", "SI", "SE"):
+        net = connectivity.net(name, pin)
+        if net is None or connectivity.drivers.get(net) != [("cell", tie, "L")]:
+            return False
+    return True
 
 
 def settings_chains(level):
@@ -703,7 +721,8 @@ def check_level(level, netlist_paths, seed, threads, folder, figures):
     block_chains = {}
     levels = LEVELS[level]
     for name in levels:
-        chains, scan_flops, unchained, twice = trace_level(modules[name], library, block_chains if name != BLOCK else {})
+        chains, scan_flops, spares, unchained, twice = trace_level(modules[name], library,
+                                                                   block_chains if name != BLOCK else {})
         expected = settings_chains(name)
         result(f"{name} chain count", len(chains) == expected, f"{len(chains)} chains, flow/{name}.tcl sets {expected}")
         for index, chain in chains.items():
@@ -712,7 +731,8 @@ def check_level(level, netlist_paths, seed, threads, folder, figures):
                 detail = f"{len(chain.faults)} faults, {chain.faults[0]}; " + detail
             result(f"{name} chain {index} trace", chain.complete and not chain.faults and chain.length > 0, detail)
         result(f"{name} coverage", scan_flops and not unchained and not twice,
-               f"{len(scan_flops) - len(unchained):,} of {len(scan_flops):,} scan flops on a chain, {len(twice)} on two"
+               f"{len(scan_flops) - len(unchained) - len(spares):,} of {len(scan_flops) - len(spares):,} scan flops "
+               f"on a chain, {len(twice)} on two, {len(spares)} spare flops tied off"
                + (f"; {unchained[0]} on none" if unchained else "") + (f"; {twice[0]} on two" if twice else ""))
         if name == BLOCK:
             block_chains = chains
@@ -796,11 +816,16 @@ def break_netlist(kind, text, module, chain):
         statement = re.compile(rf"^ {cell} {re.escape(latch)}\s*\([^;]*;", re.M)
         return (statement.sub(f" BUFx2_ASAP7_75t_L {latch} (.A({data}),\n    .Y({output}));", text, count=1),
                 f"lockup latch {latch} replaced by a buffer")
+    if kind in ("spare-untied", "top-spare-untied"):
+        spares = sorted(name for name in module.instances if re.fullmatch(r"spare_\d+_\d+_sdf", name))
+        if not spares:
+            raise ViewError("no spare flop to break")
+        return reconnect(text, spares[0], "SE", connection(text, flops[0], "SE")), f"SE of {spares[0]} on scan_en"
     raise ValueError(kind)
 
 
 BREAKS = [("swapped", BLOCK), ("cut", BLOCK), ("shift-disabled", BLOCK), ("clock-gate", BLOCK),
-          ("lockup-bypassed", "fsync_top")]
+          ("spare-untied", BLOCK), ("lockup-bypassed", "fsync_top"), ("top-spare-untied", "fsync_top")]
 
 
 def run_broken(kind, level, path, seed):
