@@ -17,6 +17,21 @@ detailed_placement
 # to every scan flop, and held again when the constraints are read behind the
 # clock tree.
 unset_case_analysis [get_ports scan_en]
+
+# The parent times scan_en against the top's timing model, whose earliest
+# clock tree path comes up to 40 ps before the mean arrival that the budgets
+# count from, and neither mode of the constraints times scan_en. A chain of
+# buffers at the port delays the whole tree alike, which keeps scan_en's hold
+# at the port without a hold buffer at every flop.
+if {[info exists scan_en_delay_stages]} {
+    set pin [[[ord::get_db_block] findBTerm scan_en] getBBox]
+    set location [list [ord::dbu_to_microns [$pin xCenter]] [ord::dbu_to_microns [$pin yCenter]]]
+    for {set stage 0} {$stage < $scan_en_delay_stages} {incr stage} {
+        insert_buffer -buffer_cell $scan_en_delay_cell -net [get_nets -of_objects [get_ports scan_en]] \
+            -buffer_name scan_en_delay_$stage -location $location
+    }
+    set_dont_touch [get_cells scan_en_delay_*]
+}
 repair_design
 detailed_placement
 
@@ -38,7 +53,8 @@ report_clock_min_period
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_port_hold
+
 detailed_placement
 check_placement
 
