@@ -6,14 +6,13 @@ places four times, once for each FEC stream. Each copy holds four placements
 of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
-These notes describe release 1.1, which added the sensor event to the
-configuration unit by an ECO on the routed top of release 1.0
-(``runs/eco_1.rst``). Its outline, pins, abstract and pin order equal
-release 1.0's. Measured figures come from the whole sign-off of both levels
-(``runs/release_1_0.rst``) and the own checks on the same layouts
-(``runs/own_checks.rst``) where the text names no other run, and geometry
-from ``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan
-check (``make check-floorplan``).
+These notes describe release 2.0, which has the sensor event of release 1.1
+in its sources and spare cells at both levels. Its outline, pins, abstract
+and pin orders equal release 1.0's. Measured figures come from the release
+run of release 2.0 (``runs/release_2_0.rst``), which signed off both levels
+and ran the own checks on the same layouts, and geometry from
+``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan check
+(``make check-floorplan``).
 
 Outline and pins
 ----------------
@@ -107,7 +106,7 @@ straps of each net along their length.
 
 The static IR budget of 2.5% a rail is shared between the levels, since their
 drops add. The figures are at SS with the 0.63 V supply and the workload's
-199.5 mW for one copy, of which each slice draws 40.91 mW.
+199.7 mW for one copy, of which each slice draws 40.94 mW.
 
 =====================================  =====  ====================  =============================
 share                                  limit  measured              run
@@ -120,8 +119,8 @@ sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make senso
 The slice and top shares are ``ir_drop_pct`` in
 ``signoff/fsync_slice.limits.toml`` and ``signoff/fsync_top.limits.toml``, and
 the sensor's limit stands in ``scripts/sensor_ir.py``. The top's worst drop is
-6.91 mV on VDD and 7.95 mV on VSS, both at the register file
-``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_1_0.rst``).
+6.90 mV on VDD and 7.96 mV on VSS, both at the register file
+``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_2_0.rst``).
 The two shares spend the whole 2.5% from our M9 pins down to the cells, so
 any static drop in the DSP's grid above our pins is outside this budget and
 must come out of the DSP's own.
@@ -138,9 +137,9 @@ one cycle in eight.
 ===========================================  =========  =========  ====================================
 figure                                       SS (ps)    FF (ps)    source
 ===========================================  =========  =========  ====================================
-clk pin, shortest and longest clock tree     307.9,     187.9,     ``fsync_top_SS.lib`` and ``_FF.lib``
-path, at a BUFx4's edge (30.6 and 15.7 ps)   355.5      221.0      as ``make port-arcs`` reads them
-mean arrival at the top's registers          334.8      202.2      sign-off figures
+clk pin, shortest and longest clock tree     292.4,     174.8,     ``fsync_top_SS.lib`` and ``_FF.lib``
+path, at a BUFx4's edge (32.0 and 16.3 ps)   353.1      218.5      as ``make port-arcs`` reads them
+mean arrival at the top's registers          327.4      198.0      sign-off figures
                                                                    ``clock_arrival_clk_func_*``
 ===========================================  =========  =========  ====================================
 
@@ -148,8 +147,8 @@ The models carry the clock tree of the top and, through the slice models,
 of the slices. The DSP's tree should deliver its edge to our clk pin early by
 the mean arrival, so that our registers see the edge with the DSP's.
 
-The port budgets count from the mean arrival at our registers (334.8 ps at SS,
-202.2 ps at FF), and the DSP's registers that face our ports should see their
+The port budgets count from the mean arrival at our registers (327.4 ps at SS,
+198.0 ps at FF), and the DSP's registers that face our ports should see their
 edge at that time. Any offset between the two comes out of the budgets.
 
 Resets
@@ -202,17 +201,14 @@ a chain inverts at every flop.
 ==========  =========  ===========  ===========  ======
 chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
-0           399        0            2,760        3,159
-2, 4, 6     400        0            2,760        3,160
-1, 5, 7     400        1            2,761        3,161
-3           402        1            2,761        3,163
+0, 2, 4, 6  400        0            2,760        3,160
+1, 3, 5     400        1            2,761        3,161
+7           401        1            2,761        3,162
 ==========  =========  ===========  ===========  ======
 
-Release 1.1 added the two flops of the sensor event (``u_cfg.event_enable``
-and ``u_cfg.event_lost``) to chain 3, each after its nearest flop on the same
-clock, so no lockup was needed (``runs/eco_1.rst``). ``make scan-shift``
-traced and shifted every chain of the ECO'd top at these lengths. A load of
-the longest chain takes 3,163 cycles, 15.8 us at 200 MHz.
+The spare flops are on no chain (see Spare cells). ``make scan-shift``
+traced and shifted every chain of both levels at these lengths. A load of
+the longest chain takes 3,162 cycles, 15.8 us at 200 MHz.
 
 Sensor
 ------
@@ -289,7 +285,7 @@ south  scan_out                                            445 ps  the DSP's res
 The rx, tx and cfg budgets are the specification's. The reset and test
 controller shares the control network of the configuration port, and the
 south edge takes that port's budget (:doc:`budgets`). The sign-off run measured
-8.8 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
+7.9 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
 
 Estimates
 ---------
@@ -304,5 +300,5 @@ The slack of every path to or from these macros is an estimate.
 
 Power and IR take the macros at fixed figures, 4 mW for each 256x64, 2.5 mW
 for the 256x32, 3 mW for each 128x64 (``[power]`` of the limits files) and
-0.4 mW for the sensor (``signoff/fsync_top.toml``). The 199.5 mW of one copy
+0.4 mW for the sensor (``signoff/fsync_top_common.toml``). The 199.7 mW of one copy
 and every drop figure above are estimates for that reason.
