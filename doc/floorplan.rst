@@ -313,7 +313,7 @@ again.
   and 144 um) and columns 400 sites apart, one of them in the middle of the
   channels between the slices (x = 161 um). The score table, the register
   files and the sensor keep-out leave 26 of the 30 spine points, and the
-  channel column adds 8: 34 groups, 340 cells, 1.9% of the top's 18,222
+  channel column adds 8: 34 groups, 340 cells, 1.9% of the top's 18,294
   other cells.
 
 On both grids the farthest any cell stands from a group is well under the

@@ -287,6 +287,32 @@ controller shares the control network of the configuration port, and the
 south edge takes that port's budget (:doc:`budgets`). The sign-off run measured
 7.9 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
 
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 2.0 is rebuilt from sources that hold release 1.1's sensor event,
+with spare cells at both levels. Cells are placed standard cells, taps and
+fillers aside, and the last row counts cells none of whose outputs reaches
+a load (``runs/release_2_0.rst``).
+
+=================================  ======================  ======================  ======================  ======================
+figure                             slice 1.1               slice 2.0               top 1.1 (ECO 1)         top 2.0
+=================================  ======================  ======================  ======================  ======================
+cells with spares                  32,853                  33,194                  18,583                  18,634
+cells without spares               32,853                  32,794                  18,583                  18,294
+spare cells (groups)               -                       400 (40)                -                       340 (34)
+cell area (sign-off)               5,162.2 um2             5,207.6 um2             2,462.2 um2             2,478.4 um2
+utilization (sign-off)             48.4%                   48.7%                   83.7%                   83.7%
+setup, SS                          +209.0 ps               +223.8 ps               +112.8 ps               +115.2 ps
+hold, FF                           +6.9 ps                 +6.6 ps                 +8.1 ps                 +9.7 ps
+power, workload at SS              40.91 mW                40.94 mW                199.5 mW                199.7 mW
+IR drop VDD / VSS                  0.31% / 0.29%           0.31% / 0.29%           1.10% / 1.26%           1.10% / 1.26%
+scan chains                        2,760, 2,761            2,760, 2,761            3,159 to 3,163          3,160 to 3,162
+mutants, all / control             29/30, 18/20            29/30, 18/20            29/30, 19/20            29/30, 19/20
+coverage, lines / branches         100% / 100%             100% / 100%             100% / 99.2%            100% / 99.2%
+cells with no load, spares aside   0                       0                       151                     0
+=================================  ======================  ======================  ======================  ======================
+
 Estimates
 ---------
 

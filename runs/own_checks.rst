@@ -14,6 +14,22 @@ every check gave the verdicts and figures below again on the layouts of
 release 1.0, and every broken copy of every failing-case target failed
 again.
 
+Release 2.0 (``runs/release_2_0.rst`` has the lines of its release run)
+adds spare cells at both levels, and two checks grew with them. The scan
+shift check lists a spare flop apart only when its D, SI and SE are on its
+own group's TIELO; a copy of each level with one spare flop's SE on scan_en
+fails its coverage count (``make scan-shift-fails``: 7 of 7 broken copies
+caught, at commit 8f12783). The floorplan check holds the spare groups to
+their grid, their keep-outs and their ties, every cell to a group within
+115 um, and every cell but the spares to a load, and the spare share of the
+routed levels to 1 to 2%. ``make check-floorplan-fails`` breaks the placed
+levels (11 cases in the slice, 12 in the top, each caught by its own rule):
+a group 3 um off its grid point, a group in the sensor keep-out, a spare
+input on the other tie, a spare clock on a tie, a spare output connected,
+a group short of a cell, all groups but one removed, and a cell whose
+output drives nothing. The figures below are release 1.0's unless a line
+says otherwise.
+
 Scan shift
 ----------
 

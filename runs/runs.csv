@@ -50,3 +50,5 @@ release_1_1,fsync_top-eco1,signoff,112.8,0,8.1,0,0,,2462.2,83.7,SIGNOFF PASS wit
 spares_slice,fsync_slice,signoff,223.8,0,6.6,0,0,33194,5207.6,48.7,SIGNOFF PASS with --record; 40 spare groups; see runs/release_2_0.rst
 spares_top_first,fsync_top,signoff,116.3,0,7.5,0,0,,2469.9,83.7,SIGNOFF PASS with --record (not kept); 34 spare groups; port arcs failed: scan_en hold -14.5 ps SS and -12.7 ps TT; see runs/release_2_0.rst
 spares_top,fsync_top,signoff,115.2,0,9.7,0,0,18634,2478.4,83.7,SIGNOFF PASS with --record; scan_en delay and 20 ps output hold lead; port arcs 48/48; see runs/release_2_0.rst
+release_2_0,fsync_slice,signoff,223.8,0,6.6,0,0,33194,5207.6,48.7,SIGNOFF PASS with --release on a clean checkout of 8f12783; see runs/release_2_0.rst
+release_2_0,fsync_top,signoff,115.2,0,9.7,0,0,18634,2478.4,83.7,SIGNOFF PASS with --release on a clean checkout of 8f12783; own checks and hand-off pass; see runs/release_2_0.rst
