@@ -214,9 +214,8 @@ What failed or went unchecked
 
 * No check of the release run failed. The ``lock`` check had nothing to
   compare in the clean checkout, which stands apart from the locked limit
-  files (``there is no ../shared/lock``); in the working tree ``signoff
-  lock`` passed on the same limits files, and both limits files equal
-  those of release 1.1.
+  files. In the working tree ``signoff lock`` passed on the same limits
+  files, and both limits files equal those of release 1.1.
 * On the way, the first build with spares passed the top's sign-off but
   failed the port arcs (above), and the first trial sign-off of the slice
   stopped in every netlist check because a tie net had its tie cell's name
