@@ -19,3 +19,8 @@ SIM = poppy sim
 # tools/eqcheck_slice.sh writes the reference and the job, then runs eqcheck.
 EQUIV_VERSION = eqcheck --version
 EQUIV_SLICE = tools/eqcheck_slice.sh
+
+# SPARE MAPPING
+# tools/spare_map.sh maps an ECO region onto the spare kinds with gatesyn.
+SPARE_MAP_SCRIPT = tools/spare_map.sh
+SPARE_MAP = tools/spare_map.sh
