@@ -243,3 +243,91 @@ needed a change of that draft.
      - low
      - Bits of a data beat that the event table does not list are 0.
      - ``test=sensor_events``; model test ``test_sensor_event_data_beat``.
+
+Release 2.1: overrun and count clear
+------------------------------------
+
+The change of release 2.1 (SENSOR_RESULT bit 30 and CONTROL bit 1) was
+reviewed once more against the requirements, the rest of
+:doc:`interface` and its RTL change alone. The nine findings were all fixed
+in :doc:`interface`. The bench runs and model tests named below were
+written from the fixed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A restart by CONTROL bit 0 next to a search end is not specified,
+       so a write of 0x3 four edges before T reads as giving an event and a
+       count of 1, where the design gives neither.
+     - medium
+     - Under Search count: a restart ends the search in progress, a search
+       with T at P+3 or earlier still ends and counts, one with T at P+4 or
+       later forms no event and is not counted.
+     - ``test=review21`` (writes of 0x1, 0x2 and 0x3 at T-3 and T-4, event
+       and count of the next read); model tests
+       ``test_control_write_near_search_end`` and
+       ``test_restart_abandons_search_in_progress``.
+   * - Whether a search whose search-end event is dropped counts is not
+       stated, and "would enter it, were the queue full" says the opposite.
+     - medium
+     - T is the edge for which the event is formed, whether it enters the
+       queue or is dropped, and the search counts either way.
+     - ``test=event_queue`` (a dropped search end, then a STATUS read with
+       bit 2 set and the count one higher); model test
+       ``test_dropped_search_end_counts``.
+   * - The write response of a read-only register has two rules that
+       differ when the register changes at P+1.
+     - medium
+     - The packet table: a read-only register's write response is what a
+       read with the same P returns, without the read's clearing.
+     - ``test=review21`` (STATUS writes at T-2 and T-1, SENSOR_RESULT writes
+       at R-1 and R, nothing cleared); model tests
+       ``test_status_store_near_search_end`` and
+       ``test_store_keeps_both_bits``.
+   * - STATUS bits 31:24 are still "searches ended since reset", which the
+       clear contradicts.
+     - low
+     - "since reset or the last clear by CONTROL bit 1" in the table and
+       under Search count.
+     - ``test=count_clear``; model test
+       ``test_count_wraps_and_counts_after_clear``.
+   * - "A read or a reset clears both at one edge" is false for a result
+       taken at P+1 of the read.
+     - low
+     - A read clears bit 30 at P+1, and bit 31 too unless a result is taken
+       at that edge; a reset clears both.
+     - ``test=overrun`` (results at P, P+1 and P+2 of a read), and every
+       run checks that bit 30 never reads 1 with bit 31 at 0; model test
+       ``test_result_near_clearing_read``.
+   * - Event 5 is not said not to count as a read, so a host that reads
+       results only from events sees bit 30 set with nothing lost to it.
+     - low
+     - Event 5 does not count as a read: while bit 31 is set, every result
+       sets bit 30.
+     - ``test=review21`` (two results with events and no read); model test
+       ``test_sensor_event_is_not_a_read``.
+   * - Register bits that the table does not list are undefined, and
+       CONTROL bit 1 used to be ignored.
+     - low
+     - They read 0 and are ignored by writes, and software writes them as
+       0. The note says that stray ones in CONTROL now clear the count.
+     - Every run checks the unlisted bits of every response;
+       ``test=review21`` (CONTROL 0xFFFFFFFE clears without a restart,
+       0xFFFFFFFC changes nothing); model test
+       ``test_clear_by_control_bit_1_only``.
+   * - Software cannot tell release 2.1 from earlier releases.
+     - low
+     - ID stays 0x46530001, as changing it would take more spares, and the
+       table says that ID is the same in every release.
+     - ``test=workload`` reads ID and checks its value.
+   * - Shared resources does not list the two new meetings, and the new
+       heading pulled the one-request rule under it.
+     - low
+     - Entries for Search count and SENSOR_RESULT under Shared resources;
+       Search count follows the one-request paragraph.
+     - Covered by the rows above.

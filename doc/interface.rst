@@ -5,9 +5,10 @@ Everything here is seen at the ports of ``fsync_top``. All signals are
 synchronous to the rising edge of clk. A port sample means the value at a
 rising edge.
 
-This page describes release 1.1. Release 1.1 added the sensor event
-(SENSOR_CONTROL bit 8 and event code 5) and STATUS bit 2. Everything else
-is as in release 1.0.
+This page describes release 2.1. Release 1.1 added the sensor event
+(SENSOR_CONTROL bit 8 and event code 5) and STATUS bit 2. Release 2.1 added
+SENSOR_RESULT bit 30 (overrun) and CONTROL bit 1 (clear the search count).
+Everything else is as in release 1.0.
 
 Ports
 -----
@@ -65,7 +66,10 @@ response header       31:30       2'b01 read response, 2'b10 write response
                       29:16       0
                       15:0        register address of the request
 response data         31:0        read: the register's value; write: the
-                                  register's value after the write
+                                  register's value after the write, and for
+                                  a read-only register the value that a read
+                                  with the same P returns, without the
+                                  read's clearing
 event header          31:30       2'b11
                       27:24       event code
                       other       0
@@ -87,20 +91,29 @@ Registers
 ---------
 
 Addresses are word addresses. Writes to read-only registers and to unused
-addresses change nothing; reads of unused addresses return 0.
+addresses change nothing; reads of unused addresses return 0. Register
+bits that the table does not list read 0 and are ignored by writes, and
+software writes them as 0. Before release 2.1, CONTROL bit 1 was such a
+bit, so software that wrote stray ones to CONTROL now also clears the
+search count.
 
 ===========  ===============  ====  ==========  =========================================
 address      name             type  reset       fields
 ===========  ===============  ====  ==========  =========================================
-0x000        ID               RO    0x46530001  design identifier
+0x000        ID               RO    0x46530001  design identifier (the same in every
+                                                release)
 0x001        CONTROL          RW    0x0         bit 0 written 1: restart the search at the
-                                                next valid row (reads back 0)
+                                                next valid row;
+                                                bit 1 written 1 (since 2.1): clear STATUS
+                                                bits 31:24;
+                                                reads back 0
 0x002        STATUS           RO    0x0         1:0 state (0 search, 1 confirm, 2 locked),
                                                 2 event lost (since 1.1, cleared by this
                                                 read),
                                                 15:8 chosen or locked phase,
                                                 23:16 best score of the last search,
-                                                31:24 searches ended since reset (mod 256)
+                                                31:24 searches ended since reset or the
+                                                last clear by CONTROL bit 1 (mod 256)
 0x003        THRESHOLD        RW    16          7:0 least best score that is confirmed
 0x004        MARGIN           RW    8           7:0 least best minus runner-up
 0x005        CONFIRM_LIMIT    RW    64          9:0 most confirmation failures for lock
@@ -112,6 +125,8 @@ address      name             type  reset       fields
                                                 8 event enable;
                                                 write response bit 31: start refused
 0x009        SENSOR_RESULT    RO    0x0         9:0 temperature, 17:10 droop,
+                                                30 overrun (since 2.1, cleared by this
+                                                read),
                                                 31 new result (cleared by this read)
 0x100-0x1FF  SCORE            RO    none        7:0 score of candidate (address - 0x100)
                                                 in the last search that tested it
@@ -130,6 +145,26 @@ One request is open at a time. After P, cfg_in_ready stays low until the
 edge after the one at which cfg_out takes the request's response data beat,
 and rises at that edge at the earliest. cfg_in_ready is never high in two
 cycles in a row.
+
+Search count
+~~~~~~~~~~~~
+
+STATUS bits 31:24 count the searches that ended since reset or since the
+last clear, modulo 256. Let T be the edge for which a search's search-end
+event is formed: the event enters the queue at T, or is dropped at T and
+sets STATUS bit 2 when no entry is free. A search counts either way, from
+T-1: a read with P at T-1 or later includes it. A write of CONTROL with
+bit 1 set clears the count at P+1. A search whose T is P+3 of the clearing
+write or earlier is not counted after the clear, and one whose T is P+4 or
+later is. A read with P from P+1 of the write on therefore returns 0 until
+the first search with T at P+4 or later counts. The clear changes no
+search-end event. rst_n clears the count.
+
+A restart by CONTROL bit 0 ends the search in progress. A search whose T is
+P+3 of the restarting write or earlier still ends with its event and
+counts. One whose T would be P+4 or later forms no event and is not
+counted. After a write with bits 0 and 1 both set, STATUS bits 31:24
+therefore read 0 until the restarted search ends.
 
 Events
 ------
@@ -244,6 +279,21 @@ a later write of the mode applies to later starts. A result taken at the edge at
 SENSOR_RESULT clears bit 31 (P+1 of that read) leaves bit 31 set, and the
 read returns the value before it.
 
+SENSOR_RESULT bit 30 (overrun, since 2.1) tells that a result was lost
+unread. A result taken at an edge at which bit 31 is set, that is, while
+the previous result has not been read, replaces it and sets bit 30. A read
+of SENSOR_RESULT returns bit 30 with the rest of the register, as it stands
+between P and P+1, and clears it at P+1. A result taken at P+1 of such a
+read does not set bit 30, since the read returned the result that it
+replaces: it sets bit 31 as above and leaves bit 30 at 0. Bit 30 is set
+only while bit 31 is set. A read clears bit 30 at P+1, and bit 31 too
+unless a result is taken at that edge, and a reset clears both, so bit 30
+never reads 1 with bit 31 at 0. Event 5 does not count as a read: while
+bit 31 is set, every result sets bit 30, whether its event was sent,
+dropped or not formed. A write to SENSOR_RESULT changes
+neither bit, and its response returns them as a read with the same P
+would.
+
 Every write of SENSOR_CONTROL sets the event enable (bit 8) from its data
 at P+1, as it sets the mode, whether the start bit is 0, the start is taken
 or the start is refused, and also while either reset of the sensor
@@ -264,7 +314,9 @@ reset          least length what it does alone
 rst_n          4 cycles     resets the clk domain: search restarts at row 0, registers
                             return to their reset values, pending requests, responses and
                             events are dropped, tx_valid, tx_lock and tx_block_start
-                            fall, cfg_in_ready and cfg_out_valid are low. A packet
+                            fall, cfg_in_ready and cfg_out_valid are low. STATUS
+                            bits 31:24 and SENSOR_RESULT (bits 30 and 31 with it)
+                            read 0 for P from E on. A packet
                             being sent is cut after the beats already taken and
                             not sent again. The event queue is emptied, STATUS
                             bit 2 and SENSOR_CONTROL bit 8 are cleared. The sensor_clk
@@ -279,8 +331,9 @@ sensor_rst_n   64 cycles    resets the sensor interface only: a conversion in fl
                             lasts. Rows, lock and packets go on. Let X be the first
                             edge that samples sensor_rst_n low and Y the first that
                             samples it high again. A result taken at X or X+1 is
-                            taken as usual, with its event. SENSOR_RESULT is
-                            cleared at X+2 and reads 0 for P from X+2 on. A result
+                            taken as usual, with its event, and sets SENSOR_RESULT
+                            bit 30 if bit 31 is set. SENSOR_RESULT, bit 30 with
+                            it, is cleared at X+2 and reads 0 for P from X+2 on. A result
                             that would be taken at X+2 or later is dropped, forms
                             no event and leaves STATUS bit 2 as it was. Sensor
                             events already queued or being sent leave as usual,
@@ -325,6 +378,16 @@ Event queue
   A lock-control event and a sensor event formed for one edge enter in that
   order while entries are free. The outcomes for a full or nearly full queue
   are in the table under Event queue.
+
+Search count
+  A search end, a clear by CONTROL bit 1 and rst_n meet on STATUS bits
+  31:24 as stated under Search count: the clear wins over a search whose T
+  is P+3 or earlier.
+
+SENSOR_RESULT
+  A result, a read of SENSOR_RESULT and sensor_rst_n meet on bits 30 and 31
+  as stated under Sensor: a result at P+1 of a read sets bit 31 again and
+  leaves bit 30 at 0, and the reset wins from X+2 on.
 
 Sensor transfers
   A start crosses from clk to sensor_clk as a request held until the
