@@ -195,12 +195,14 @@ sensor-gds-fails: views/thermal_droop_sensor.lef scripts/sensor_gds.py
 # ECO's sign-off configuration, with that start as [frozen] and the ECO's
 # goals. The patched RTL is synthesized, its changed cones are found against
 # the start's synthesis and added to the routed top, which is legalized,
-# routed again on the changed nets only, extracted and merged to GDS. No ECO
-# is set at release 2.0, and the ECO targets stop until one is.
-ECO_PATCH ?=
-ECO_NAME ?= eco
+# routed again on the changed nets only, extracted and merged to GDS. ECO_MODE
+# spares makes the change in metal only, on the start's spare cells (below).
+# Release 2.1 is ECO 2 (eco/eco2.patch) on the routed top of release 2.0.
+ECO_PATCH ?= eco/eco2.patch
+ECO_NAME ?= eco2
+ECO_MODE ?= spares
 ECO_START ?= build/fsync_top
-ECO_CONFIG ?=
+ECO_CONFIG ?= signoff/fsync_top_eco2.toml
 ECO_SRC = build/$(ECO_NAME)/src
 ECO_TOP = build/fsync_top_$(ECO_NAME)
 ECO_COPIED = rtl tb sim model tests
@@ -233,6 +235,79 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
 	SYNTH_RESETS="rst_n sensor_rst_n" $(SYNTH) > $(ECO_TOP)/synth.log 2>&1 || { tail -25 $(ECO_TOP)/synth.log; exit 1; }
 	@$(SYNTH_RESULT) $(ECO_TOP)/synth.log
 
+ifeq ($(ECO_MODE),spares)
+# METAL ONLY
+# The changed cones above the nets that the start still has, each such net
+# proved, are mapped by synthesis onto the spare kinds and placed on the
+# start's free spares within their reach. The layout stage rewires the spares
+# and the changed register inputs, the router routes only the touched nets in
+# a session where every other net is fixed metal, and their wiring is spliced
+# into the start's DEF, which must keep every other net's wiring.
+SPARE_MASTERS = NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L XOR2x1_ASAP7_75t_L \
+                AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+SPARE_MAP_LIBS = $(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz))
+ECO_SPARES_INPUTS = $(ECO_START)/synth.v $(ECO_TOP)/synth.v $(ECO_START)/final.v $(ECO_START)/final.def \
+                    scripts/eco_spares.py scripts/eco_patch.py
+ECO_SPARES = $(PYTHON) scripts/eco_spares.py --old $(ECO_START)/synth.v --new $(ECO_TOP)/synth.v \
+    --routed $(ECO_START)/final.v --def $(ECO_START)/final.def $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) $(TOP_MACRO_LEFS)) \
+    $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_NAME) --out $(ECO_TOP)/patch_spares.tcl
+ECO_LAYERS ?= M2-M5
+
+$(ECO_TOP)/region.v: $(ECO_SPARES_INPUTS) $(ECO_START)/final.odb
+	$(ECO_SPARES) --region $@
+
+$(ECO_TOP)/region_mapped.v: $(ECO_TOP)/region.v $(SPARE_MAP_SCRIPT)
+	$(SPARE_MAP) $< $@ "$(SPARE_MASTERS)" $(SPARE_MAP_LIBS) > $(ECO_TOP)/region_map.log 2>&1 \
+	    || { tail -25 $(ECO_TOP)/region_map.log; exit 1; }
+	@$(SYNTH_RESULT) $(ECO_TOP)/region_map.log
+
+$(ECO_TOP)/patch_spares.tcl: $(ECO_TOP)/region_mapped.v $(ECO_SPARES_INPUTS)
+	$(ECO_SPARES) --report $(ECO_TOP)/patch_spares.report --mapped $< --mapped-from $(ECO_TOP)/region.v
+
+$(ECO_TOP)/eco.sum: FORCE $(ECO_START)/final.odb $(ECO_TOP)/patch_spares.tcl $(TOP_CORNER_LIBS)
+	$(call stamp,$(ECO_START)/final.odb $(ECO_TOP)/patch_spares.tcl $(TOP_CORNER_LIBS) $(call level_constraints,fsync_top) $(CLOSING_COMMON) flow/fsync_top.tcl flow/fsync_top_closing.tcl flow/eco_spares.tcl,$(PNR_VERSION),$(THREADS))
+
+$(ECO_TOP)/eco_patched.def: $(ECO_TOP)/eco.sum
+	LEVEL=fsync_top BUILD=$(ECO_TOP) ECO_START=$(shell realpath -m --relative-to=$(ECO_TOP) $(ECO_START))/final.odb $(PNR) flow/eco_spares.tcl \
+	    > $(ECO_TOP)/eco.log 2>&1 || { tail -25 $(ECO_TOP)/eco.log; exit 1; }
+	@cat $(ECO_TOP)/eco.figures
+
+$(ECO_TOP)/eco_scratch.def: $(ECO_TOP)/eco_patched.def flow/eco_route.tcl
+	LEVEL=fsync_top BUILD=$(ECO_TOP) ECO_LAYERS=$(ECO_LAYERS) $(PNR) flow/eco_route.tcl > $(ECO_TOP)/eco_route.log 2>&1 \
+	    || { tail -25 $(ECO_TOP)/eco_route.log; exit 1; }
+
+# The spliced DEF keeps the start's wiring of every net that the ECO did not
+# touch. The routed database is the patched one with the new wiring encoded
+# into it, and its DEF must equal the spliced DEF net for net.
+$(ECO_TOP)/eco_routed.def: $(ECO_TOP)/eco_scratch.def scripts/def_splice.py
+	$(PYTHON) scripts/def_splice.py --patched $(ECO_TOP)/eco_patched.def --scratch $< --nets $(ECO_TOP)/eco_nets.txt --out $@
+	$(PYTHON) scripts/def_splice.py --compare $(ECO_START)/final.def $@ --nets $(ECO_TOP)/eco_touched.txt > $(ECO_TOP)/eco_compare.txt \
+	    || { cat $(ECO_TOP)/eco_compare.txt; exit 1; }
+	@tail -12 $(ECO_TOP)/eco_compare.txt
+
+$(ECO_TOP)/eco_wires.tcl: $(ECO_TOP)/eco_routed.def
+	$(PYTHON) scripts/def_splice.py --scratch $(ECO_TOP)/eco_scratch.def --nets $(ECO_TOP)/eco_nets.txt --tcl $@
+
+$(ECO_TOP)/route.odb: $(ECO_TOP)/eco_wires.tcl flow/eco_load.tcl
+	LEVEL=fsync_top BUILD=$(ECO_TOP) $(PNR) flow/eco_load.tcl > $(ECO_TOP)/eco_load.log 2>&1 || { tail -25 $(ECO_TOP)/eco_load.log; exit 1; }
+	$(PYTHON) scripts/def_splice.py --compare $(ECO_TOP)/eco_routed.def $(ECO_TOP)/eco_load.def > $(ECO_TOP)/eco_load_compare.txt \
+	    || { cat $(ECO_TOP)/eco_load_compare.txt; exit 1; }
+	@tail -1 $(ECO_TOP)/eco_load_compare.txt
+
+# Setup at SS and hold at FF of the paths that the ECO changed
+.PHONY: eco-paths
+eco-paths: $(ECO_TOP)/eco_paths.txt
+$(ECO_TOP)/eco_paths.txt: $(ECO_TOP)/final.odb flow/eco_paths.tcl
+	LEVEL=fsync_top BUILD=$(ECO_TOP) $(PNR) flow/eco_paths.tcl > $(ECO_TOP)/eco_paths.log 2>&1 || { tail -25 $(ECO_TOP)/eco_paths.log; exit 1; }
+	@cat $@
+
+# Every changed register input of the ECO'd top against the patch's synthesis
+.PHONY: eco-proof
+eco-proof: $(ECO_TOP)/final.v $(ECO_TOP)/synth.v $(ECO_TOP)/patch_spares.tcl
+	$(PYTHON) scripts/eco_spares.py --new $(ECO_TOP)/synth.v --final $(ECO_TOP)/final.v $(addprefix --lib ,$(ECO_LIBS)) \
+	    --out $(ECO_TOP)/patch_spares.tcl --proof $(ECO_TOP)/eco_proof.txt
+
+else
 # The changed register inputs, proved against the start's synthesis, and
 # the cones that feed them, as data for the layout stage.
 $(ECO_TOP)/patch.tcl: $(ECO_START)/synth.v $(ECO_TOP)/synth.v $(ECO_START)/final.odb scripts/eco_patch.py
@@ -246,6 +321,8 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/eco.sum
 	LEVEL=fsync_top BUILD=$(ECO_TOP) ECO_START=$(shell realpath -m --relative-to=$(ECO_TOP) $(ECO_START))/final.odb $(PNR) flow/eco.tcl \
 	    > $(ECO_TOP)/eco.log 2>&1 || { tail -25 $(ECO_TOP)/eco.log; exit 1; }
 	@cat $(ECO_TOP)/eco.figures
+
+endif
 
 $(ECO_TOP)/final.sum: FORCE $(ECO_TOP)/route.odb
 	$(call stamp,$(ECO_TOP)/route.odb $(TOP_CORNER_LIBS) $(call level_constraints,fsync_top) $(CLOSING_COMMON) flow/fsync_top.tcl flow/fsync_top_closing.tcl flow/final.tcl,$(PNR_VERSION),$(THREADS))
@@ -303,8 +380,9 @@ views-eco: $(call top_view_files,$(ECO_TOP))
 $(eval $(call top_view_rules,build/fsync_top))
 $(eval $(call top_view_rules,$(ECO_TOP)))
 
-# The own checks read the top in CHECK_TOP, which may name an ECO'd top.
-CHECK_TOP ?= build/fsync_top
+# The own checks read the top in CHECK_TOP, the ECO'd top of release 2.1.
+CHECK_TOP ?= $(ECO_TOP)
+CHECK_TOP_UNLOADED = $(if $(filter $(ECO_TOP),$(CHECK_TOP)),$(ECO_TOP)/eco.unloaded)
 
 # TOP ABSTRACT
 # The top's LEF against the DSP's stripe rule and the routed layout. The
@@ -338,18 +416,18 @@ doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
 	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
 
 # SIGN-OFF
-# The slice, then the top, each with the release bars of the sign-off
-# command, since the top's run asks for the slice's pass on the same GDS. The
-# top's run reads the slice's models at every corner, so the slice's views
-# come first. The own checks and the hand-off run even when a level fails, so
-# that all reports stand. The sensor-pin IR check reads the top's run.
-# SIGNOFF_BARS= runs the command without the release bars.
+# Release 2.1: the slice, then the ECO'd top, each with the release bars of
+# the sign-off command, since the top's run asks for the slice's pass on the
+# same GDS. The top's run reads the slice's models at every corner, so the
+# slice's views come first. The own checks and the hand-off run even when a
+# level fails, so that all reports stand. The sensor-pin IR check reads the
+# top's run. SIGNOFF_BARS= runs the command without the release bars.
 SIGNOFF_BARS ?= --release
-TOP_SIGNOFF = build/signoff/fsync_top
+TOP_SIGNOFF = build/signoff/fsync_top-$(ECO_NAME)
 .PHONY: signoff own-checks
-signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
+signoff: build/fsync_slice/final.gds $(ECO_TOP)/final.gds views-slice eco-proof eco-paths
 	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_slice.toml; slice=$$?; \
-	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_top.toml; top=$$?; \
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) $(ECO_CONFIG); top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
@@ -425,23 +503,28 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 # and what made it in build/handoff/README.rst, after sign-off, whose
 # verdicts it states. The second target gives it incomplete
 # hand-offs, each of which must fail.
-HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds $(SENSOR_GDS) doc/integration.rst
+HANDOFF_VIEWS = build/fsync_slice/final.gds $(ECO_TOP)/final.gds $(SENSOR_GDS) doc/integration.rst
 # Hashes of release 1.0's abstract of the top and pin orders of both levels
-# (runs/release_1_0.rst)
+# (runs/release_1_0.rst), and of release 2.0's slice views (runs/release_2_0.rst)
 RELEASE_1_0_TOP_LEF = dd6b38b7f6725169
 RELEASE_1_0_TOP_PINS = 2f6353d2d5db19d1
 RELEASE_1_0_SLICE_PINS = 8cffd473b8776287
+RELEASE_2_0_SLICE = fsync_slice.gds=96115b8591219853 fsync_slice.v=db127ad492b0c598 fsync_slice.spef=4303881929ed34d5 \
+    fsync_slice.lef=c9031ec580a872ed fsync_slice_SS.lib=e250e8394233d3a9 fsync_slice_TT.lib=4ec0addb2953a90d \
+    fsync_slice_FF.lib=e43477658c9be770 fsync_slice_func.sdc=b892d4807d12d3de fsync_slice_shift.sdc=c94957b4d8d34949 \
+    fsync_slice_spares.csv=f16c345f417ad3b5 budgets.rst=c805903d733869e3
 .PHONY: handoff handoff-fails
-handoff: views-slice views-top $(HANDOFF_VIEWS) build/fsync_slice/final.def build/fsync_top/final.def
+handoff: views-slice views-eco $(HANDOFF_VIEWS) build/fsync_slice/final.def $(ECO_TOP)/final.def
 	@mkdir -p build/handoff_work
 	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def build/handoff_work/fsync_slice_pins.csv
-	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def build/handoff_work/fsync_top_pins.csv
+	$(PYTHON) scripts/pin_order.py $(ECO_TOP)/final.def build/handoff_work/fsync_top_pins.csv
 	$(PYTHON) scripts/spare_list.py build/fsync_slice/final.def build/handoff_work/fsync_slice_spares.csv
-	$(PYTHON) scripts/spare_list.py build/fsync_top/final.def build/handoff_work/fsync_top_spares.csv
-	$(PYTHON) scripts/handoff.py --out build/handoff --top build/fsync_top --top-made "make final-top" \
+	$(PYTHON) scripts/spare_list.py --eco $(ECO_TOP)/final.def build/handoff_work/fsync_top_spares.csv
+	$(PYTHON) scripts/handoff.py --out build/handoff --top $(ECO_TOP) \
+	    --top-made "make final-eco: ECO 2 in metal only on the top of release 2.0" \
 	    --top-report $(TOP_SIGNOFF)/report.json \
 	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS) \
-	    --unchanged fsync_slice_pins.csv=$(RELEASE_1_0_SLICE_PINS)
+	    --unchanged fsync_slice_pins.csv=$(RELEASE_1_0_SLICE_PINS) $(addprefix --unchanged ,$(RELEASE_2_0_SLICE))
 
 handoff-fails:
 	$(PYTHON) scripts/handoff.py --self-test
@@ -463,13 +546,18 @@ check-floorplan: build/fsync_slice/place.odb build/fsync_top/place.odb
 
 # The same check on the routed slice and the routed top that CHECK_TOP names
 .PHONY: check-floorplan-routed
-check-floorplan-routed: build/fsync_slice/final.def $(CHECK_TOP)/final.def
+check-floorplan-routed: build/fsync_slice/final.def $(CHECK_TOP)/final.def $(CHECK_TOP_UNLOADED)
 	$(PYTHON) scripts/check_floorplan.py fsync_slice --def build/fsync_slice/final.def
-	$(PYTHON) scripts/check_floorplan.py fsync_top --def $(CHECK_TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py fsync_top --def $(CHECK_TOP)/final.def $(addprefix --unloaded ,$(CHECK_TOP_UNLOADED))
 
 check-floorplan-fails: build/fsync_slice/place.odb build/fsync_top/place.odb
 	$(PYTHON) scripts/check_floorplan.py --self-test fsync_slice
 	$(PYTHON) scripts/check_floorplan.py --self-test fsync_top
+
+# The routed top after a metal-only ECO, with the breaks of spares in use
+.PHONY: check-floorplan-routed-fails
+check-floorplan-routed-fails: $(CHECK_TOP)/final.def $(CHECK_TOP_UNLOADED)
+	$(PYTHON) scripts/check_floorplan.py --self-test fsync_top --def $(CHECK_TOP)/final.def $(addprefix --unloaded ,$(CHECK_TOP_UNLOADED))
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, with ideal clocks.
@@ -538,15 +626,44 @@ cases:
 # SIGN-OFF OF THE SOURCES
 # The lock, the design description, the bench in Verilator, its coverage and
 # the mutants, for each level, each in a folder of its own.
+# The top's are those of the patched RTL and bench of release 2.1, in the
+# ECO's configuration; release 2.0's sources are not checked again.
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: signoff-sources
-signoff-sources:
-	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
+.PHONY: signoff-sources signoff-sources-slice signoff-sources-eco
+signoff-sources: signoff-sources-slice signoff-sources-eco
+signoff-sources-slice:
 	signoff run signoff/fsync_slice.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
+signoff-sources-eco: $(ECO_SRC)/.applied
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_$(ECO_NAME)
+
+# SOURCES OF THE ECO
+# The patch applied to its copy, the bench there in the simulator and the
+# model's tests there.
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+.PHONY: sim-eco model-test-eco
+sim-eco: $(ECO_SRC)/.applied
+	@mkdir -p build/sim_$(ECO_NAME)
+	@printf '%s\n' $(ECO_BENCH_FILES) > build/sim_$(ECO_NAME)/files.f
+	@passed=0; failed=0; index=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; index=$$((index + 1)); \
+	  log=build/sim_$(ECO_NAME)/run$$index.log; \
+	  if $(SIM) -f build/sim_$(ECO_NAME)/files.f --top fsync_tb $$args $(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "sim-eco: pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "sim-eco: FAIL  $$args (see $$log)"; grep -m5 -E 'ERROR|FAIL' $$log; \
+	  fi; \
+	done < $(ECO_SRC)/tb/runs.txt; \
+	echo "sim-eco: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+model-test-eco: $(ECO_SRC)/.applied
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/model
 
 # INTEGRATION
+# The bench and the model of release 2.1 are those of the patched copy.
 .PHONY: test ci
-test: sim sim-slice model-test
+test: sim-eco sim-slice model-test-eco
 ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top

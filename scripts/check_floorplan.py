@@ -539,14 +539,38 @@ def check_spare_ties(report, view):
         if not ok:
             faults.append(fault)
 
+    # A spare whose output has a load is in use, as a metal-only ECO leaves
+    # it: its inputs are on nets, any tie among them its own group's, and its
+    # output drives no tie net
+    tie_nets = {view.tie_net(group, tie) for group in view.groups for tie in view.tie_nets}
+    used = 0
+    expected = {}
     for group, cells in sorted(view.groups.items()):
-        expected = {}
         for kind, _, ties in view.kinds:
             name = f"{group}_{kind}"
             if kind not in cells:
                 faults.append(f"{name} is missing")
                 continue
-            for pin in macros[cells[kind].master].pins.values():
+            pins = [pin for pin in macros[cells[kind].master].pins.values() if pin.use not in ("POWER", "GROUND")]
+            outputs = [net_of.get((name, pin.name)) for pin in pins if pin.direction == "OUTPUT"]
+            if kind not in view.tie_pins and any(net and set(design.connections.get(net, [])) - {(name, pin.name)
+                                                 for pin in pins} for net in outputs):
+                used += 1
+                for pin in pins:
+                    net = net_of.get((name, pin.name))
+                    if pin.direction == "OUTPUT":
+                        tally("outputs", net not in tie_nets, f"{name}/{pin.name} in use drives the tie net {net}")
+                    elif pin.use == "CLOCK":
+                        tally("clocks", net in clocks or (net or "").startswith("clknet_"),
+                              f"{name}/{pin.name} is on {net or 'no net'}, not on the clock")
+                    else:
+                        own = {view.tie_net(group, tie) for tie in view.tie_nets}
+                        tally("inputs", net is not None and (net not in tie_nets or net in own),
+                              f"{name}/{pin.name} in use is on {net or 'no net'}, not a signal or its group's tie")
+                        if net in own:
+                            expected.setdefault(net, set()).add((name, pin.name))
+                continue
+            for pin in pins:
                 net = net_of.get((name, pin.name))
                 if pin.use in ("POWER", "GROUND"):
                     continue
@@ -566,14 +590,15 @@ def check_spare_ties(report, view):
                           f"{name}/{pin.name} is on {net or 'no net'}, not on the clock")
                 else:
                     faults.append(f"{name}/{pin.name} is neither tied nor clocked")
-        for net, pins in sorted(expected.items()):
-            extra = sorted(set(design.connections.get(net, [])) - pins)
-            if extra:
-                faults.append(f"{net} reaches {extra[0][0]}/{extra[0][1]}, which is not its group's")
+    for net, pins in sorted(expected.items()):
+        extra = sorted(set(design.connections.get(net, [])) - pins)
+        if extra:
+            faults.append(f"{net} reaches {extra[0][0]}/{extra[0][1]}, which is not its group's")
     inputs, outputs, clocks = (f"{good} of {total}" for total, good in counts.values())
     report.check("spare ties", view.groups and not faults,
-                 f"{inputs} spare inputs on their group's tie net as flow/spares.tcl lists, {outputs} outputs open, "
-                 f"{clocks} flop clocks on the clock" + (f"; {len(faults)} faults, {faults[0]}" if faults else ""))
+                 f"{used} spares in use; {inputs} spare inputs on their group's tie net as flow/spares.tcl lists or, "
+                 f"in use, on a net, {outputs} outputs open or, in use, off the tie nets, {clocks} flop clocks on the clock"
+                 + (f"; {len(faults)} faults, {faults[0]}" if faults else ""))
 
 
 def check_spare_reach(report, view):
@@ -605,7 +630,7 @@ def check_spare_reach(report, view):
                  + (f"; {len(far)} faults, {far[0]}" if far else ""))
 
 
-def check_unloaded(report, view):
+def check_unloaded(report, view, allowed):
     design, macros = view.design, view.macros
     loads = {}
     for net, pins in design.connections.items():
@@ -617,40 +642,51 @@ def check_unloaded(report, view):
             macro_pin = macros[component.master].pins.get(pin) if component else None
             if macro_pin and macro_pin.direction in ("INPUT", "INOUT"):
                 loads.setdefault(net, set()).add(instance)
-    driving = 0
-    unloaded = []
+    # a cell that feeds only cells without load has none either
+    outputs = {}
     for name, component in sorted(design.components.items()):
         if SPARE_CELL.match(name) or component.master.startswith(FILL_CELLS):
             continue
         pins = [pin.name for pin in macros[component.master].pins.values()
                 if pin.direction == "OUTPUT" and pin.use not in ("POWER", "GROUND")]
-        if not pins:
-            continue
-        driving += 1
-        if not any(loads.get(view.net_of.get((name, pin)), set()) - {name} for pin in pins):
-            unloaded.append(name)
-    report.check("unloaded outputs", driving and not unloaded,
-                 f"{len(unloaded)} of {driving:,} cells with outputs, spares aside, drive no load"
-                 + (f" ({', '.join(unloaded[:4])}{', ...' if len(unloaded) > 4 else ''})" if unloaded else ""))
+        if pins:
+            outputs[name] = pins
+    driving = len(outputs)
+    unloaded = []
+    while True:
+        found = [name for name, pins in outputs.items() if name not in unloaded and not any(
+            loads.get(view.net_of.get((name, pin)), set()) - {name} - set(unloaded) for pin in pins)]
+        if not found:
+            break
+        unloaded += found
+    unloaded.sort()
+    # cells that a metal-only ECO left without load are named in its list, exactly
+    stale = sorted(set(allowed) - set(unloaded))
+    unlisted = [name for name in unloaded if name not in allowed]
+    report.check("unloaded outputs", driving and not unlisted and not stale,
+                 f"{len(unlisted)} of {driving:,} cells with outputs, spares aside, drive no load"
+                 + (f" ({', '.join(unlisted[:4])}{', ...' if len(unlisted) > 4 else ''})" if unlisted else "")
+                 + (f", besides the {len(allowed)} that the ECO lists" if allowed else "")
+                 + (f"; {len(stale)} listed cells drive a load, {stale[0]} first" if stale else ""))
 
 
-def check_spares(report, design, settings, macros):
+def check_spares(report, design, settings, macros, allowed):
     view = SpareView(design, settings, macros)
     check_spare_grid(report, view)
     check_spare_keepouts(report, view)
     check_spare_ties(report, view)
     check_spare_reach(report, view)
-    check_unloaded(report, view)
+    check_unloaded(report, view, allowed)
 
 
-def run_checks(level, def_path, verbose=True):
+def run_checks(level, def_path, verbose=True, allowed=()):
     report = Report(verbose)
     settings = flow_settings(f"flow/{level}.tcl")
     macros = lef_macros(lef_paths(level))
     directions = {name: layer.direction for name, layer in Lef(TECH_LEF).layers.items()}
     design = Def(def_path)
     (check_slice if level == "fsync_slice" else check_top)(report, design, settings, macros, directions)
-    check_spares(report, design, settings, macros)
+    check_spares(report, design, settings, macros, allowed)
     return report
 
 
@@ -717,6 +753,17 @@ def break_spares(kind, text, settings):
     if kind == "spare-gap":
         head, nets = split_nets(text)
         return re.sub(rf"^\s*- (?!{group}_)spare_\d+_\d+_\w+ [^\n]*\n", "", head, flags=re.M) + nets
+    if kind in ("spare-used-open", "spare-used-on-tie"):
+        # the first input of a spare in use leaves its net, or goes to another group's tie
+        head, nets = split_nets(text)
+        used = re.search(r"\( (spare_\d+_\d+)_(nand2|nor2|aoi22|oai22|inv|xor2) (A1|A|B1|B) \)", nets)
+        other = next(name for name in re.findall(r"^\s*- (spare_\d+_\d+)_tielo ", head, re.M) if name != used.group(1))
+        pair = f" ( {used.group(1)}_{used.group(2)} {used.group(3)} )"
+        if kind == "spare-used-open":
+            return head + nets.replace(pair, "", 1)
+        return move_pin(text, f"{used.group(1)}_{used.group(2)}", used.group(3), f"{other}_{tie_nets['hi']}")
+    if kind == "unloaded-stale":
+        return text + "\n"
     if kind == "unloaded-output":
         head, nets = split_nets(text)
         for match in re.finditer(r"^\s*- (\S+) (?:INV|BUF)x\w+ \+", head, re.M):
@@ -774,8 +821,13 @@ BREAKS = {
                   "spare-output-used"],
 }
 
+ECO_BREAKS = ["spare-used-open", "spare-used-on-tie", "unloaded-stale"]
+
 # The rule that must catch each spare-cell break
 EXPECTED = {
+    "spare-used-open": "spare ties",
+    "spare-used-on-tie": "spare ties",
+    "unloaded-stale": "unloaded outputs",
     "spare-keepout": "spare keep-outs",
     "spare-off-grid": "spare grid",
     "spare-incomplete": "spare grid",
@@ -787,14 +839,16 @@ EXPECTED = {
 }
 
 
-def self_test(level, def_path):
+def self_test(level, def_path, allowed=()):
     text = Path(def_path).read_text()
-    folder = ROOT / "build" / "check_floorplan" / "broken" / level
+    folder = ROOT / "build" / "check_floorplan" / "broken" / (level + ("_eco" if allowed else ""))
     folder.mkdir(parents=True, exist_ok=True)
-    known = {name for name, _ in run_checks(level, def_path, verbose=False).failures()}
+    known = {name for name, _ in run_checks(level, def_path, verbose=False, allowed=allowed).failures()}
     settings = flow_settings(f"flow/{level}.tcl")
     tally = SelfTest()
-    for kind in BREAKS[level]:
+    # a layout after a metal-only ECO also gets the breaks of spares in use
+    kinds = BREAKS[level] + (ECO_BREAKS if allowed else [])
+    for kind in kinds:
         broken = break_design(kind, text, settings)
         if broken == text:
             tally.result(kind, False, "the copy could not be broken")
@@ -802,7 +856,8 @@ def self_test(level, def_path):
         path = folder / f"{kind}.def"
         path.write_text(broken)
         try:
-            tally.judge(kind, run_checks(level, path, verbose=False), known, EXPECTED.get(kind))
+            checked = allowed + ["u_no_such_cell"] if kind == "unloaded-stale" else allowed
+            tally.judge(kind, run_checks(level, path, verbose=False, allowed=checked), known, EXPECTED.get(kind))
         except (ViewError, KeyError, ValueError) as error:
             tally.result(kind, False, f"the check cannot run on the copy ({error})")
     return tally.finish()
@@ -813,14 +868,20 @@ def main():
     parser.add_argument("level", choices=["fsync_slice", "fsync_top"])
     parser.add_argument("--def", dest="def_path", help="placed DEF (default build/LEVEL/place.def)")
     parser.add_argument("--self-test", action="store_true", help="check broken copies, each of which must fail")
+    parser.add_argument("--unloaded", help="cells that a metal-only ECO left without load, one a line")
     args = parser.parse_args()
     def_path = args.def_path or ROOT / "build" / args.level / "place.def"
     try:
         if not Path(def_path).exists():
             raise ViewError(f"{def_path} does not exist")
+        allowed = ()
+        if args.unloaded:
+            allowed = [line.strip() for line in Path(args.unloaded).read_text().splitlines() if line.strip()]
+            if not allowed:
+                raise ViewError(f"{args.unloaded} lists no cell")
         if args.self_test:
-            return self_test(args.level, def_path)
-        report = run_checks(args.level, def_path)
+            return self_test(args.level, def_path, allowed)
+        report = run_checks(args.level, def_path, allowed=allowed)
     except (ViewError, KeyError, ValueError) as error:
         print(f"FAIL {args.level}: {error}")
         print("0 passed, 1 failed")

@@ -49,7 +49,7 @@ def read_cells(paths):
 
 def smt_function(function, terms):
     """A Liberty function as an SMT-LIB term over the pins' terms."""
-    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()]", function)
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()01]", function)
     position = 0
 
     def peek():
@@ -69,6 +69,8 @@ def smt_function(function, terms):
             if take() != ")":
                 raise SystemExit(f"eco: unbalanced function {function}")
             return inner
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
         if token not in terms:
             raise SystemExit(f"eco: function {function} names {token}")
         return terms[token]
@@ -308,28 +310,8 @@ def differing_sinks(old, new, candidates):
     return [key for key, answer in zip(queries, answers) if answer == "sat"]
 
 
-# TCL DATA
-def word(text):
-    return "{" + text + "}"
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Functional ECO patch from two synthesized netlists")
-    parser.add_argument("--old", required=True, help="synthesized netlist of the released RTL")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--routed", required=True, help="netlist of the released routed top")
-    parser.add_argument("--lib", action="append", required=True, help="Liberty file (repeat)")
-    parser.add_argument("--top", default="fsync_top")
-    parser.add_argument("--prefix", default="eco1")
-    parser.add_argument("--out", required=True, help="Tcl data file for the layout stage")
-    parser.add_argument("--report", required=True, help="summary of the patch")
-    args = parser.parse_args()
-
-    cells = read_cells(args.lib)
-    old = Design(args.old, args.top, cells)
-    new = Design(args.new, args.top, cells)
-    routed = Design(args.routed, args.top, cells)
-
+def find_changes(old, new, routed):
+    """Changed sinks of the new netlist against the old, and the added registers."""
     # REGISTERS
     removed_registers = sorted(set(old.registers) - set(new.registers))
     if removed_registers:
@@ -353,6 +335,33 @@ def main():
     for key in changed:
         if key[0] == "reg" and key[2] != "D":
             raise SystemExit(f"eco: register pin {key} changes, which the layout stage cannot patch")
+
+    return candidates, changed, added_registers, old_sinks, new_sinks
+
+
+# TCL DATA
+def word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Functional ECO patch from two synthesized netlists")
+    parser.add_argument("--old", required=True, help="synthesized netlist of the released RTL")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="netlist of the released routed top")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file (repeat)")
+    parser.add_argument("--top", default="fsync_top")
+    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--out", required=True, help="Tcl data file for the layout stage")
+    parser.add_argument("--report", required=True, help="summary of the patch")
+    args = parser.parse_args()
+
+    cells = read_cells(args.lib)
+    old = Design(args.old, args.top, cells)
+    new = Design(args.new, args.top, cells)
+    routed = Design(args.routed, args.top, cells)
+
+    candidates, changed, added_registers, old_sinks, new_sinks = find_changes(old, new, routed)
 
     # REUSE
     # A net of the new cone whose structure equals a net of the released
