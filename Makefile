@@ -411,9 +411,9 @@ port-arcs-fails: $(CHECK_TOP)/views/fsync_top_SS.lib $(CHECK_TOP)/final.v
 .PHONY: picture
 picture: build/fsync_slice/final.png build/fsync_top/final.png doc/layout.png
 
-doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=build/fsync_top/final.def \
-	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
+doc/layout.png: $(ECO_TOP)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(ECO_TOP)/final.def \
+	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_TOP)/picture_doc.log 2>&1 || { tail -25 $(ECO_TOP)/picture_doc.log; exit 1; }
 
 # SIGN-OFF
 # Release 2.1: the slice, then the ECO'd top, each with the release bars of

@@ -268,7 +268,7 @@ written from the fixed text.
      - Under Search count: a restart ends the search in progress, a search
        with T at P+3 or earlier still ends and counts, one with T at P+4 or
        later forms no event and is not counted.
-     - ``test=review21`` (writes of 0x1, 0x2 and 0x3 at T-3 and T-4, event
+     - ``test=release21`` (its review21 part) (writes of 0x1, 0x2 and 0x3 at T-3 and T-4, event
        and count of the next read); model tests
        ``test_control_write_near_search_end`` and
        ``test_restart_abandons_search_in_progress``.
@@ -285,7 +285,7 @@ written from the fixed text.
      - medium
      - The packet table: a read-only register's write response is what a
        read with the same P returns, without the read's clearing.
-     - ``test=review21`` (STATUS writes at T-2 and T-1, SENSOR_RESULT writes
+     - ``test=release21`` (its review21 part) (STATUS writes at T-2 and T-1, SENSOR_RESULT writes
        at R-1 and R, nothing cleared); model tests
        ``test_status_store_near_search_end`` and
        ``test_store_keeps_both_bits``.
@@ -294,14 +294,14 @@ written from the fixed text.
      - low
      - "since reset or the last clear by CONTROL bit 1" in the table and
        under Search count.
-     - ``test=count_clear``; model test
+     - ``test=release21`` (its count_clear part); model test
        ``test_count_wraps_and_counts_after_clear``.
    * - "A read or a reset clears both at one edge" is false for a result
        taken at P+1 of the read.
      - low
      - A read clears bit 30 at P+1, and bit 31 too unless a result is taken
        at that edge; a reset clears both.
-     - ``test=overrun`` (results at P, P+1 and P+2 of a read), and every
+     - ``test=release21`` (its overrun part: results at P, P+1 and P+2 of a read), and every
        run checks that bit 30 never reads 1 with bit 31 at 0; model test
        ``test_result_near_clearing_read``.
    * - Event 5 is not said not to count as a read, so a host that reads
@@ -309,7 +309,7 @@ written from the fixed text.
      - low
      - Event 5 does not count as a read: while bit 31 is set, every result
        sets bit 30.
-     - ``test=review21`` (two results with events and no read); model test
+     - ``test=release21`` (its review21 part) (two results with events and no read); model test
        ``test_sensor_event_is_not_a_read``.
    * - Register bits that the table does not list are undefined, and
        CONTROL bit 1 used to be ignored.
@@ -317,7 +317,7 @@ written from the fixed text.
      - They read 0 and are ignored by writes, and software writes them as
        0. The note says that stray ones in CONTROL now clear the count.
      - Every run checks the unlisted bits of every response;
-       ``test=review21`` (CONTROL 0xFFFFFFFE clears without a restart,
+       ``test=release21`` (its review21 part) (CONTROL 0xFFFFFFFE clears without a restart,
        0xFFFFFFFC changes nothing); model test
        ``test_clear_by_control_bit_1_only``.
    * - Software cannot tell release 2.1 from earlier releases.

@@ -6,11 +6,13 @@ places four times, once for each FEC stream. Each copy holds four placements
 of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
-These notes describe release 2.0, which has the sensor event of release 1.1
-in its sources and spare cells at both levels. Its outline, pins, abstract
-and pin orders equal release 1.0's. Measured figures come from the release
-run of release 2.0 (``runs/release_2_0.rst``), which signed off both levels
-and ran the own checks on the same layouts, and geometry from
+These notes describe release 2.1: the layout of release 2.0, with the
+sensor event of release 1.1 and spare cells at both levels, and ECO 2
+(SENSOR_RESULT bit 30 and CONTROL bit 1) made on its spares in metal only.
+Its outline, pins, abstract and pin orders equal release 1.0's, and its
+slice is release 2.0's. Measured figures come from the release run of
+release 2.1 (``runs/release_2_1.rst``), which signed off the slice and the
+ECO'd top and ran the own checks on the same layouts, and geometry from
 ``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan check
 (``make check-floorplan``).
 
@@ -201,14 +203,18 @@ a chain inverts at every flop.
 ==========  =========  ===========  ===========  ======
 chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
-0, 2, 4, 6  400        0            2,760        3,160
+0, 2, 6     400        0            2,760        3,160
+4           401        0            2,760        3,161
 1, 3, 5     400        1            2,761        3,161
 7           401        1            2,761        3,162
 ==========  =========  ===========  ===========  ======
 
-The spare flops are on no chain (see Spare cells). ``make scan-shift``
-traced and shifted every chain of both levels at these lengths. A load of
-the longest chain takes 3,162 cycles, 15.8 us at 200 MHz.
+The spare flops are on no chain (see Spare cells), except the one that
+ECO 2 took for the overrun register, ``spare_07_05_sdf``, which follows
+``u_cfg.phase_q[3]`` in chain 4 and made it one flop longer and inverted
+at its output (release 2.0: 3,160). ``make scan-shift`` traced and shifted
+every chain of both levels at these lengths. A load of the longest chain
+takes 3,162 cycles, 15.8 us at 200 MHz.
 
 Sensor
 ------
@@ -242,19 +248,34 @@ list every spare cell with its master, location, orientation and group.
 The spares' inputs are on the group's own tie nets (``spare_CC_RR_zero``
 and ``spare_CC_RR_one``), their outputs are open, and the spare flop is
 clocked from the nearest leaf of the clock tree, with SE, SI and D tied
-low, so it is on no scan chain. A fix in metal only:
+low, so it is on no scan chain. A fix in metal only, as ECO 2 was made
+(``make final-eco``, ``runs/eco_2.rst``):
 
-* moves the chosen spares' inputs from the tie nets to the logic nets and
-  connects their outputs, with ``odb`` edits on the routed database;
-* for a spare flop, joins SE to scan_en and SI and QN to the chain it
-  is next to, so that scan still reaches every register;
-* destroys the wires of every net it touched, routes them again
-  (``global_route -start_incremental`` to ``-end_incremental``, then
-  ``detailed_route``) and extracts;
+* maps the changed logic onto the spare kinds, reusing every net of the
+  routed layout that the new logic can read, and places each gate on a
+  free spare within the reach of its drivers and loads; a spare of another
+  kind may stand in, with its other inputs tied (a NOR2 as an AOI22, an
+  inverter as a NAND2);
+* moves the chosen spares' inputs from the tie nets to the logic nets, an
+  unused input of a used gate to its own group's tie, and connects their
+  outputs; a changed input may also move one pin of a released gate;
+* for a spare flop, joins SE to the scan enable and SI and QN to the chain
+  of the nearest flop on its clock net, so that scan still reaches every
+  register;
+* routes only the nets that gained or lost a pin, in a session where every
+  other net is fixed metal, so that no other wire moves, and checks the
+  design rules of the whole layout;
 * is signed off with ``[frozen]`` keeping ``base_layers``, ``ports``,
-  ``pins``, ``pin_order`` and ``outline`` against the routed database, so
-  that only metal and vias may differ, and with the spares used listed in
-  the fix's own goals.
+  ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the
+  routed database, the layers it does not need held too, and with no cell
+  added, removed, moved or resized among its goals.
+
+ECO 2 used 22 spare gates and one spare flop in five groups next to the
+configuration unit (spare_06_05, spare_07_05, spare_07_06, spare_07_07 and
+spare_08_05), and left 249 of the top's 272 spare gates and flops free,
+some in every group. The top's ``fsync_top_spares.csv`` names, in its
+column ``eco_net``, the net that each spare in use drives; the slice's
+spares are all free. It changed the masks of M1 to M6 and V1 to V5 only.
 
 The spares are dont_touch, so repair in the fix's round leaves the unused
 ones, and the unused ones stay tied. They draw only leakage and the spare
@@ -312,6 +333,30 @@ mutants, all / control             29/30, 18/20            29/30, 18/20         
 coverage, lines / branches         100% / 100%             100% / 100%             100% / 99.2%            100% / 99.2%
 cells with no load, spares aside   0                       0                       151                     0
 =================================  ======================  ======================  ======================  ======================
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 is release 2.0 with ECO 2 on the top. The slice is release
+2.0's, view for view. Figures of the top (``runs/release_2_1.rst``):
+
+=================================  ======================  ======================
+figure                             top 2.0                 top 2.1 (ECO 2)
+=================================  ======================  ======================
+cells (with spares)                18,634                  18,634
+spare gates and flops in use       0 of 272                23 of 272
+cells with no load, spares aside   0                       2
+setup, SS                          +115.2 ps               +114.6 ps
+hold, FF                           +9.7 ps                 +9.7 ps
+power, workload at SS              199.7 mW                199.7 mW
+IR drop VDD / VSS                  1.10% / 1.26%           1.10% / 1.26%
+scan chains                        3,160 to 3,162          3,160 to 3,162
+nets rerouted                      -                       56
+=================================  ======================  ======================
+
+The two cells with no load fed only the old input of
+``u_cfg.response_data[30]``; a metal-only fix leaves them in the base
+layers, and the floorplan check holds them to the ECO's list.
 
 Estimates
 ---------

@@ -30,6 +30,19 @@ a group short of a cell, all groups but one removed, and a cell whose
 output drives nothing. The figures below are release 1.0's unless a line
 says otherwise.
 
+Release 2.1 (``runs/release_2_1.rst`` has the lines of its release run)
+reads the top after ECO 2, whose spares are in use and which left two
+cells of release 2.0 without a load. The floorplan check takes a spare
+whose output has a load as in use: its inputs must be on nets, any tie
+among them its own group's, and its output on no tie net. A cell with no
+load must be named in the ECO's list (``eco.unloaded``), and a listed cell
+must have none; a cell that feeds only cells without a load counts as
+without one. ``make check-floorplan-routed-fails`` breaks the ECO'd top in
+15 ways, the 12 above and three of spares in use (an input of a spare in
+use left open, one moved to another group's tie, and a listed cell that
+has a load), and each is caught by its rule. ``make check-floorplan-fails``
+still catches every break of the placed levels of release 2.0.
+
 Scan shift
 ----------
 

@@ -52,3 +52,11 @@ spares_top_first,fsync_top,signoff,116.3,0,7.5,0,0,,2469.9,83.7,SIGNOFF PASS wit
 spares_top,fsync_top,signoff,115.2,0,9.7,0,0,18634,2478.4,83.7,SIGNOFF PASS with --record; scan_en delay and 20 ps output hold lead; port arcs 48/48; see runs/release_2_0.rst
 release_2_0,fsync_slice,signoff,223.8,0,6.6,0,0,33194,5207.6,48.7,SIGNOFF PASS with --release on a clean checkout of 8f12783; see runs/release_2_0.rst
 release_2_0,fsync_top,signoff,115.2,0,9.7,0,0,18634,2478.4,83.7,SIGNOFF PASS with --release on a clean checkout of 8f12783; own checks and hand-off pass; see runs/release_2_0.rst
+eco2_map_tree,fsync_top,eco,,,,,,,,,ECO 2 mapped by a tree cover of the patch's cones: 94 spare gates, 60 with old inputs kept; not laid out; see runs/eco_2.rst
+eco2_first,fsync_top,final,-6.2,-7.6,9.6,,1280,22172,2581.6,83.7,ECO 2 mapped by synthesis: 37 spare gates; a 16-load clear gate at 642 ps slew; markers from the scratch route's own report; flow figures
+eco2_copies,fsync_top,final,-350.3,,9.6,,0,22172,2581.6,83.7,40 spare gates with copies of four loads; spares chosen by total wire put gates 90 um from their loads; flow figures
+eco2_weighted,fsync_top,final,34.7,0,9.6,,0,22172,2581.6,83.7,wires weighted by the register inputs behind them and trades of spares; five pins at 361 ps slew; flow figures
+eco2_star,fsync_top,final,-110.6,,9.6,,0,22172,2581.6,83.7,a penalty on each spare's wire over 140 um spread the clear's copies among its 16 register gates and slowed it; kept for the later runs; flow figures
+eco2_pins,fsync_top,final,44.0,0,9.6,,0,22172,2581.6,83.7,count reset pins moved: 27 spare gates, five of them buffers that synthesis put on outputs sharing a net; four pins at 373 ps slew; flow figures
+eco2_final,fsync_top,final,90.0,0,9.6,,0,22172,2581.6,83.7,one region output a signal: 22 spare gates and a spare flop; 55 nets routed on M2-M5; flow figures; see runs/eco_2.rst
+eco2_trial,fsync_top,signoff,114.6,0,9.7,0,0,18634,2478.4,83.7,first sign-off of the ECO'd top with the release bars: failed frozen on M1 (VIA12 landings) and the bench checks (release 2.0's bench with the new runs listed); goals pass with 56 nets rerouted; see runs/eco_2.rst

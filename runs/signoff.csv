@@ -29,3 +29,18 @@ fsync_top,setup_slack_ns,0.11519
 fsync_top,synth_cells,10579
 fsync_top,timed_endpoints,16008
 fsync_top,wire_length_um,234264
+fsync_top-eco2,bench_confirm_cycles,1655
+fsync_top-eco2,bench_search_cycles,32909
+fsync_top-eco2,bench_throughput_gbps,288.003
+fsync_top-eco2,cell_area_um2,2478.44
+fsync_top-eco2,core_area_um2,85097.2
+fsync_top-eco2,die_area_um2,85732.4
+fsync_top-eco2,excepted_endpoints,0
+fsync_top-eco2,exceptions,4
+fsync_top-eco2,hold_slack_ns,0.009663
+fsync_top-eco2,period_ns,0.88888
+fsync_top-eco2,power_mw,199.708
+fsync_top-eco2,setup_slack_ns,0.114556
+fsync_top-eco2,synth_cells,10603
+fsync_top-eco2,timed_endpoints,16012
+fsync_top-eco2,wire_length_um,235028

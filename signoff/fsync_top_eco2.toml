@@ -8,16 +8,16 @@ def = "build/fsync_top_eco2/final.def"
 gds = "build/fsync_top_eco2/final.gds"
 
 # RELEASE 2.0 AS THE START
-# ECO 2 changes wires and vias only. Its new nets run on M2 to M5, and the
-# nets that it reroutes lose their old wiring, which reached M6 (runs/eco_2.rst),
-# so M1 to M6 and the vias V1 to V5 are the layers that it may change.
-# M1 holds no signal wiring, only the cells' own shapes. M7 holds the DSP's
-# tracks and the clock trunks, which the ECO leaves, and M8 and M9 the supply
-# straps. V6 to V8 join those layers, and V9 the pads.
+# ECO 2 changes wires and vias only. Its new nets run on M2 to M5, their
+# VIA12 landings reach M1, and the nets that it reroutes lose their old
+# wiring, which reached M6 (runs/eco_2.rst). M1 to M6 and the vias V1 to V5
+# are therefore the layers that it changes. M7 holds the DSP's tracks and
+# the clock trunks, which the ECO leaves, and M8 and M9 the supply straps;
+# V6 to V8 join those layers, and V9 the pads.
 [frozen]
 start = "build/fsync_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M7", "M8", "M9", "V6", "V7", "V8", "V9"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
 
 # ECO TARGETS
 # Metal only: no cell is added, removed, moved or resized. The nets rerouted
