@@ -60,3 +60,5 @@ eco2_star,fsync_top,final,-110.6,,9.6,,0,22172,2581.6,83.7,a penalty on each spa
 eco2_pins,fsync_top,final,44.0,0,9.6,,0,22172,2581.6,83.7,count reset pins moved: 27 spare gates, five of them buffers that synthesis put on outputs sharing a net; four pins at 373 ps slew; flow figures
 eco2_final,fsync_top,final,90.0,0,9.6,,0,22172,2581.6,83.7,one region output a signal: 22 spare gates and a spare flop; 55 nets routed on M2-M5; flow figures; see runs/eco_2.rst
 eco2_trial,fsync_top,signoff,114.6,0,9.7,0,0,18634,2478.4,83.7,first sign-off of the ECO'd top with the release bars: failed frozen on M1 (VIA12 landings) and the bench checks (release 2.0's bench with the new runs listed); goals pass with 56 nets rerouted; see runs/eco_2.rst
+release_2_1,fsync_slice,signoff,223.8,0,6.6,0,0,33194,5207.6,48.7,SIGNOFF PASS with --release on a clean checkout of 7cabbc5; release 2.0's slice; see runs/release_2_1.rst
+release_2_1,fsync_top-eco2,signoff,114.6,0,9.7,0,0,18634,2478.4,83.7,SIGNOFF PASS with --release on a clean checkout of 7cabbc5; frozen 13/13; 0 cells added, moved, removed or resized; 56 nets rerouted; own checks and hand-off pass; see runs/release_2_1.rst
