@@ -151,13 +151,14 @@ shortens the made-by column.
 CI
 --
 
-A clean clone of commit 7cabbc5 ran ``.ci/run`` with an empty HOME at
-THREADS=4 and passed in 1,396 s (23.3 minutes), while the release run
-shared the machine: the patched bench in the simulator (12 of 12), the
-slice's bench (3 of 3), the patched model's tests (141), the source checks
-of the slice and of the ECO'd top, both levels through placement, the
-floorplan checks and their failing cases, the slice's equivalence and the
-early sign-off. Release 2.0's rehearsal on an idle machine took 1,158 s.
+A clean clone of commit e0181ed, the record's, ran ``.ci/run`` with an
+empty HOME at THREADS=4 on an idle machine and passed in 1,203 s (20.1
+minutes): the patched bench in the simulator (12 of 12), the slice's bench
+(3 of 3), the patched model's tests (141), the source checks of the slice
+and of the ECO'd top, both levels through placement, the floorplan checks
+and their failing cases, the slice's equivalence and the early sign-off. A
+first rehearsal on commit 7cabbc5, while the release run shared the
+machine, passed in 1,396 s. Release 2.0's took 1,158 s.
 
 Not checked or open
 -------------------
@@ -167,7 +168,5 @@ Not checked or open
 * ``--record`` cannot be combined with ``--release``, so the ECO'd top's
   figures were recorded by runs without the release bars, on the same
   layout.
-* The CI time was measured with the release run on the same machine; no
-  idle rehearsal was run for release 2.1.
 * The items of the README's Closed and open stand, among them the scan
   enable's constraint gap for the next full-layer revision.
