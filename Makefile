@@ -196,13 +196,15 @@ sensor-gds-fails: views/thermal_droop_sensor.lef scripts/sensor_gds.py
 # goals. The patched RTL is synthesized, its changed cones are found against
 # the start's synthesis and added to the routed top, which is legalized,
 # routed again on the changed nets only, extracted and merged to GDS. ECO_MODE
-# spares makes the change in metal only, on the start's spare cells (below).
-# Release 2.1 is ECO 2 (eco/eco2.patch) on the routed top of release 2.0.
-ECO_PATCH ?= eco/eco2.patch
-ECO_NAME ?= eco2
+# spares makes the change in metal only, on the start's spare cells (below),
+# as release 2.1 was made (ECO 2); ECO_MODE cells adds cells, as release 1.1
+# was made (ECO 1). No ECO is set at release 3.0, and the ECO targets stop
+# until one is.
+ECO_PATCH ?=
+ECO_NAME ?= eco
 ECO_MODE ?= spares
 ECO_START ?= build/fsync_top
-ECO_CONFIG ?= signoff/fsync_top_eco2.toml
+ECO_CONFIG ?=
 ECO_SRC = build/$(ECO_NAME)/src
 ECO_TOP = build/fsync_top_$(ECO_NAME)
 ECO_COPIED = rtl tb sim model tests
@@ -380,8 +382,8 @@ views-eco: $(call top_view_files,$(ECO_TOP))
 $(eval $(call top_view_rules,build/fsync_top))
 $(eval $(call top_view_rules,$(ECO_TOP)))
 
-# The own checks read the top in CHECK_TOP, the ECO'd top of release 2.1.
-CHECK_TOP ?= $(ECO_TOP)
+# The own checks read the top in CHECK_TOP, which may name an ECO'd top.
+CHECK_TOP ?= build/fsync_top
 CHECK_TOP_UNLOADED = $(if $(filter $(ECO_TOP),$(CHECK_TOP)),$(ECO_TOP)/eco.unloaded)
 
 # TOP ABSTRACT
@@ -411,23 +413,23 @@ port-arcs-fails: $(CHECK_TOP)/views/fsync_top_SS.lib $(CHECK_TOP)/final.v
 .PHONY: picture
 picture: build/fsync_slice/final.png build/fsync_top/final.png doc/layout.png
 
-doc/layout.png: $(ECO_TOP)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(ECO_TOP)/final.def \
-	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_TOP)/picture_doc.log 2>&1 || { tail -25 $(ECO_TOP)/picture_doc.log; exit 1; }
+doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=build/fsync_top/final.def \
+	PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl > build/fsync_top/picture_doc.log 2>&1 || { tail -25 build/fsync_top/picture_doc.log; exit 1; }
 
 # SIGN-OFF
-# Release 2.1: the slice, then the ECO'd top, each with the release bars of
-# the sign-off command, since the top's run asks for the slice's pass on the
-# same GDS. The top's run reads the slice's models at every corner, so the
-# slice's views come first. The own checks and the hand-off run even when a
+# The slice, then the top, each with the release bars of the sign-off
+# command, since the top's run asks for the slice's pass on the same GDS. The
+# top's run reads the slice's models at every corner, so the slice's views
+# come first. The own checks and the hand-off run even when a
 # level fails, so that all reports stand. The sensor-pin IR check reads the
 # top's run. SIGNOFF_BARS= runs the command without the release bars.
 SIGNOFF_BARS ?= --release
-TOP_SIGNOFF = build/signoff/fsync_top-$(ECO_NAME)
+TOP_SIGNOFF = build/signoff/fsync_top
 .PHONY: signoff own-checks
-signoff: build/fsync_slice/final.gds $(ECO_TOP)/final.gds views-slice eco-proof eco-paths
+signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
 	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_slice.toml; slice=$$?; \
-	signoff run -j $(THREADS) $(SIGNOFF_BARS) $(ECO_CONFIG); top=$$?; \
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_top.toml; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
@@ -503,28 +505,25 @@ flat-timing-fails: $(FLAT_TIMING_INPUTS)
 # and what made it in build/handoff/README.rst, after sign-off, whose
 # verdicts it states. The second target gives it incomplete
 # hand-offs, each of which must fail.
-HANDOFF_VIEWS = build/fsync_slice/final.gds $(ECO_TOP)/final.gds $(SENSOR_GDS) doc/integration.rst
+HANDOFF_VIEWS = build/fsync_slice/final.gds build/fsync_top/final.gds $(SENSOR_GDS) doc/integration.rst
 # Hashes of release 1.0's abstract of the top and pin orders of both levels
-# (runs/release_1_0.rst), and of release 2.0's slice views (runs/release_2_0.rst)
+# (runs/release_1_0.rst), and of release 2.0's abstract of the slice
+# (runs/release_2_0.rst)
 RELEASE_1_0_TOP_LEF = dd6b38b7f6725169
 RELEASE_1_0_TOP_PINS = 2f6353d2d5db19d1
 RELEASE_1_0_SLICE_PINS = 8cffd473b8776287
-RELEASE_2_0_SLICE = fsync_slice.gds=96115b8591219853 fsync_slice.v=db127ad492b0c598 fsync_slice.spef=4303881929ed34d5 \
-    fsync_slice.lef=c9031ec580a872ed fsync_slice_SS.lib=e250e8394233d3a9 fsync_slice_TT.lib=4ec0addb2953a90d \
-    fsync_slice_FF.lib=e43477658c9be770 fsync_slice_func.sdc=b892d4807d12d3de fsync_slice_shift.sdc=c94957b4d8d34949 \
-    fsync_slice_spares.csv=f16c345f417ad3b5 budgets.rst=c805903d733869e3
+RELEASE_2_0_SLICE_LEF = c9031ec580a872ed
 .PHONY: handoff handoff-fails
-handoff: views-slice views-eco $(HANDOFF_VIEWS) build/fsync_slice/final.def $(ECO_TOP)/final.def
+handoff: views-slice views-top $(HANDOFF_VIEWS) build/fsync_slice/final.def build/fsync_top/final.def
 	@mkdir -p build/handoff_work
 	$(PYTHON) scripts/pin_order.py build/fsync_slice/final.def build/handoff_work/fsync_slice_pins.csv
-	$(PYTHON) scripts/pin_order.py $(ECO_TOP)/final.def build/handoff_work/fsync_top_pins.csv
+	$(PYTHON) scripts/pin_order.py build/fsync_top/final.def build/handoff_work/fsync_top_pins.csv
 	$(PYTHON) scripts/spare_list.py build/fsync_slice/final.def build/handoff_work/fsync_slice_spares.csv
-	$(PYTHON) scripts/spare_list.py --eco $(ECO_TOP)/final.def build/handoff_work/fsync_top_spares.csv
-	$(PYTHON) scripts/handoff.py --out build/handoff --top $(ECO_TOP) \
-	    --top-made "make final-eco: ECO 2 in metal only on the top of release 2.0" \
+	$(PYTHON) scripts/spare_list.py build/fsync_top/final.def build/handoff_work/fsync_top_spares.csv
+	$(PYTHON) scripts/handoff.py --out build/handoff --top build/fsync_top --top-made "make final-top" \
 	    --top-report $(TOP_SIGNOFF)/report.json \
 	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS) \
-	    --unchanged fsync_slice_pins.csv=$(RELEASE_1_0_SLICE_PINS) $(addprefix --unchanged ,$(RELEASE_2_0_SLICE))
+	    --unchanged fsync_slice_pins.csv=$(RELEASE_1_0_SLICE_PINS) --unchanged fsync_slice.lef=$(RELEASE_2_0_SLICE_LEF)
 
 handoff-fails:
 	$(PYTHON) scripts/handoff.py --self-test
@@ -625,15 +624,16 @@ cases:
 
 # SIGN-OFF OF THE SOURCES
 # The lock, the design description, the bench in Verilator, its coverage and
-# the mutants, for each level, each in a folder of its own.
-# The top's are those of the patched RTL and bench of release 2.1, in the
-# ECO's configuration; release 2.0's sources are not checked again.
+# the mutants, for each level, each in a folder of its own. The ECO's are
+# those of its patched copy, in its configuration.
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: signoff-sources signoff-sources-slice signoff-sources-eco
-signoff-sources: signoff-sources-slice signoff-sources-eco
+.PHONY: signoff-sources signoff-sources-slice signoff-sources-top signoff-sources-eco
+signoff-sources: signoff-sources-slice signoff-sources-top
 signoff-sources-slice:
 	signoff run signoff/fsync_slice.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
-signoff-sources-eco: $(ECO_SRC)/.applied
+signoff-sources-top:
+	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
+signoff-sources-eco: eco-set $(ECO_SRC)/.applied
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_$(ECO_NAME)
 
 # SOURCES OF THE ECO
@@ -641,7 +641,7 @@ signoff-sources-eco: $(ECO_SRC)/.applied
 # model's tests there.
 ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 .PHONY: sim-eco model-test-eco
-sim-eco: $(ECO_SRC)/.applied
+sim-eco: eco-set $(ECO_SRC)/.applied
 	@mkdir -p build/sim_$(ECO_NAME)
 	@printf '%s\n' $(ECO_BENCH_FILES) > build/sim_$(ECO_NAME)/files.f
 	@passed=0; failed=0; index=0; \
@@ -657,13 +657,12 @@ sim-eco: $(ECO_SRC)/.applied
 	done < $(ECO_SRC)/tb/runs.txt; \
 	echo "sim-eco: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-model-test-eco: $(ECO_SRC)/.applied
+model-test-eco: eco-set $(ECO_SRC)/.applied
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/model
 
 # INTEGRATION
-# The bench and the model of release 2.1 are those of the patched copy.
 .PHONY: test ci
-test: sim-eco sim-slice model-test-eco
+test: sim sim-slice model-test
 ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top

@@ -62,14 +62,14 @@
       "+test=review +seed=1",
       "+test=ber +seed=1",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
       "+test=noise +seed=1",
       "+test=loss +seed=1",
       "+test=decisions +seed=1",
       "+test=sensor +seed=1",
       "+test=corrections +seed=1",
       "+test=sensor_events +seed=1",
-      "+test=event_queue +seed=1"
+      "+test=event_queue +seed=1",
+      "+test=release21 +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

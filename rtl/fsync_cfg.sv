@@ -15,6 +15,7 @@ module fsync_cfg (
   output logic [7:0]  loss_threshold,
   output logic [7:0]  loss_count,
   output logic        restart,
+  output logic        search_count_clear,
   input  logic [1:0]  state,
   input  logic [7:0]  phase,
   input  logic [7:0]  best_score,
@@ -110,6 +111,7 @@ module fsync_cfg (
 
   // SENSOR RESULT REGISTER
   logic        result_new;
+  logic        result_overrun;
   logic [9:0]  result_temperature;
   logic [7:0]  result_droop;
   logic        event_enable;
@@ -166,7 +168,7 @@ module fsync_cfg (
       ADDR_LOSS_THRESHOLD: read_value = {24'd0, loss_threshold};
       ADDR_LOSS_COUNT: read_value = {24'd0, loss_count};
       ADDR_SENSOR_CONTROL: read_value = sensor_control_value;
-      ADDR_SENSOR_RESULT: read_value = {result_new, 13'd0, result_droop, result_temperature};
+      ADDR_SENSOR_RESULT: read_value = {result_new, result_overrun, 12'd0, result_droop, result_temperature};
       default: read_value = 32'd0;
     endcase
   end
@@ -315,6 +317,11 @@ module fsync_cfg (
 
   assign write_strobe = take_data && !access_score;
 
+  // CONTROL bit 1 clears the scheduler's search count at the edge that ends
+  // the write. The port register follows one edge later, before any read can
+  // be taken, since one request is open at a time.
+  assign search_count_clear = write_strobe && response_addr == ADDR_CONTROL && in_beat_q[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       threshold <= 8'd16;
@@ -363,6 +370,17 @@ module fsync_cfg (
       result_droop <= sensor_droop_q;
     end else if (result_read) begin
       result_new <= 1'b0;
+    end
+  end
+
+  // A result taken while bit 31 is set overwrites an unread one. The read
+  // that clears both bits returned the older result, so a result taken at its
+  // edge sets bit 31 only.
+  always_ff @(posedge clk) begin
+    if (!rst_n || sensor_in_reset_q || result_read) begin
+      result_overrun <= 1'b0;
+    end else if (sensor_result_valid_q && result_new) begin
+      result_overrun <= 1'b1;
     end
   end
 

@@ -26,6 +26,7 @@ module fsync_scheduler
   input  logic [7:0]             threshold,
   input  logic [7:0]             margin,
   input  logic                   restart_request,
+  input  logic                   search_count_clear,
 
   // LOCK UNIT
   input  logic                   lock_declare,
@@ -406,6 +407,10 @@ module fsync_scheduler
         if (outcome_confirm) begin
           phase <= best_candidate;
         end
+      end
+      // A clear wins over a search that ends at its edge
+      if (search_count_clear) begin
+        search_count <= '0;
       end
     end
   end

@@ -111,6 +111,7 @@ module fsync_top
   logic [7:0]  loss_threshold;
   logic [7:0]  loss_count;
   logic        restart;
+  logic        search_count_clear;
   logic [1:0]  state;
   logic [7:0]  phase;
   logic [7:0]  best_score;
@@ -331,6 +332,7 @@ module fsync_top
     .threshold       (threshold),
     .margin          (margin),
     .restart_request (restart),
+    .search_count_clear (search_count_clear),
     .lock_declare    (lock_declare),
     .confirm_fail    (confirm_fail),
     .loss            (loss),
@@ -452,6 +454,7 @@ module fsync_top
     .loss_threshold      (loss_threshold),
     .loss_count          (loss_count),
     .restart             (restart),
+    .search_count_clear  (search_count_clear),
     .state               (state),
     .phase               (phase),
     .best_score          (best_score),

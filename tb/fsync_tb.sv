@@ -112,6 +112,16 @@ module fsync_tb;
   int    watchdog_cycles = 100000;
   int    error_count = 0;
   bit    run_over = 1'b0;
+  string current_test = "workload";       // test of the run now running
+  int    test_start_cycle = 0;            // cycle count before its first reset edge
+  int    test_start_errors = 0;
+  int    gaps_passes = 2;                 // +passes=1 runs the gaps test once
+
+  // RANDOM STREAMS
+  process engine_process;
+  process monitor_process;
+  string  engine_start_state;             // before the first draw
+  string  monitor_start_state;
 
   // Clock edges are placed on the absolute grid so the mean period stays exact at 1 ps resolution.
   initial begin
@@ -198,7 +208,8 @@ module fsync_tb;
   int status_state = 0;
   int status_phase = 0;
   int status_best = 0;
-  int status_searches = 0;
+  int search_entries [$];                 // T of every search that STATUS bits 31:24 count or will count
+  int last_search_entry = -1;             // T of the last search end
   int status_version = 0;
   bit status_phase_known = 1'b1;
   bit control_busy = 1'b0;
@@ -429,17 +440,23 @@ module fsync_tb;
     driver_request = '{header: 32'd0, has_data: 1'b0, data: 32'd0, ticket: -1, at_edge: -1};
   end
 
+  // Closing checks of a test, at the end of the run or before the next test of the run
+  function automatic void close_test();
+    if (expected_events.size() != 0) begin
+      fail($sformatf("test %s ended with %0d expected events missing, first code %0d", current_test,
+                     expected_events.size(), expected_events[0].code));
+    end
+    $display("SUMMARY test %s cycles %0d errors %0d searches %0d locks %0d timed reads %0d score reads near updates %0d",
+             current_test, cycle - test_start_cycle, error_count - test_start_errors, searches_modelled, lock_rises,
+             reads_timed, score_reads_near);
+  endfunction
+
   function automatic void end_run();
     if (run_over) begin
       return;
     end
     run_over = 1'b1;
-    if (expected_events.size() != 0) begin
-      fail($sformatf("run ended with %0d expected events missing, first code %0d", expected_events.size(),
-                     expected_events[0].code));
-    end
-    $display("SUMMARY test %s cycles %0d errors %0d searches %0d locks %0d timed reads %0d score reads near updates %0d",
-             test_name, cycle, error_count, searches_modelled, lock_rises, reads_timed, score_reads_near);
+    close_test();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -579,6 +596,10 @@ module fsync_tb;
   event engine_done;
 
   always @(negedge clk) begin
+    if (engine_process == null) begin
+      engine_process = process::self();
+      engine_start_state = engine_process.get_randstate();
+    end
     if (!run_over) begin
       drive_cycle();
     end
@@ -698,7 +719,7 @@ module fsync_tb;
     status_phase = 0;
     status_phase_known = 1'b1;
     status_best = 0;
-    status_searches = 0;
+    search_entries.delete();
     status_version++;
     control_busy = 1'b0;
 
@@ -989,6 +1010,8 @@ module fsync_tb;
     expected.enter_edge = edge_number + SEARCH_END_ENTRY;
     expected.formed = 1'b0;
     expected_events.push_back(expected);
+    search_entries.push_back(edge_number + SEARCH_END_ENTRY);
+    last_search_entry = edge_number + SEARCH_END_ENTRY;
 
     if (outcome == 0) begin
       int first;
@@ -1261,6 +1284,10 @@ module fsync_tb;
 
   // MONITOR
   always @(posedge clk) begin
+    if (monitor_process == null) begin
+      monitor_process = process::self();
+      monitor_start_state = monitor_process.get_randstate();
+    end
     cycle = cycle + 1;
     if (!run_over) begin
       monitor_edge();
@@ -1268,8 +1295,8 @@ module fsync_tb;
   end
 
   function automatic void monitor_edge();
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    if (cycle - test_start_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", current_test, watchdog_cycles));
       end_run();
       return;
     end
@@ -1501,17 +1528,19 @@ module fsync_tb;
         && conversion_result_edge >= cycle + 2) begin
       cut_conversion(cycle);
     end
-    if (result_clear_edge == cycle) begin
-      sensor_result[31] = 1'b0;
-      result_clear_edge = -1;
-    end
     if (conversion_live && conversion_result_edge == cycle) begin
       conversion_live = 1'b0;
-      sensor_result = {1'b1, 13'd0, conversion_value};
+      // At P + 1 of a read the replaced result was returned, so it is not lost
+      sensor_result = {1'b1, sensor_result[31] && result_clear_edge != cycle, 12'd0, conversion_value};
       if (sensor_enable) begin
         sensor_event_now = 1'b1;
         sensor_event_value = {14'd0, conversion_value};
       end
+    end else if (result_clear_edge == cycle) begin
+      sensor_result[31:30] = 2'b00;
+    end
+    if (result_clear_edge == cycle) begin
+      result_clear_edge = -1;
     end
     if (!sensor_rst_n && cycle == sensor_reset_first_edge + 2) begin
       sensor_result = 32'd0;
@@ -1616,15 +1645,26 @@ module fsync_tb;
         ticket_expected_mask[ticket][31] = 1'b1;
         finish_control_response(ticket, p);
       end
-    end else if (address == ADDR_SENSOR_RESULT && !ticket_write[ticket]) begin
+    end else if (address == ADDR_SENSOR_RESULT) begin
+      // A write returns bits 31 and 30 as a read would and clears neither
       ticket_expected[ticket] = sensor_result;
       ticket_expected_mask[ticket] = 32'hffff_ffff;
-      result_clear_edge = p + 1;
+      if (!ticket_write[ticket]) begin
+        result_clear_edge = p + 1;
+      end
     end else if (address == ADDR_STATUS) begin
-      ticket_expected[ticket] = {29'd0, status_lost, 2'd0};
-      ticket_expected_mask[ticket] = (ticket_write[ticket] && exact_port) ? 32'h0000_00f8 : 32'h0000_00fc;
+      // A write returns what a read with the same P would, and leaves bit 2 set
+      ticket_expected[ticket] = {8'(search_count_at(p)), 21'd0, status_lost, 2'd0};
+      ticket_expected_mask[ticket] = 32'hff00_00fc;
       if (!ticket_write[ticket]) begin
         status_clear_edge = p + 1;
+      end
+    end else if (address == ADDR_CONTROL && ticket_write[ticket]) begin
+      if (value[1]) begin
+        clear_search_count(p);
+      end
+      if (value[0]) begin
+        abandon_search(p);
       end
     end
     if (exact_port) begin
@@ -1633,6 +1673,43 @@ module fsync_tb;
       end
       response_wait_edge = ticket_wait_edge[ticket];
       response_wait_ticket = ticket;
+    end
+  endfunction
+
+  // SEARCH COUNT MODEL
+  // A search counts from T - 1, the edge before its search-end event enters the queue
+  function automatic int search_count_at(input int p);
+    int count;
+    count = 0;
+    foreach (search_entries[i]) begin
+      if (search_entries[i] - 1 <= p) begin
+        count++;
+      end
+    end
+    return count % 256;
+  endfunction
+
+  // A clear at P + 1 of the write also drops the searches with T up to P + 3
+  function automatic void clear_search_count(input int p);
+    for (int i = search_entries.size() - 1; i >= 0; i--) begin
+      if (search_entries[i] <= p + 3) begin
+        search_entries.delete(i);
+      end
+    end
+  endfunction
+
+  // The restart reaches the search at P + 2 of the write, so a search end with T at P + 4 or later is not formed
+  function automatic void abandon_search(input int p);
+    for (int i = search_entries.size() - 1; i >= 0; i--) begin
+      if (search_entries[i] >= p + 4) begin
+        search_entries.delete(i);
+      end
+    end
+    for (int i = expected_events.size() - 1; i >= 0; i--) begin
+      if (expected_events[i].code == EVENT_SEARCH_END && !expected_events[i].formed
+          && expected_events[i].enter_edge >= p + 4) begin
+        expected_events.delete(i);
+      end
     end
   endfunction
 
@@ -1847,21 +1924,19 @@ module fsync_tb;
     return 1'b1;
   endfunction
 
+  // Bits 31:24 are checked against the search count model with every response
   function automatic logic [31:0] status_expected();
-    return {8'(status_searches), 8'(status_best), 8'(status_phase), 6'd0, 2'(status_state)};
+    return {8'd0, 8'(status_best), 8'(status_phase), 6'd0, 2'(status_state)};
   endfunction
 
   function automatic void check_status(input int ticket, input logic [31:0] value);
     logic [31:0] expected;
     logic [31:0] mask;
-    if (value[7:3] != 5'd0) begin
-      fail($sformatf("STATUS %h has nonzero bits 7:3", value));
-    end
     if (!status_quiet(ticket)) begin
       return;
     end
     expected = status_expected();
-    mask = status_phase_known ? 32'hffff_fffb : 32'hffff_00fb;
+    mask = status_phase_known ? 32'h00ff_fffb : 32'h00ff_00fb;
     if ((value & mask) !== (expected & mask)) begin
       fail($sformatf("STATUS reads %h, expected %h (mask %h)", value, expected, mask));
     end
@@ -1871,9 +1946,6 @@ module fsync_tb;
     int take;
     int write_edge;
     int score;
-    if (value[31:8] != 24'd0) begin
-      fail($sformatf("SCORE %0d reads %h with nonzero bits 31:8", candidate, value));
-    end
     if (!table_new_known[candidate]) begin
       return;
     end
@@ -1932,6 +2004,22 @@ module fsync_tb;
     endcase
   endfunction
 
+  // Bits that the register table lists. CONTROL reads back 0 and unused addresses read 0.
+  function automatic logic [31:0] listed_bits(input int address, input bit write);
+    if (address >= ADDR_SCORE && address < ADDR_SCORE + 256) begin
+      return 32'h0000_00ff;
+    end
+    case (address)
+      ADDR_ID: return 32'hffff_ffff;
+      ADDR_STATUS: return 32'hffff_ff07;
+      ADDR_THRESHOLD, ADDR_MARGIN, ADDR_LOSS_THRESHOLD, ADDR_LOSS_COUNT: return 32'h0000_00ff;
+      ADDR_CONFIRM_LIMIT: return 32'h0000_03ff;
+      ADDR_SENSOR_CONTROL: return write ? 32'h8000_01f6 : 32'h0000_01f6;
+      ADDR_SENSOR_RESULT: return 32'hc003_ffff;
+      default: return 32'd0;
+    endcase
+  endfunction
+
   function automatic void handle_response(input int ticket, input logic [31:0] value);
     int address;
     logic [31:0] expected;
@@ -1941,6 +2029,10 @@ module fsync_tb;
     address = ticket_address[ticket];
     exact = 1'b1;
     expected = 32'd0;
+    if ((value & ~listed_bits(address, ticket_write[ticket])) !== 32'd0) begin
+      fail($sformatf("%s response of address %h is %h, with bits set that the register table does not list",
+                     ticket_write[ticket] ? "write" : "read", address, value));
+    end
 
     if (address >= ADDR_THRESHOLD && address <= ADDR_LOSS_COUNT) begin
       if (ticket_write[ticket]) begin
@@ -1956,14 +2048,10 @@ module fsync_tb;
       check_status(ticket, value);
     end else if (address == ADDR_SENSOR_CONTROL) begin
       exact = 1'b0;
-      if ((value & ~32'h8000_01f6) != 32'd0 || (!ticket_write[ticket] && value[31])) begin
-        fail($sformatf("SENSOR_CONTROL %s response %h has reserved bits set", ticket_write[ticket] ? "write" : "read",
-                       value));
-      end
     end else if (address == ADDR_SENSOR_RESULT) begin
       exact = 1'b0;
-      if (value[30:18] != 13'd0) begin
-        fail($sformatf("SENSOR_RESULT %h has nonzero bits 30:18", value));
+      if (value[30] && !value[31]) begin
+        fail($sformatf("SENSOR_RESULT %h shows bit 30 without bit 31", value));
       end
     end else if (address >= ADDR_SCORE && address < ADDR_SCORE + 256) begin
       exact = 1'b0;
@@ -2066,7 +2154,6 @@ module fsync_tb;
 
     case (expected_code)
       EVENT_SEARCH_END: begin
-        status_searches++;
         status_best = int'(expected_data[15:8]);
         search_end_header_edge = header_edge;
         last_search_cycles = header_edge - origin_edge;
@@ -2385,7 +2472,7 @@ module fsync_tb;
     end
   endtask
 
-  task automatic control_restart();
+  task automatic control_restart(input logic [31:0] written = 32'h0000_0001);
     logic [31:0] response;
     rx_hold = 1'b1;
     step(3);
@@ -2397,7 +2484,14 @@ module fsync_tb;
       lock_window_earliest = cycle + 1;
       lock_window_latest = cycle + 64;
     end
-    write_register(ADDR_CONTROL, 32'h0000_0001, response);
+    write_register(ADDR_CONTROL, written, response);
+    restart_models();
+    step($urandom_range(1, 4));
+    rx_hold = 1'b0;
+  endtask
+
+  // Models after a restart by CONTROL bit 0 whose write is answered, with rows still held
+  function automatic void restart_models();
     search_active = 1'b0;
     search_next_row = -1;
     confirm_active = 1'b0;
@@ -2409,9 +2503,7 @@ module fsync_tb;
     status_version++;
     control_busy = 1'b0;
     search_start_pending = 1'b1;
-    step($urandom_range(1, 4));
-    rx_hold = 1'b0;
-  endtask
+  endfunction
 
   // Errors at column 255 of rows 0 to count-1 of a block lower its pair score to 255 - count.
   function automatic void lower_pair_score(input int block_row0, input int count);
@@ -3530,7 +3622,7 @@ module fsync_tb;
 
   // Start of a conversion, a write of the enable only at P = R - lead, and whether the result forms an event
   task automatic enable_around_result(input bit old_enable, input bit new_enable, input int lead, input int temperature,
-                                      input int droop);
+                                      input int droop, input bit replaces_unread = 1'b0);
     int result_edge;
     int ticket;
     int events_before;
@@ -3550,7 +3642,7 @@ module fsync_tb;
                          $sformatf("enable %0d to %0d written at R - %0d", old_enable, new_enable, lead));
     serve_read(ADDR_SENSOR_RESULT, value);
     check_value("SENSOR_RESULT after the enable write", value,
-                {1'b1, 13'd0, 8'(droop), 10'(temperature + 6)});
+                {1'b1, replaces_unread, 12'd0, 8'(droop), 10'(temperature + 6)});
   endtask
 
   task automatic test_sensor_events();
@@ -3634,7 +3726,8 @@ module fsync_tb;
     check(!ticket_data[ticket][1], "SENSOR_CONTROL read at R - 1 shows busy");
 
     // THE ENABLE WRITTEN AT P = R - 1 AND R - 2
-    enable_around_result(1'b0, 1'b1, 1, 100, 10);
+    // The results of the busy checks were not read, so the first result here replaces one.
+    enable_around_result(1'b0, 1'b1, 1, 100, 10, 1'b1);
     enable_around_result(1'b1, 1'b0, 1, 200, 20);
     enable_around_result(1'b0, 1'b1, 2, 300, 30);
     enable_around_result(1'b1, 1'b0, 2, 400, 40);
@@ -3757,8 +3850,9 @@ module fsync_tb;
     serve_until(ticket);
     ticket = request_read(ADDR_SENSOR_RESULT);
     serve_until(ticket);
+    // The two results before it were not read
     check_value("SENSOR_RESULT of a result whose event was dropped", ticket_data[ticket],
-                {1'b1, 13'd0, 8'd83, 10'd830});
+                {2'b11, 12'd0, 8'd83, 10'd830});
 
     // rst_n WITH A PACKET IN PROGRESS AND STATUS BIT 2 SET
     events_before = sensor_events_seen;
@@ -3948,6 +4042,8 @@ module fsync_tb;
                     loss_event_edge));
     serve_until(ticket);
     check(ticket_data[ticket][2] == 1'b1, "STATUS read before the drop does not show the earlier drops");
+    check(ticket_data[ticket][31:24] == 8'd2,
+          $sformatf("STATUS counts %0d searches, expected 2 with the dropped search end", ticket_data[ticket][31:24]));
     check(status_lost, "a drop at P + 1 of a STATUS read did not leave bit 2 set");
 
     // DRAIN, THEN BIT 2 UNTIL A READ CLEARS IT
@@ -3957,6 +4053,462 @@ module fsync_tb;
     check(value[2] == 1'b1, "STATUS bit 2 lost by the read at the edge of a drop");
     serve_read(ADDR_STATUS, value);
     check(value[2] == 1'b0, "STATUS bit 2 not cleared by a read");
+    check(request_queue.size() == 0 && response_queue.size() == 0, "requests left without a response");
+  endtask
+
+  // SENSOR_RESULT BIT 30
+  function automatic logic [31:0] result_word(input bit fresh, input bit overrun, input logic [17:0] codes);
+    return {fresh, overrun, 12'd0, codes};
+  endfunction
+
+  // A conversion with random codes and mode, its start answered. Returns R and the codes it takes.
+  task automatic convert(output int result_edge, output logic [17:0] codes, input bit enable = 1'b0);
+    int mode;
+    int temperature;
+    int droop;
+    mode = $urandom_range(0, 15);
+    temperature = $urandom_range(0, 1008);
+    droop = $urandom_range(0, 255);
+    set_sensor_values(temperature, droop);
+    start_conversion(mode, enable, result_edge);
+    codes = {8'(droop), 10'(temperature + mode)};
+  endtask
+
+  // Two results, the second taken while the first is unread
+  task automatic overrun_pair(output logic [17:0] codes);
+    int result_edge;
+    logic [17:0] first;
+    convert(result_edge, first);
+    wait_edge(result_edge + 1);
+    convert(result_edge, codes);
+    wait_edge(result_edge + 1);
+  endtask
+
+  task automatic check_result_read(input int ticket, input int target, input logic [31:0] expected, input string what);
+    serve_until(ticket);
+    check((ticket_write[ticket] ? ticket_data_edge[ticket] : ticket_take_edge[ticket]) == target,
+          $sformatf("bench: %s not taken at edge %0d", what, target));
+    check_value(what, ticket_data[ticket], expected);
+  endtask
+
+  task automatic test_overrun();
+    logic [31:0] value;
+    int ticket;
+    int result_edge;
+    int reset_edge;
+    int target;
+    logic [17:0] earlier;
+    logic [17:0] codes;
+    int leads [3] = '{2, 1, 0};
+    // Result and read edges after X of sensor_rst_n, and whether the earlier result is read first
+    int reset_results [5] = '{0, 1, 0, 1, 2};
+    int reset_reads [5] = '{0, 1, 1, 2, 1};
+    bit reset_earlier_read [5] = '{0, 0, 1, 0, 0};
+    watchdog_cycles = 12000;
+    exact_port = 1'b1;
+    cfg_ready_hold = 1'b1;
+    stream_kind = STREAM_RANDOM;
+
+    // FIRST ACCEPTED READ AFTER THE POWER-ON RESET
+    ticket = request_read(ADDR_SENSOR_RESULT);
+    while (reset_release_edge < 0) begin
+      step();
+    end
+    check_result_read(ticket, reset_release_edge + 1, 32'd0, "SENSOR_RESULT at E + 1 of the power-on reset");
+    wait_edge(reset_release_edge + SENSOR_CORE_RESET + 2);
+
+    // A RESULT WITH BIT 31 CLEAR, THEN ONE THAT REPLACES IT UNREAD
+    convert(result_edge, codes);
+    wait_edge(result_edge + 1);
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT of a first result", value, result_word(1'b1, 1'b0, codes));
+    overrun_pair(codes);
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after an unread result was replaced", value, result_word(1'b1, 1'b1, codes));
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT read after the overrun", value, result_word(1'b0, 1'b0, codes));
+
+    // A SECOND OVERWRITE
+    overrun_pair(codes);
+    convert(result_edge, codes);
+    wait_edge(result_edge + 1);
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after two unread results were replaced", value, result_word(1'b1, 1'b1, codes));
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT read after the second overwrite", value, result_word(1'b0, 1'b0, codes));
+
+    // A RESULT AT P + 2, P + 1 AND P OF A READ THAT CLEARS BIT 30
+    foreach (leads[i]) begin
+      overrun_pair(earlier);
+      convert(result_edge, codes);
+      target = result_edge - leads[i];
+      align_ready(target);
+      ticket = place_read(ADDR_SENSOR_RESULT, target);
+      check_result_read(ticket, target, result_word(1'b1, 1'b1, (leads[i] == 0) ? codes : earlier),
+                        $sformatf("SENSOR_RESULT read at R - %0d with bit 30 set", leads[i]));
+      serve_read(ADDR_SENSOR_RESULT, value);
+      check_value($sformatf("SENSOR_RESULT after a result at P + %0d of the clearing read", leads[i]), value,
+                  result_word(leads[i] != 0, 1'b0, codes));
+      serve_read(ADDR_SENSOR_RESULT, value);
+      check_value($sformatf("SENSOR_RESULT read again after a result at P + %0d", leads[i]), value,
+                  result_word(1'b0, 1'b0, codes));
+    end
+
+    // WRITES OF SENSOR_RESULT CLEAR NEITHER BIT
+    overrun_pair(codes);
+    serve_write(ADDR_SENSOR_RESULT, 32'hffff_ffff, value);
+    check_value("write response of SENSOR_RESULT with bit 30 set", value, result_word(1'b1, 1'b1, codes));
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after a write", value, result_word(1'b1, 1'b1, codes));
+    serve_write(ADDR_SENSOR_RESULT, 32'h0000_0000, value);
+    check_value("write response of SENSOR_RESULT after the read", value, result_word(1'b0, 1'b0, codes));
+    convert(result_edge, earlier);
+    wait_edge(result_edge + 1);
+    convert(result_edge, codes);
+    align_ready(result_edge - 1);
+    ticket = place_write(ADDR_SENSOR_RESULT, 32'hc000_0000, result_edge - 1);
+    check_result_read(ticket, result_edge - 1, result_word(1'b1, 1'b0, earlier),
+                      "write response of SENSOR_RESULT at R - 1");
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after a result at P + 1 of a write", value, result_word(1'b1, 1'b1, codes));
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT read after the writes", value, result_word(1'b0, 1'b0, codes));
+
+    // RESULTS AT X, X + 1 AND X + 2 OF sensor_rst_n, AND THE FIRST READ AT Y
+    foreach (reset_results[i]) begin
+      convert(result_edge, earlier);
+      wait_edge(result_edge + 1);
+      if (reset_earlier_read[i]) begin
+        serve_read(ADDR_SENSOR_RESULT, value);
+        check_value("SENSOR_RESULT before sensor_rst_n", value, result_word(1'b1, 1'b0, earlier));
+      end
+      convert(result_edge, codes);
+      reset_edge = result_edge - reset_results[i];
+      target = reset_edge + reset_reads[i];
+      wait_edge(reset_edge - 16);
+      align_ready(target);
+      wait_edge(reset_edge - 2);
+      pulse_resets(0, 64);
+      ticket = place_read(ADDR_SENSOR_RESULT, target);
+      if (reset_results[i] == 2) begin
+        value = result_word(1'b1, 1'b0, earlier);
+      end else if (reset_reads[i] == 2) begin
+        value = 32'd0;
+      end else begin
+        value = result_word(1'b1, !reset_earlier_read[i], codes);
+      end
+      check_result_read(ticket, target, value, $sformatf("SENSOR_RESULT at X + %0d, result at X + %0d", reset_reads[i],
+                                                         reset_results[i]));
+      check(sensor_reset_first_edge == reset_edge, "bench: sensor_rst_n not at the aimed edge");
+      target = reset_edge + 64;
+      wait_edge(target - 16);
+      align_ready(target);
+      ticket = place_read(ADDR_SENSOR_RESULT, target);
+      check_result_read(ticket, target, 32'd0, "SENSOR_RESULT at Y, the first edge after sensor_rst_n");
+      convert(result_edge, codes);
+      wait_edge(result_edge + 1);
+      serve_read(ADDR_SENSOR_RESULT, value);
+      check_value("SENSOR_RESULT of the first result after sensor_rst_n", value, result_word(1'b1, 1'b0, codes));
+    end
+
+    // rst_n WITH BIT 30 SET
+    overrun_pair(codes);
+    pulse_resets(4, 0);
+    step(2);
+    ticket = request_read(ADDR_SENSOR_RESULT);
+    while (reset_release_edge < 0) begin
+      step();
+    end
+    check_result_read(ticket, reset_release_edge + 1, 32'd0, "SENSOR_RESULT at E + 1 after rst_n with bit 30 set");
+    wait_edge(reset_release_edge + SENSOR_CORE_RESET + 2);
+    convert(result_edge, codes);
+    wait_edge(result_edge + 1);
+    serve_read(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT of the first result after rst_n", value, result_word(1'b1, 1'b0, codes));
+    check(request_queue.size() == 0 && response_queue.size() == 0, "requests left without a response");
+  endtask
+
+  // SEARCH COUNT
+  // Edge T of the running search's end, for rows at full rate from the next edge
+  task automatic aim_search_end(output int enter_edge);
+    while (!search_active) begin
+      step();
+    end
+    wait_rows(search_end_row - 200);
+    enter_edge = cycle + 2 + (search_end_row - rows_in) + SEARCH_END_ENTRY;
+  endtask
+
+  task automatic check_count(input int searches, input string what);
+    logic [31:0] value;
+    read_register(ADDR_STATUS, value);
+    check_value(what, value & 32'hff00_0000, 32'(searches) << 24);
+  endtask
+
+  task automatic count_read_at(input int target, input int searches, input string what);
+    int ticket;
+    align_ready(target);
+    ticket = place_read(ADDR_STATUS, target);
+    wait_ticket(ticket);
+    check(ticket_take_edge[ticket] == target, $sformatf("bench: %s not taken at edge %0d", what, target));
+    check_value(what, ticket_data[ticket] & 32'hff00_0000, 32'(searches) << 24);
+  endtask
+
+  task automatic clear_at(input int target, input logic [31:0] written);
+    int ticket;
+    align_ready(target);
+    ticket = place_write(ADDR_CONTROL, written, target);
+    wait_ticket(ticket);
+    check(ticket_data_edge[ticket] == target, $sformatf("bench: CONTROL write not taken at edge %0d", target));
+    check_value("write response of CONTROL", ticket_data[ticket], 32'd0);
+  endtask
+
+  task automatic test_count_clear();
+    logic [31:0] value;
+    int ticket;
+    int enter_edge;
+    int searches;
+    int distances [4] = '{1, 2, 3, 4};
+    watchdog_cycles = 14 * (SEARCH_ROWS + RESTART_ROWS) + 20000;
+    stream_kind = STREAM_RANDOM;
+
+    // FIRST ACCEPTED READ AFTER THE POWER-ON RESET
+    ticket = request_read(ADDR_STATUS);
+    wait_ticket(ticket);
+    check(ticket_take_edge[ticket] == reset_release_edge + 1, "the first STATUS read was not taken at E + 1");
+    check_value("STATUS at E + 1 of the power-on reset", ticket_data[ticket], 32'd0);
+    read_register(ADDR_CONTROL, value);
+    check_value("CONTROL after reset", value, 32'd0);
+
+    // A SEARCH COUNTS FROM T - 1
+    aim_search_end(enter_edge);
+    count_read_at(enter_edge - 2, 0, "count at T - 2 of the first search");
+    wait_edge(enter_edge + 1);
+    check(last_search_entry == enter_edge, $sformatf("bench: search end aimed at %0d, modelled at %0d", enter_edge,
+                                                     last_search_entry));
+    check_count(1, "count after the first search");
+    aim_search_end(enter_edge);
+    count_read_at(enter_edge - 1, 2, "count at T - 1 of the second search");
+    searches = 2;
+
+    // CLEARS WITH THE SEARCH END AT P + 1 TO P + 4
+    // A search ends between the clears, so every clear meets a count above 0.
+    foreach (distances[i]) begin
+      if (i > 0) begin
+        aim_search_end(enter_edge);
+        count_read_at(enter_edge - 1 - i % 2, searches + (i + 1) % 2,
+                      $sformatf("count at T - %0d of the first search after a clear", 1 + i % 2));
+        wait_edge(enter_edge + 1);
+        searches++;
+      end
+      check_count(searches, $sformatf("count before the clear at T - %0d", distances[i]));
+      aim_search_end(enter_edge);
+      clear_at(enter_edge - distances[i], 32'h0000_0002);
+      wait_edge(enter_edge + 1);
+      check(last_search_entry == enter_edge, $sformatf("bench: search end aimed at %0d, modelled at %0d", enter_edge,
+                                                       last_search_entry));
+      searches = (distances[i] >= 4) ? 1 : 0;
+      check_count(searches, $sformatf("count after a clear with the search end at P + %0d", distances[i]));
+      read_register(ADDR_CONTROL, value);
+      check_value("CONTROL after a clear", value, 32'd0);
+    end
+
+    // COUNTING AGAIN, AND WRITES THAT LEAVE THE COUNT
+    expect_search_end("search after the clears");
+    check_count(2, "count of the next search after a clear");
+    step(2000);
+    control_restart();
+    check_count(2, "count after a restart by CONTROL bit 0");
+    write_register(ADDR_CONTROL, 32'hffff_fffc, value);
+    write_register(ADDR_THRESHOLD, 32'hffff_ff1e, value);
+    write_register(ADDR_STATUS, 32'hffff_ffff, value);
+    write_register('h0ab, 32'hffff_ffff, value);
+    check_count(2, "count after writes of other bits and registers");
+    expect_search_end("search after the restart");
+    check_count(3, "count after the restarted search");
+
+    // BITS 0 AND 1 TOGETHER
+    step(2000);
+    control_restart(32'h0000_0003);
+    check_count(0, "count after a restart with a clear");
+    read_register(ADDR_CONTROL, value);
+    check_value("CONTROL after a restart with a clear", value, 32'd0);
+    expect_search_end("search after the restart with a clear");
+    check_count(1, "count after the search restarted with a clear");
+
+    // FIRST ACCEPTED READ AFTER rst_n
+    step(100);
+    pulse_resets(4, 0);
+    step(2);
+    ticket = request_read(ADDR_STATUS);
+    wait_ticket(ticket);
+    check(ticket_take_edge[ticket] == reset_release_edge + 1, "the STATUS read after rst_n was not taken at E + 1");
+    check_value("STATUS at E + 1 after rst_n", ticket_data[ticket] & 32'hff00_0000, 32'd0);
+  endtask
+
+  // RELEASE 2.1 REGISTER RULES
+  // A write of a read-only register with P at T - lead of the running search's end
+  task automatic status_write_near_end(input int lead, input int searches);
+    int enter_edge;
+    int ticket;
+    aim_search_end(enter_edge);
+    align_ready(enter_edge - lead);
+    ticket = place_write(ADDR_STATUS, $urandom, enter_edge - lead);
+    wait_ticket(ticket);
+    check(ticket_data_edge[ticket] == enter_edge - lead, $sformatf("bench: STATUS write not taken at edge %0d",
+                                                                  enter_edge - lead));
+    check(last_search_entry == enter_edge, $sformatf("bench: search end aimed at %0d, modelled at %0d", enter_edge,
+                                                     last_search_entry));
+    check_value($sformatf("count in the response of a STATUS write at T - %0d", lead),
+                ticket_data[ticket] & 32'hff00_0000, 32'(searches) << 24);
+  endtask
+
+  // A CONTROL write with P at T - lead of the running search's end. Rows are held after row n_end when the write
+  // restarts, so that the restarted search begins at the first row after the write.
+  task automatic control_near_end(input logic [31:0] written, input int lead, input int sent, input int searches);
+    int enter_edge;
+    int ticket;
+    int ends_before;
+    string what;
+    what = $sformatf("CONTROL %h written at T - %0d", written, lead);
+    aim_search_end(enter_edge);
+    if (written[0]) begin
+      hold_after_row = search_end_row;
+      control_busy = 1'b1;
+      status_version++;
+    end
+    align_ready(enter_edge - lead);
+    ends_before = event_count[EVENT_SEARCH_END];
+    ticket = place_write(ADDR_CONTROL, written, enter_edge - lead);
+    wait_ticket(ticket);
+    check(ticket_data_edge[ticket] == enter_edge - lead, $sformatf("bench: %s not taken at its edge", what));
+    check(last_search_entry == enter_edge, $sformatf("bench: search end aimed at %0d, modelled at %0d", enter_edge,
+                                                     last_search_entry));
+    check_value($sformatf("write response of %s", what), ticket_data[ticket], 32'd0);
+    if (written[0]) begin
+      restart_models();
+      step($urandom_range(1, 4));
+      restart_hold = 1'b0;
+    end
+    check_count(searches, $sformatf("count after %s", what));
+    wait_edge(enter_edge + 60);
+    check(event_count[EVENT_SEARCH_END] - ends_before == sent,
+          $sformatf("%s: %0d search-end events, expected %0d", what, event_count[EVENT_SEARCH_END] - ends_before,
+                    sent));
+  endtask
+
+  // A CONTROL write with unlisted bits set, in mid-search. The registers are read before and after it, and the search
+  // must still end where the search model puts it.
+  task automatic stray_control_write(input logic [31:0] written, input int searches);
+    int addresses [14] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_THRESHOLD, ADDR_MARGIN, ADDR_CONFIRM_LIMIT,
+                           ADDR_LOSS_THRESHOLD, ADDR_LOSS_COUNT, ADDR_SENSOR_CONTROL, ADDR_SENSOR_RESULT, 'h00a,
+                           'h0ff, 'h200, 'hffff};
+    logic [31:0] first_reads [14];
+    logic [31:0] second_reads [14];
+    logic [31:0] expected;
+    logic [31:0] value;
+    while (!search_active) begin
+      step();
+    end
+    wait_rows(search_first_row + 2000);
+    read_register(ADDR_SENSOR_RESULT, value);
+    foreach (addresses[i]) begin
+      read_register(addresses[i], first_reads[i]);
+    end
+    write_register(ADDR_CONTROL, written, value);
+    check_value($sformatf("write response of CONTROL %h", written), value, 32'd0);
+    foreach (addresses[i]) begin
+      read_register(addresses[i], second_reads[i]);
+    end
+    foreach (addresses[i]) begin
+      expected = first_reads[i];
+      if (addresses[i] == ADDR_STATUS) begin
+        expected[31:24] = 8'(searches);
+      end
+      check_value($sformatf("address %h after CONTROL %h in mid-search", addresses[i], written), second_reads[i],
+                  expected);
+    end
+  endtask
+
+  task automatic test_review21();
+    logic [31:0] value;
+    logic [31:0] expected;
+    int ticket;
+    int result_edge;
+    int events_before;
+    logic [17:0] earlier;
+    logic [17:0] codes;
+    int leads [4] = '{1, 1, 0, 0};
+    bit unread [4] = '{0, 1, 0, 1};
+    watchdog_cycles = 13 * (SEARCH_ROWS + RESTART_ROWS) + 20000;
+    stream_kind = STREAM_RANDOM;
+    while (reset_release_edge < 0) begin
+      step();
+    end
+    wait_edge(reset_release_edge + SENSOR_CORE_RESET + 2);
+
+    // SENSOR_RESULT WRITES AT R - 1 AND R
+    foreach (leads[i]) begin
+      convert(result_edge, earlier);
+      wait_edge(result_edge + 1);
+      if (!unread[i]) begin
+        read_register(ADDR_SENSOR_RESULT, value);
+        check_value("SENSOR_RESULT before the write", value, result_word(1'b1, 1'b0, earlier));
+      end
+      convert(result_edge, codes);
+      align_ready(result_edge - leads[i]);
+      ticket = place_write(ADDR_SENSOR_RESULT, $urandom, result_edge - leads[i]);
+      expected = (leads[i] == 1) ? result_word(unread[i], 1'b0, earlier) : result_word(1'b1, unread[i], codes);
+      check_result_read(ticket, result_edge - leads[i], expected,
+                        $sformatf("write response of SENSOR_RESULT at R - %0d, bit 31 %0d before", leads[i],
+                                  unread[i]));
+      read_register(ADDR_SENSOR_RESULT, value);
+      check_value($sformatf("SENSOR_RESULT after a write at R - %0d", leads[i]), value,
+                  result_word(1'b1, unread[i], codes));
+      read_register(ADDR_SENSOR_RESULT, value);
+      check_value("SENSOR_RESULT read again", value, result_word(1'b0, 1'b0, codes));
+    end
+
+    // TWO RESULTS WITH THEIR EVENTS AND NO READ
+    events_before = sensor_events_seen;
+    convert(result_edge, earlier, 1'b1);
+    wait_edge(result_edge + 1);
+    convert(result_edge, codes, 1'b1);
+    wait_edge(result_edge + 20);
+    expect_sensor_events(2, events_before, "two results with the sensor event enabled");
+    read_register(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT after two results sent as events", value, result_word(1'b1, 1'b1, codes));
+    read_register(ADDR_SENSOR_RESULT, value);
+    check_value("SENSOR_RESULT read after the events", value, result_word(1'b0, 1'b0, codes));
+    write_register(ADDR_SENSOR_CONTROL, control_value(1'b0, 9, 1'b0), value);
+
+    // SETTINGS AWAY FROM THEIR RESET VALUES
+    // THRESHOLD stays far above the best score of random rows, so every search ends with outcome 1.
+    write_register(ADDR_THRESHOLD, 32'd200, value);
+    write_register(ADDR_MARGIN, 32'd90, value);
+    write_register(ADDR_CONFIRM_LIMIT, 32'h2a5, value);
+    write_register(ADDR_LOSS_THRESHOLD, 32'd51, value);
+    write_register(ADDR_LOSS_COUNT, 32'd12, value);
+
+    // STATUS WRITES AT T - 2 AND T - 1, AND STRAY CONTROL BITS
+    status_write_near_end(2, 0);
+    check_count(1, "count after the first search");
+    stray_control_write(32'hffff_fffe, 0);
+    status_write_near_end(1, 1);
+    stray_control_write(32'hffff_fffc, 1);
+
+    // RESTART AND CLEAR AT T - 3 AND T - 4
+    control_near_end(32'h0000_0001, 3, 1, 2);
+    control_near_end(32'h0000_0001, 4, 0, 2);
+    control_near_end(32'h0000_0002, 4, 1, 1);
+    control_near_end(32'h0000_0002, 3, 1, 0);
+    expect_search_end("search after the clear at T - 3");
+    check_count(1, "count after the search that follows a clear");
+    control_near_end(32'h0000_0003, 3, 1, 0);
+    expect_search_end("search after the restart with a clear at T - 3");
+    check_count(1, "count after the search restarted with a clear");
+    control_near_end(32'h0000_0003, 4, 0, 0);
+    expect_search_end("search after the restart with a clear at T - 4");
+    check_count(1, "count after the search restarted with a clear at T - 4");
     check(request_queue.size() == 0 && response_queue.size() == 0, "requests left without a response");
   endtask
 
@@ -4020,38 +4572,315 @@ module fsync_tb;
     end
   endfunction
 
+  // Every value that a test or a model changes goes back to where it stood at time zero
+  function automatic void restore_bench_state();
+    // Ports
+    rx_data = '0;
+    rx_valid = 1'b0;
+    cfg_in_data = 32'd0;
+    cfg_in_valid = 1'b0;
+    cfg_out_ready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+
+    // Run control
+    watchdog_cycles = 100000;
+
+    // Events
+    expected_events.delete();
+
+    // Stream state
+    stream_kind = STREAM_CODE;
+    pending_phase = -1;
+    switch_row = -1;
+    switch_kind = STREAM_CODE;
+    switch_phase = 0;
+    code_index = 0;
+    code_previous = '0;
+    code_current = '0;
+    generated_index = -1;
+    error_rate = 0.0;
+    error_skip = 0;
+    error_mask.delete();
+    gap_rate = 0.0;
+    gap_left = 0;
+    rx_hold = 1'b0;
+    restart_hold = 1'b0;
+    release_countdown = 0;
+    release_starts_search = 1'b0;
+    hold_after_row = -1;
+
+    // Row record
+    rows_in = 0;
+    true_phase = -1;
+
+    // Register copies
+    reg_threshold = 16;
+    reg_margin = 8;
+    reg_confirm_limit = 64;
+    reg_loss_threshold = 8;
+    reg_loss_count = 4;
+
+    // Status model
+    status_state = 0;
+    status_phase = 0;
+    status_best = 0;
+    search_entries.delete();
+    last_search_entry = -1;
+    status_version = 0;
+    status_phase_known = 1'b1;
+    control_busy = 1'b0;
+
+    // Search model
+    search_start_pending = 1'b0;
+    search_next_row = -1;
+    search_active = 1'b0;
+    search_first_row = 0;
+    search_first_edge = 0;
+    search_end_row = 0;
+    search_number = 0;
+    completions = 0;
+    last_best = -1;
+    last_best_score = -1;
+    last_runner_score = -1;
+    last_outcome = -1;
+    searches_modelled = 0;
+    outcome_history.delete();
+    finished_number = 0;
+
+    // Confirmation model
+    confirm_active = 1'b0;
+    confirm_phase = 0;
+    confirm_first_row = 0;
+    confirm_failures = -1;
+    confirm_b_edge = 0;
+    hold_after_confirm = 1'b0;
+    confirmations = 0;
+
+    // Locked model
+    locked_start_pending = 1'b0;
+    locked_active = 1'b0;
+    lock_phase = 0;
+    lock_rows = 0;
+    locked_first_row = 0;
+    locked_score = 0;
+    low_run = 0;
+    pair_count = 0;
+    loss_row = -1;
+
+    // Lock output check
+    lock_level = 1'b0;
+    lock_window_open = 1'b0;
+    lock_window_target = 1'b1;
+    lock_window_earliest = 0;
+    lock_window_latest = 0;
+    lock_fall_edge = -1;
+    lock_rises = 0;
+    lock_rises_before = 0;
+    lock_events_before = 0;
+    search_end_header_edge = -1;
+    confirm_cycles = -1;
+    last_search_cycles = -1;
+
+    // Throughput
+    throughput_on = 1'b0;
+    throughput_rows = 0;
+    throughput_start_ns = 0.0;
+    throughput_last_ns = 0.0;
+
+    // Configuration driver
+    request_queue.delete();
+    driver_request = '{header: 32'd0, has_data: 1'b0, data: 32'd0, ticket: -1, at_edge: -1};
+    driver_phase = 0;
+    cfg_in_took = 1'b0;
+    cfg_gap_rate = 0.0;
+    cfg_ready_rate = 1.0;
+    cfg_ready_hold = 1'b0;
+    ticket_count = 0;
+    response_queue.delete();
+    request_open_edge = -1;
+    request_close_edge = -1;
+    ready_was_high = 1'b0;
+
+    // Configuration monitor
+    out_offered = 1'b0;
+    out_offer_edge = 0;
+    out_in_packet = 1'b0;
+    out_is_event = 1'b0;
+    out_header = 32'd0;
+    out_header_edge = 0;
+    out_ticket = -1;
+    last_data_edge = -1;
+    out_previous_data_edge = -1;
+    busy_total = 0;
+    ready_low_total = 0;
+    event_busy_total = 0;
+    reads_timed = 0;
+    score_reads_near = 0;
+
+    // Sensor expectations and the sensor model's codes
+    sensor_results_seen = 0;
+    sensor_start_edge = 0;
+    sensor_latency_max = 0;
+    thermal_droop_sensor_pkg::temperature_code = 10'd300;
+    thermal_droop_sensor_pkg::droop_code = 8'd40;
+
+    // Sensor interface model
+    sensor_enable = 1'b0;
+    sensor_mode = 0;
+    sensor_result = 32'd0;
+    control_write_edge = -1;
+    control_write_enable = 1'b0;
+    control_write_mode = 0;
+    result_clear_edge = -1;
+    judge_edge = -1;
+    judge_ticket = -1;
+    judge_mode = 0;
+    refusal_edge = -1;
+    refusal_ticket = -1;
+    finish_edge = -1;
+    finish_ticket = -1;
+    conversion_live = 1'b0;
+    conversion_start = 0;
+    conversion_result_edge = 0;
+    conversion_value = 18'd0;
+    conversion_mode = 0;
+    cut_edge = -1;
+    cut_busy_until = -1;
+    sensor_event_now = 1'b0;
+    sensor_event_value = 32'd0;
+    sensor_events_seen = 0;
+
+    // Event queue model
+    exact_port = 1'b0;
+    events_waiting.delete();
+    sensor_expected.delete();
+    queue_log.delete();
+    queue_used = 0;
+    queue_free_edge = -1;
+    packet_kind = 0;
+    packet_start = 0;
+    packet_data_edge = -1;
+    packet_header_taken = 1'b0;
+    packet_header = 32'd0;
+    packet_event = '{code: 0, data: 32'd0, enter_edge: 0};
+    response_wait_edge = -1;
+    response_wait_ticket = -1;
+    status_lost = 1'b0;
+    status_clear_edge = -1;
+    lock_event_edge = -1;
+    loss_event_edge = -1;
+
+    // Review case and correction faults
+    case_phase = -1;
+    case_n_end = -1;
+    case_block_b = -1;
+    case_error_rows.delete();
+    case_error_columns.delete();
+    foreach (fault_seen[column, port, bit_index, value]) begin
+      fault_seen[column][port][bit_index][value] = 1'b0;
+    end
+
+    clear_bench_state();
+  endfunction
+
+  // Power-on reset: both resets at their least lengths, low from the given edge
+  function automatic void power_on_reset(input int first_edge);
+    rst_n = 1'b0;
+    sensor_rst_n = 1'b0;
+    core_reset_left = 3;
+    sensor_reset_left = 63;
+    reset_begin(first_edge);
+    sensor_reset_first_edge = first_edge;
+  endfunction
+
+  // NEXT TEST OF A RUN
+  // The test before is closed as at the end of a run. The bench state, the ports, both resets and the random streams
+  // of the engine and the monitor then go back to where they stood at time zero, and the next test starts as from
+  // power-on at the next edge. The score table keeps what the test before wrote, since the bench does not reach into
+  // the design, so a later test's read of an entry that it has not written returns a known value, not unknowns.
+  task automatic restart_for_next_test();
+    step(40);
+    close_test();
+    restore_bench_state();
+    test_start_cycle = cycle;
+    test_start_errors = error_count;
+    power_on_reset(cycle + 1);
+    engine_process.set_randstate(engine_start_state);
+    monitor_process.set_randstate(monitor_start_state);
+  endtask
+
   initial begin : main
+    string tests [$];
+    int    test_seeds [$];
     clear_bench_state();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    void'($value$plusargs("passes=%d", gaps_passes));
+    current_test = test_name;
     if (!code_init()) begin
       fail("bench: the check columns do not form a full-rank system");
       end_run();
     end
-    code_self_test();
     tables_cross_check();
+    power_on_reset(1);
 
-    // Power-on reset: both resets at their least lengths from the start state
-    core_reset_left = 3;
-    sensor_reset_left = 63;
-    reset_begin(1);
-    sensor_reset_first_edge = 1;
-
+    // Tests of the run, each after the first from its own power-on
     case (test_name)
-      "workload": test_workload();
-      "review": test_review();
-      "ber": test_ber();
-      "gaps": test_gaps();
-      "noise": test_noise();
-      "loss": test_loss();
-      "sensor": test_sensor();
-      "decisions": test_decisions();
-      "corrections": test_corrections();
-      "sensor_events": test_sensor_events();
-      "event_queue": test_event_queue();
-      default: fail($sformatf("unknown test %s", test_name));
+      "release21": begin
+        tests = '{"overrun", "count_clear", "review21"};
+        test_seeds = '{seed, seed, seed};
+      end
+      // Each further pass is drawn as the run with the next seed
+      "gaps": begin
+        if (gaps_passes < 1) begin
+          fail($sformatf("bench: +passes=%0d leaves no pass of the gaps test", gaps_passes));
+        end
+        for (int pass = 0; pass < gaps_passes; pass++) begin
+          tests.push_back("gaps");
+          test_seeds.push_back(seed + pass);
+        end
+      end
+      default: begin
+        tests = '{test_name};
+        test_seeds = '{seed};
+      end
     endcase
+
+    // Every test and the self test are called from this loop only, because Verilator copies a task or function into
+    // each place that calls it and a second copy of a test lengthens the build by many minutes.
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        restart_for_next_test();
+        $display("PART test %s seed %0d from edge %0d", tests[index], test_seeds[index], cycle + 1);
+      end
+      current_test = tests[index];
+
+      // A simulator may give every process its own random stream, or all of them one. The reseed comes after the
+      // engine's and the monitor's streams have gone back to their first state, and the self test draws ahead of
+      // every test, so either way a test sees the stimulus of a run started with its seed.
+      void'($urandom(test_seeds[index]));
+      code_self_test();
+
+      case (tests[index])
+        "workload": test_workload();
+        "review": test_review();
+        "ber": test_ber();
+        "gaps": test_gaps();
+        "noise": test_noise();
+        "loss": test_loss();
+        "sensor": test_sensor();
+        "decisions": test_decisions();
+        "corrections": test_corrections();
+        "sensor_events": test_sensor_events();
+        "event_queue": test_event_queue();
+        "overrun": test_overrun();
+        "count_clear": test_count_clear();
+        "review21": test_review21();
+        default: fail($sformatf("unknown test %s", tests[index]));
+      endcase
+    end
     step(40);
     end_run();
   end
