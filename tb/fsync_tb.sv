@@ -116,12 +116,11 @@ module fsync_tb;
   int    test_start_cycle = 0;            // cycle count before its first reset edge
   int    test_start_errors = 0;
   int    gaps_passes = 2;                 // +passes=1 runs the gaps test once
+  int    earlier_phase = -1;              // true phase of the test before in the run, -1 for none
 
   // RANDOM STREAMS
   process engine_process;
-  process monitor_process;
   string  engine_start_state;             // before the first draw
-  string  monitor_start_state;
 
   // Clock edges are placed on the absolute grid so the mean period stays exact at 1 ps resolution.
   initial begin
@@ -188,8 +187,16 @@ module fsync_tb;
   bit      rx_hold = 1'b0;                // the test holds rows back
   bit      restart_hold = 1'b0;           // rows wait for an expected restart
   int      release_countdown = 0;
+  int      release_draws = 0;             // countdowns asked for by the monitor, drawn by the engine
   bit      release_starts_search = 1'b0;
   int      hold_after_row = -1;
+
+  // ROW OF THE CYCLE
+  bit   drawn_row = 1'b0;                 // the engine drew a row for the row model
+  bit   drawn_taken = 1'b0;               // rst_n is high, so the design takes it
+  row_t drawn_data = '0;                  // random words of a code or random row
+  row_t drawn_flips = '0;                 // random errors
+  int   drawn_edge = 0;
 
   // ROW RECORD
   int   rows_in = 0;                      // number of the next row taken
@@ -592,7 +599,13 @@ module fsync_tb;
   endtask
 
   // CYCLE ENGINE
-  // Inputs change at the falling edge. Tests wait on engine_done, so they act between the engine and the next edge.
+  // Inputs change at the falling edge. The engine makes every random draw of the cycle and drives the ports, then the
+  // row model encodes the row and takes it. Tests wait on engine_done, so they act between the row model and the
+  // next edge.
+  // The engine keeps its process handle for the random stream of a later test of the run, so Verilator builds it as a
+  // coroutine, and the sign-off's bench build compiles a long coroutine without optimization. The row model and the
+  // monitor draw nothing and hold no handle, so they stay plain functions and the runs take a third of the time.
+  event rows_drawn;
   event engine_done;
 
   always @(negedge clk) begin
@@ -602,6 +615,13 @@ module fsync_tb;
     end
     if (!run_over) begin
       drive_cycle();
+    end
+    ->rows_drawn;
+  end
+
+  always @(rows_drawn) begin
+    if (!run_over) begin
+      take_drawn_row();
     end
     ->engine_done;
   end
@@ -619,6 +639,12 @@ module fsync_tb;
   function automatic void drive_cycle();
     int next_edge;
     next_edge = cycle + 1;
+
+    // Row release countdowns, in the order in which the monitor asked for them
+    while (release_draws > 0) begin
+      release_countdown = $urandom_range(2, 5);
+      release_draws--;
+    end
 
     // Resets
     if (core_reset_left > 0) begin
@@ -702,10 +728,13 @@ module fsync_tb;
     hold_after_row = -1;
     rows_in = 0;
     error_mask.delete();
+
+    // The score table has no reset, so an entry keeps its score unless its write may meet the reset
     for (int c = 0; c < 256; c++) begin
-      table_new_known[c] = 1'b0;
+      if (table_write_edge[c] + VERDICT_CYCLES + 22 > edge_number) begin
+        table_new_known[c] = 1'b0;
+      end
       table_old_known[c] = 1'b0;
-      table_write_edge[c] = -1000000;
       table_new_seen_edge[c] = -1;
     end
 
@@ -735,7 +764,8 @@ module fsync_tb;
   endtask
 
   // ROW SOURCE
-  function automatic row_t next_stream_row();
+  // The engine draws the data words, and the row model encodes them.
+  function automatic row_t next_stream_row(input row_t data);
     row_t row;
     generated_index = -1;
     case (stream_kind)
@@ -744,7 +774,7 @@ module fsync_tb;
           code_previous = code_current;
           code_current = '0;
         end
-        row = encode_row(random_row(), plane_column(code_previous, code_index));
+        row = encode_row(data, plane_column(code_previous, code_index));
         for (int j = 0; j < 19; j++) begin
           if (h_col[code_index][j]) begin
             code_current[j] = code_current[j] ^ row;
@@ -753,7 +783,7 @@ module fsync_tb;
         generated_index = code_index;
         code_index = (code_index + 1) % 256;
       end
-      STREAM_RANDOM: row = random_row();
+      STREAM_RANDOM: row = data;
       STREAM_ZEROS: row = '0;
       default: row = '1;
     endcase
@@ -781,10 +811,16 @@ module fsync_tb;
     switch_phase = phase;
   endfunction
 
+  // Random rows after zero rows up to the end of the first candidate of the last slot. The first search scores its
+  // first candidate of each slot (SCORE 0, SPACING, ...) 255 and every other close to 0, unlike the table that random
+  // rows leave, and it ends with outcome 2.
+  function automatic void start_marked_stream();
+    stream_kind = STREAM_ZEROS;
+    schedule_stream((PHASES - 1) * SPACING + 511, STREAM_RANDOM);
+  endfunction
+
   function automatic void drive_rows(input int next_edge);
     bit valid;
-    row_t row;
-    int n;
 
     if (release_countdown > 0) begin
       release_countdown--;
@@ -829,21 +865,44 @@ module fsync_tb;
       code_current = '0;
       pending_phase = -1;
     end
-    row = next_stream_row();
+    drawn_data = '0;
+    if (stream_kind == STREAM_CODE || stream_kind == STREAM_RANDOM) begin
+      drawn_data = random_row();
+    end
+    drawn_row = 1'b1;
+    drawn_edge = next_edge;
+    drawn_flips = '0;
     rx_valid = 1'b1;
+    drawn_taken = rst_n;
     if (!rst_n) begin
+      return;
+    end
+
+    if (error_rate > 0.0) begin
+      while (error_skip < 256) begin
+        drawn_flips[error_skip] = 1'b1;
+        error_skip += geometric_skip(error_rate);
+      end
+      error_skip -= 256;
+    end
+  endfunction
+
+  // ROW MODEL
+  function automatic void take_drawn_row();
+    row_t row;
+    int n;
+    if (!drawn_row) begin
+      return;
+    end
+    drawn_row = 1'b0;
+    row = next_stream_row(drawn_data);
+    if (!drawn_taken) begin
       rx_data = row;
       return;
     end
 
     n = rows_in;
-    if (error_rate > 0.0) begin
-      while (error_skip < 256) begin
-        row[error_skip] = ~row[error_skip];
-        error_skip += geometric_skip(error_rate);
-      end
-      error_skip -= 256;
-    end
+    row = row ^ drawn_flips;
     if (error_mask.exists(n)) begin
       row = row ^ error_mask[n];
       error_mask.delete(n);
@@ -854,7 +913,7 @@ module fsync_tb;
     end else begin
       true_phase = -1;
     end
-    take_row(n, row, next_edge);
+    take_row(n, row, drawn_edge);
   endfunction
 
   function automatic void take_row(input int n, input row_t row, input int edge_number);
@@ -1284,10 +1343,6 @@ module fsync_tb;
 
   // MONITOR
   always @(posedge clk) begin
-    if (monitor_process == null) begin
-      monitor_process = process::self();
-      monitor_start_state = monitor_process.get_randstate();
-    end
     cycle = cycle + 1;
     if (!run_over) begin
       monitor_edge();
@@ -2076,7 +2131,7 @@ module fsync_tb;
     if (!restart_hold) begin
       return;
     end
-    release_countdown = $urandom_range(2, 5);
+    release_draws++;
     release_starts_search = restart;
   endfunction
 
@@ -2421,6 +2476,30 @@ module fsync_tb;
         end
       end
     end
+  endtask
+
+  // Every page that differs from the score page in one address bit is unused and reads 0, also at the entry of a
+  // score above 0, where a decode that ignores that bit returns the score. The entry must hold its score throughout.
+  task automatic check_score_pages(input int entry);
+    int tickets [$];
+    int write_edge;
+    int page_address;
+    write_edge = table_write_edge[entry];
+    if (!table_new_known[entry] || table_new[entry] == 0 || cycle < write_edge + VERDICT_CYCLES + 22) begin
+      fail($sformatf("bench: SCORE %0d holds no settled score above 0 for the unused pages", entry));
+      return;
+    end
+    for (int page_bit = 0; page_bit < 8; page_bit++) begin
+      page_address = (ADDR_SCORE ^ (256 << page_bit)) + entry;
+      // Page 0 holds the registers below 0x00a
+      if (page_address > ADDR_SENSOR_RESULT) begin
+        tickets.push_back(request_read(page_address));
+      end
+    end
+    tickets.push_back(request_read(ADDR_SCORE + entry));
+    wait_ticket(tickets[tickets.size() - 1]);
+    check(table_write_edge[entry] == write_edge,
+          $sformatf("bench: SCORE %0d was written again during the reads of the unused pages", entry));
   endtask
 
   task automatic check_status_now(input int state, input int phase, input int best, input int searches,
@@ -2923,7 +3002,7 @@ module fsync_tb;
 
   task automatic test_gaps();
     watchdog_cycles = SEARCH_ROWS * 5 / 4 + 10000;
-    start_code_stream(choose_phase());
+    start_code_stream(choose_phase(earlier_phase));
     error_rate = 0.0002;
     gap_rate = 0.06;
     cfg_gap_rate = 0.3;
@@ -2936,6 +3015,7 @@ module fsync_tb;
     end
     check(last_best == true_phase && last_outcome == 0, "search with gaps did not choose the true phase");
     read_all_scores(1'b0);
+    check_score_pages(last_best);
     expect_lock("confirmation with gaps");
     for (int i = 0; i < 1600; i++) begin
       if (request_queue.size() == 0 && $urandom_range(0, 12) == 0) begin
@@ -4269,7 +4349,7 @@ module fsync_tb;
     int searches;
     int distances [4] = '{1, 2, 3, 4};
     watchdog_cycles = 14 * (SEARCH_ROWS + RESTART_ROWS) + 20000;
-    stream_kind = STREAM_RANDOM;
+    start_marked_stream();
 
     // FIRST ACCEPTED READ AFTER THE POWER-ON RESET
     ticket = request_read(ADDR_STATUS);
@@ -4286,6 +4366,8 @@ module fsync_tb;
     check(last_search_entry == enter_edge, $sformatf("bench: search end aimed at %0d, modelled at %0d", enter_edge,
                                                      last_search_entry));
     check_count(1, "count after the first search");
+    check_score_pages(SPACING);
+    read_all_scores(1'b0);
     aim_search_end(enter_edge);
     count_read_at(enter_edge - 1, 2, "count at T - 1 of the second search");
     searches = 2;
@@ -4440,7 +4522,7 @@ module fsync_tb;
     int leads [4] = '{1, 1, 0, 0};
     bit unread [4] = '{0, 1, 0, 1};
     watchdog_cycles = 13 * (SEARCH_ROWS + RESTART_ROWS) + 20000;
-    stream_kind = STREAM_RANDOM;
+    start_marked_stream();
     while (reset_release_edge < 0) begin
       step();
     end
@@ -4482,7 +4564,7 @@ module fsync_tb;
     write_register(ADDR_SENSOR_CONTROL, control_value(1'b0, 9, 1'b0), value);
 
     // SETTINGS AWAY FROM THEIR RESET VALUES
-    // THRESHOLD stays far above the best score of random rows, so every search ends with outcome 1.
+    // THRESHOLD stays far above the best score of random rows, so every search after the first ends with outcome 1.
     write_register(ADDR_THRESHOLD, 32'd200, value);
     write_register(ADDR_MARGIN, 32'd90, value);
     write_register(ADDR_CONFIRM_LIMIT, 32'h2a5, value);
@@ -4492,6 +4574,8 @@ module fsync_tb;
     // STATUS WRITES AT T - 2 AND T - 1, AND STRAY CONTROL BITS
     status_write_near_end(2, 0);
     check_count(1, "count after the first search");
+    check_score_pages(2 * SPACING);
+    read_all_scores(1'b0);
     stray_control_write(32'hffff_fffe, 0);
     status_write_near_end(1, 1);
     stray_control_write(32'hffff_fffc, 1);
@@ -4608,8 +4692,14 @@ module fsync_tb;
     rx_hold = 1'b0;
     restart_hold = 1'b0;
     release_countdown = 0;
+    release_draws = 0;
     release_starts_search = 1'b0;
     hold_after_row = -1;
+    drawn_row = 1'b0;
+    drawn_taken = 1'b0;
+    drawn_data = '0;
+    drawn_flips = '0;
+    drawn_edge = 0;
 
     // Row record
     rows_in = 0;
@@ -4796,19 +4886,30 @@ module fsync_tb;
   endfunction
 
   // NEXT TEST OF A RUN
-  // The test before is closed as at the end of a run. The bench state, the ports, both resets and the random streams
-  // of the engine and the monitor then go back to where they stood at time zero, and the next test starts as from
-  // power-on at the next edge. The score table keeps what the test before wrote, since the bench does not reach into
-  // the design, so a later test's read of an entry that it has not written returns a known value, not unknowns.
+  // The test before is closed as at the end of a run. The bench state, the ports, both resets and the engine's random
+  // stream then go back to where they stood at time zero, and the next test starts as from power-on at the next edge.
+  // The score table keeps what the test before wrote, since the bench does not reach into the design, and so does
+  // its model: a later test's read of an entry that it has not written yet must return the earlier test's score.
+  // A misdirected read shows only where the two tables differ, so the gaps test avoids the earlier pass's phase and
+  // the release 2.1 tests start on marked streams.
   task automatic restart_for_next_test();
+    int stale_score [256];
+    bit stale_known [256];
+    int stale_edge [256];
     step(40);
     close_test();
+    earlier_phase = true_phase;
+    stale_score = table_new;
+    stale_known = table_new_known;
+    stale_edge = table_write_edge;
     restore_bench_state();
+    table_new = stale_score;
+    table_new_known = stale_known;
+    table_write_edge = stale_edge;
     test_start_cycle = cycle;
     test_start_errors = error_count;
     power_on_reset(cycle + 1);
     engine_process.set_randstate(engine_start_state);
-    monitor_process.set_randstate(monitor_start_state);
   endtask
 
   initial begin : main
@@ -4858,8 +4959,8 @@ module fsync_tb;
       current_test = tests[index];
 
       // A simulator may give every process its own random stream, or all of them one. The reseed comes after the
-      // engine's and the monitor's streams have gone back to their first state, and the self test draws ahead of
-      // every test, so either way a test sees the stimulus of a run started with its seed.
+      // engine's stream has gone back to its first state, and the self test draws ahead of every test, so either way
+      // a test sees the stimulus of a run started with its seed.
       void'($urandom(test_seeds[index]));
       code_self_test();
 
