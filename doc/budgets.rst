@@ -65,6 +65,32 @@ path for ``out_rd_data``.
 The output budget of 500 ps leaves 362 ps inside, so the slice keeps about
 270 ps in hand and the top about 170 ps on its longest output path.
 
+Scan enable in shift
+~~~~~~~~~~~~~~~~~~~~
+
+In shift, scan_en is timed against the 5 ns shift clock. It comes from the
+top's south port through the top's buffer tree, so its budget is the top's
+south-edge budget with that tree added:
+
+=========  ==========  ==========  =====================================
+direction  max (ps)    min (ps)    ports
+=========  ==========  ==========  =====================================
+input      800         0           scan_en, shift mode only
+=========  ==========  ==========  =====================================
+
+* Latest: the top's budget of 445 ps, the tree from the port to each slice
+  pin (three delay buffers and five repeaters, about 215 ps at SS in every
+  placement) and the skew between the two levels' mean arrivals, under
+  30 ps, come to about 690 ps. The budget of 800 ps keeps over 100 ps in
+  hand, and leaves the slice over 4 ns of the shift cycle.
+* Earliest: the top lets scan_en change 45 ps before its mean arrival
+  (below), and the three delay buffers at the top's port alone take about
+  40 ps at FF, the repeaters another 60 ps or so. The top times the
+  slice's hold arc at each pin directly, so a minimum of 0 at the slice is
+  checked in all four placements by the top's own shift timing.
+
+In functional mode scan_en is held at 0 at both levels.
+
 Hold
 ~~~~
 
@@ -95,7 +121,30 @@ south      scan_out                                             445 ps
 =========  ========================================  =========  ========
 
 All minimum delays are 0. Inputs are driven by a BUFx4 and outputs drive 5 fF.
-In shift mode the same budgets stand at a 5 ns clock.
+In shift mode the same budgets stand at a 5 ns clock, and scan_en is timed
+from its port against it.
+
+Model spread
+~~~~~~~~~~~~
+
+The DSP times the top through its timing model, which counts from the clk
+pin and bounds the registers' mean clock arrival, from which our budgets
+count, only by its shortest and longest clock tree path. At release 2.0 the
+shortest came 40 ps before the mean arrival (scan_en's flops, at SS) and the
+longest 17 ps after it (at FF). Our own constraints therefore add that
+spread to the minimum delays where it binds:
+
+* every output holds 20 ps past the mean arrival (output delay -min -20),
+  so that an output that meets hold against the mean also meets it against
+  the model's longest clock tree path;
+* scan_en may change 45 ps before the mean arrival (input delay -min -45),
+  since its flops stand all over the die, down to the earliest clock tree
+  branch.
+
+The other inputs reach port registers beside their pins, whose clock lies
+within 30 ps of the mean, and meet the model's hold without it. The port-arc
+check (``make port-arcs``) reads the model itself against the budgets
+above, without the spread.
 
 Outcome at placement
 --------------------

@@ -227,7 +227,7 @@ port                dir    width       meaning
 clk                 in     1
 rst_n               in     1           synchronous reset, already registered by the top
 test_mode           in     1           held at 1 in scan shift
-scan_en             in     1
+scan_en             in     1           scan enable, timed in shift (doc/budgets.rst)
 scan_in             in     2           scan chain inputs
 scan_out            out    2           scan chain outputs (0 until chains are stitched)
 in_valid            in     1           a row is present: write it to the window
@@ -309,8 +309,13 @@ sensor_clk  clk through a clock gate open one cycle     7,111.04 ps
 sensor_clk keeps clk's edges, so every path between the two is a
 single-cycle path of clk. There are no asynchronous clocks. The divider
 belongs to the clk domain and is reset by rst_n only. Every clock gate's test
-enable is scan_en. Modes: func holds test_mode and scan_en at 0, shift holds
-both at 1 with clk at 5 ns.
+enable is scan_en, so the gates stay open while scan_en is high and the shift
+clock reaches every register with both edges. In shift, sensor_clk is
+therefore clk itself. Modes: func holds test_mode and scan_en at 0. Shift
+runs clk at 5 ns and holds test_mode at 1, while scan_en is timed from its
+port with the south edge's budget, so that its tree is timed at every scan
+flop and clock gate, for the shift edges and for the capture edge after its
+fall.
 
 Both resets are active low and synchronous. Port input registers take the
 raw rst_n, so a transfer in the first cycle after reset is taken. Every stage

@@ -134,23 +134,21 @@ dict for {owner counts} $missing {
 set mode $::env(MODE)
 set clock_tree_built 1
 
-# The kit's clock gate passes the rising clock edge by its default arc, which
-# OpenSTA drops once the falling arc's condition ENA + !ENA * SE is held true.
-# With the test enable at 1, as in scan shift, the registers behind the gate
-# then see only falling edges and go untimed. The gates' test enables are held
-# at 0 instead, so that the clock passes as under a free enable. Their enable
-# checks are then timed in shift too, which can only add pessimism. The
-# check's own test leaves them to the mode.
+# Both modes are timed as their constraints state them. The kit's clock gate
+# passes the rising clock edge by its default arc, which OpenSTA drops once
+# the falling arc's condition ENA + !ENA * SE is held true, so the registers
+# behind a gate whose test enable is held at 1 see only falling edges. The
+# check's own test holds scan_en at 1, as constraints that hold it in shift
+# would, and must then find them.
 set test_enable $::env(FLAT_TEST_ENABLE)
 set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
-if {$test_enable eq "held"} {
-    foreach gate $gates {
-        set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
-    }
-} elseif {$test_enable ne "mode"} {
-    error "FLAT_TEST_ENABLE is '$test_enable', not held or mode"
+if {$test_enable ni {mode high}} {
+    error "FLAT_TEST_ENABLE is '$test_enable', not mode or high"
 }
 read_sdc constraints/fsync_top_$mode.sdc
+if {$test_enable eq "high"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # The slice's window SRAMs have only a typical view and get twice the cell
 # derate, as in the slice's own constraints.
@@ -268,6 +266,13 @@ section OUT_OF_SLICE_SETUP
 report_checks -path_delay max -through $slice_outputs -group_path_count 1 -format full -digits 2 >> $report
 section OUT_OF_SLICE_HOLD
 report_checks -path_delay min -through $slice_outputs -group_path_count 1 -format full -digits 2 >> $report
+
+# SCAN ENABLE
+# Paths from the scan_en port, which functional mode holds at 0
+section SCAN_ENABLE_SETUP
+report_checks -path_delay max -from [get_ports scan_en] -group_path_count 1 -format full -digits 2 >> $report
+section SCAN_ENABLE_HOLD
+report_checks -path_delay min -from [get_ports scan_en] -group_path_count 1 -format full -digits 2 >> $report
 
 # TYPICAL-ONLY MACROS
 # The SRAMs and register files have one typical view for every corner, so a

@@ -12,17 +12,6 @@ set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 
-# SCAN ENABLE
-# Three buffers of about 23 ps each at SS at the scan_en port, for the
-# spread between the model's earliest clock tree path and the mean arrival
-# (27 ps at release 1.1, 40 ps with the spares)
-set scan_en_delay_stages 3
-set scan_en_delay_cell BUFx2_ASAP7_75t_L
-
-# The model's latest clock tree path comes up to 17 ps after the mean
-# arrival at FF.
-set output_hold_lead 20
-
 # ROUTING
 set clock_layers M3-M7
 set route_adjustment 0.25

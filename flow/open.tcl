@@ -18,6 +18,7 @@ if {[info exists input_db]} {
 }
 read_sdc constraints/${level}_func.sdc
 source $kit/setRC.tcl
+time_scan_enable
 set_dont_use $dont_use_cells
 
 # NETS KEPT WHOLE

@@ -21,6 +21,7 @@ source flow/${level}_closing.tcl
 read_db $build/$input_db
 read_sdc constraints/${level}_func.sdc
 source $kit/setRC.tcl
+time_scan_enable
 set_dont_use $dont_use_cells
 
 # NETS KEPT WHOLE
@@ -48,19 +49,4 @@ proc corner_figures {path} {
         puts $figures "setup_tns_ps_$scene [format %.1f $total]"
     }
     close $figures
-}
-
-# Hold repair at both corners. The parent times our ports against the top's
-# timing model, whose clock tree paths bracket the mean arrival that the
-# budgets count from, so where output_hold_lead is set every output must
-# also hold that much past its budget.
-proc repair_port_hold {} {
-    global hold_margin output_hold_lead outside
-    if {[info exists output_hold_lead]} {
-        set_output_delay {*}$outside -min [expr {-$output_hold_lead}] [all_outputs]
-    }
-    repair_timing -hold -hold_margin $hold_margin
-    if {[info exists output_hold_lead]} {
-        set_output_delay {*}$outside -min 0 [all_outputs]
-    }
 }

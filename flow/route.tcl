@@ -19,7 +19,7 @@ corner_figures $build/global_route.figures
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_port_hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

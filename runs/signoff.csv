@@ -6,13 +6,13 @@ fsync_slice,cell_area_um2,5207.6
 fsync_slice,core_area_um2,16601.7
 fsync_slice,die_area_um2,16886.3
 fsync_slice,excepted_endpoints,0
-fsync_slice,exceptions,4
+fsync_slice,exceptions,3
 fsync_slice,hold_slack_ns,0.006635
 fsync_slice,period_ns,0.88888
 fsync_slice,power_mw,40.9441
 fsync_slice,setup_slack_ns,0.223846
 fsync_slice,synth_cells,29170
-fsync_slice,timed_endpoints,22902
+fsync_slice,timed_endpoints,28428
 fsync_slice,wire_length_um,211748
 fsync_top,bench_confirm_cycles,1655
 fsync_top,bench_search_cycles,32909
@@ -21,26 +21,11 @@ fsync_top,cell_area_um2,2478.44
 fsync_top,core_area_um2,85097.2
 fsync_top,die_area_um2,85732.4
 fsync_top,excepted_endpoints,0
-fsync_top,exceptions,4
+fsync_top,exceptions,3
 fsync_top,hold_slack_ns,0.009663
 fsync_top,period_ns,0.88888
 fsync_top,power_mw,199.704
 fsync_top,setup_slack_ns,0.11519
 fsync_top,synth_cells,10579
-fsync_top,timed_endpoints,16008
+fsync_top,timed_endpoints,19220
 fsync_top,wire_length_um,234264
-fsync_top-eco2,bench_confirm_cycles,1655
-fsync_top-eco2,bench_search_cycles,32909
-fsync_top-eco2,bench_throughput_gbps,288.003
-fsync_top-eco2,cell_area_um2,2478.44
-fsync_top-eco2,core_area_um2,85097.2
-fsync_top-eco2,die_area_um2,85732.4
-fsync_top-eco2,excepted_endpoints,0
-fsync_top-eco2,exceptions,4
-fsync_top-eco2,hold_slack_ns,0.009663
-fsync_top-eco2,period_ns,0.88888
-fsync_top-eco2,power_mw,199.708
-fsync_top-eco2,setup_slack_ns,0.114556
-fsync_top-eco2,synth_cells,10603
-fsync_top-eco2,timed_endpoints,16012
-fsync_top-eco2,wire_length_um,235028

@@ -33,7 +33,7 @@ DEFAULT_TOOL = "sta -no_init -no_splash -exit -threads 1"
 TIMEOUT_S = 3600
 SECTIONS = ["LINK", "PARASITICS", "CLOCKS", "CHECK_SETUP", "REGISTERS", "SUMMARY", "SETUP", "HOLD", "BOUNDARY",
             "INTO_SLICE_SETUP", "INTO_SLICE_HOLD", "OUT_OF_SLICE_SETUP", "OUT_OF_SLICE_HOLD",
-            "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
+            "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
 CROSSINGS = [("into_slice", "INTO_SLICE"), ("out_of_slice", "OUT_OF_SLICE")]
 NUMBER = r"-?\d+(?:\.\d+)?"
 
@@ -50,7 +50,7 @@ class ParseError(Exception):
 # SESSIONS
 class Session:
     def __init__(self, name, corner, mode, folder, top, netlists=None, slice_spefs=None, period=None,
-                 test_enable="held"):
+                 test_enable="mode"):
         self.name = name
         self.corner = corner
         self.mode = mode
@@ -213,7 +213,7 @@ def parse_registers(lines):
     registers = {"test_enable": None, "owners": {}, "examples": []}
     owner_pattern = r"owner (\S+) " + " ".join(rf"{field} (\d+)" for field in CLOCK_FIELDS)
     for key, groups in parse_lines(lines, {
-            "test_enable": r"test_enable (held|mode) gates (\d+)",
+            "test_enable": r"test_enable (mode|high) gates (\d+)",
             "owner": owner_pattern,
             "unclocked": r"unclocked (\S+) missing ((?:clock|rise|fall)(?:,(?:clock|rise|fall))*)"}, "REGISTERS"):
         if key == "test_enable":
@@ -243,7 +243,7 @@ PARSERS = {
     "BOUNDARY": ("boundary", lambda lines: parse_single(lines, "BOUNDARY", r"pins input (\d+) output (\d+)")),
     "MACROS": ("macros", lambda lines: parse_single(lines, "MACROS", r"macros (\d+)")[0]),
 }
-PATH_SECTIONS = ("SETUP", "HOLD", "MACRO_SETUP", "MACRO_HOLD") + tuple(
+PATH_SECTIONS = ("SETUP", "HOLD", "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "MACRO_SETUP", "MACRO_HOLD") + tuple(
     f"{prefix}_{side}" for _, prefix in CROSSINGS for side in ("SETUP", "HOLD"))
 
 
@@ -416,6 +416,25 @@ def judge(session):
             if path["slack"] < 0:
                 failures.append(("slack", f"{key.replace('_', ' ')} {label} {path['slack']:.2f} ps, "
                                           f"{path['start']} -> {path['end']}"))
+
+    # SCAN ENABLE
+    # Shift times scan_en from its port; functional mode holds it, so no path may start there.
+    for side, label in (("SETUP", "setup"), ("HOLD", "hold")):
+        paths = report.get(f"SCAN_ENABLE_{side}")
+        if paths is None:
+            continue
+        path = worst(paths)
+        if session.mode != "shift":
+            if path is not None:
+                failures.append(("scan_enable", f"a {label} path starts at scan_en in {session.mode}: {path['end']}"))
+            continue
+        if path is None:
+            failures.append(("scan_enable", f"no {label} path from scan_en in shift"))
+            continue
+        figures[f"scan_enable_{label}_ps"] = f"{path['slack']:.2f}"
+        figures[f"scan_enable_{label}_path"] = f"{path['start']} -> {path['end']}"
+        if path["slack"] < 0:
+            failures.append(("slack", f"scan_en {label} {path['slack']:.2f} ps to {path['end']}"))
 
     # TYPICAL-ONLY MACROS
     if report.get("macros") == 0:
@@ -596,8 +615,8 @@ def self_test(tool, jobs, top):
         ("spef-cut", {"annotation"}, Session("spef cut", "FF", "func", broken / "spef_cut", top,
                                              slice_spefs={**spefs, "u_slice1": cut})),
         ("unlinked", {"link"}, Session("unlinked", "SS", "shift", broken / "unlinked", top, netlists=[top.netlist])),
-        ("test-enable-high", {"clocking"}, Session("test enable high", "SS", "shift", broken / "test_enable_high", top,
-                                                   test_enable="mode")),
+        ("test-enable-high", {"clocking", "scan_enable"}, Session("test enable high", "SS", "shift", broken / "test_enable_high", top,
+                                                   test_enable="high")),
         ("clock-pin-open", {"clocking"}, Session("clock pin open", "FF", "func", broken / "clock_pin_open", top,
                                                  netlists=[SLICE_NETLIST, unclocked_netlist])),
     ]

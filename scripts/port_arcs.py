@@ -24,6 +24,12 @@ def read_constraints():
     """Clock, uncertainties, port budgets, load, driver and derates from the top's constraints."""
     func = (ROOT / "constraints" / f"{LEVEL}_func.sdc").read_text()
     ports = (ROOT / "constraints" / f"{LEVEL}_ports.sdc").read_text()
+    # The budgets are the specification's. The model spread after them is the
+    # top's own margin for the model's clock tree paths, which this check
+    # takes from the model itself.
+    if "# MODEL SPREAD" not in ports:
+        raise ViewError("the port constraints lack their model spread")
+    ports = ports.split("# MODEL SPREAD")[0]
     drivers = (ROOT / "constraints" / f"{LEVEL}_drivers.sdc").read_text()
     ocv = (ROOT / "constraints" / "ocv.sdc").read_text()
     found = {
@@ -266,6 +272,8 @@ def check_corner(report, corner, library_path, constraints, modes, ports, figure
     worst = {}
     for name, port in model["ports"].items():
         for label, kind, margin, arc, edge in port_margins(name, port, constraints, modes, tree_min, tree_max):
+            if name == "scan_en":
+                figures[f"{corner}_scan_en_{kind.replace(' ', '_')}_margin_ps"] = round(margin, 1)
             count = worst[(label, kind)][4] + 1 if (label, kind) in worst else 1
             if (label, kind) not in worst or margin < worst[(label, kind)][0]:
                 worst[(label, kind)] = (margin, name, arc, edge, count)
