@@ -19,5 +19,5 @@ source constraints/fsync_slice_ports.sdc
 # scan_en comes from the top's port through the top's buffer tree, so its
 # shift budget is the top's south-edge budget plus that tree
 # (doc/budgets.rst).
-set_input_delay {*}$outside -max 800 [get_ports scan_en]
+set_input_delay {*}$outside -max 1200 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -75,21 +75,22 @@ south-edge budget with that tree added:
 =========  ==========  ==========  =====================================
 direction  max (ps)    min (ps)    ports
 =========  ==========  ==========  =====================================
-input      800         0           scan_en, shift mode only
+input      1200        0           scan_en, shift mode only
 =========  ==========  ==========  =====================================
 
-* Latest: the top's budget of 445 ps, the tree from the port to each slice
-  pin (three delay buffers and five repeaters, about 215 ps at SS in every
-  placement) and the skew between the two levels' mean arrivals, under
-  30 ps, come to about 690 ps. The budget of 800 ps keeps over 100 ps in
-  hand, and leaves the slice over 4 ns of the shift cycle.
+* Latest: the top's budget of 445 ps and its tree, whose hold repair delays
+  each slice's branch, bring scan_en to the slice pins 805 to 916 ps after
+  the mean clock arrival at SS. The budget of 1,200 ps keeps 284 ps in hand
+  in the worst placement and leaves the slice over 3.7 ns of the shift
+  cycle.
 * Earliest: the top lets scan_en change 45 ps before its mean arrival
-  (below), and the three delay buffers at the top's port alone take about
-  40 ps at FF, the repeaters another 60 ps or so. The top times the
-  slice's hold arc at each pin directly, so a minimum of 0 at the slice is
-  checked in all four placements by the top's own shift timing.
+  (below), and its tree still brings it to the slice pins 103 to 154 ps
+  after the mean at FF, so a minimum of 0 holds in all four placements.
+  The top also times each slice's hold arc at its pin directly.
 
-In functional mode scan_en is held at 0 at both levels.
+The arrivals are those of ``make flat-timing`` on release 3.0
+(``runs/release_3_0.rst``), which reports them for every placement. In
+functional mode scan_en is held at 0 at both levels.
 
 Hold
 ~~~~

@@ -353,6 +353,16 @@ Once the tree stands, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers, and setup and
 hold are repaired at SS and FF together, with 10 ps in hand for each.
 
+The functional constraints hold scan_en at 0, so the flow frees it at every
+stage and gives its paths five functional cycles for setup and the usual
+edge for hold, which times its tree as shift does. Its hold at the top is
+repaired against the 45 ps by which it may lead the mean arrival
+(:doc:`budgets`). Release 2.0 delayed the whole tree with three buffers at
+the top's port instead, because neither mode timed it. With the tree timed,
+the repair needs no such chain: a build with the chain ended with 2,012 hold
+buffers at the top, one without it 1,934, both meeting hold, so the
+chain is gone.
+
 Routing and power
 -----------------
 

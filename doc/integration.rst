@@ -6,13 +6,14 @@ places four times, once for each FEC stream. Each copy holds four placements
 of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
-These notes describe release 2.1: the layout of release 2.0, with the
-sensor event of release 1.1 and spare cells at both levels, and ECO 2
-(SENSOR_RESULT bit 30 and CONTROL bit 1) made on its spares in metal only.
-Its outline, pins, abstract and pin orders equal release 1.0's, and its
-slice is release 2.0's. Measured figures come from the release run of
-release 2.1 (``runs/release_2_1.rst``), which signed off the slice and the
-ECO'd top and ran the own checks on the same layouts, and geometry from
+These notes describe release 3.0, both levels rebuilt from sources that
+hold the sensor event of release 1.1 and the function of release 2.1
+(SENSOR_RESULT bit 30 and CONTROL bit 1), with every spare group full and
+scan_en timed in shift. Its outline, pins, abstract and pin orders equal
+release 1.0's, and the slice's abstract equals release 2.0's. Measured
+figures come from the release run of release 3.0 (``runs/release_3_0.rst``),
+which signed off both levels and ran the own checks on the same layouts,
+and geometry from
 ``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan check
 (``make check-floorplan``).
 
@@ -183,14 +184,20 @@ Scan and test controls
 mode   test_mode  scan_en  clk period
 =====  =========  =======  ========================
 func   0          0        888.88 ps (1.125 GHz)
-shift  1          1        5 ns (200 MHz)
+shift  1          timed    5 ns (200 MHz)
 =====  =========  =======  ========================
 
-scan_en is the test enable of every clock gate, so in shift every gate is
-open and the sensor clock is clk itself. In capture the tester holds
-test_mode at 1 and drops scan_en. With test_mode at 1 the flops that capture
-the sensor's outputs reach the logic through test multiplexers, which keeps
-each of them observable. The constraints time func and shift only.
+The DSP's test controller must hold test_mode and scan_en low outside test:
+functional mode holds both at 0 by case analysis, and no functional path is
+timed with either of them switching. scan_en is the test enable of every
+clock gate, so in shift every gate is open and the sensor clock is clk
+itself. In capture the tester holds test_mode at 1 and drops scan_en. With
+test_mode at 1 the flops that capture the sensor's outputs reach the logic
+through test multiplexers, which keeps each of them observable. Shift holds
+only test_mode by case analysis, and times scan_en from its port with the
+south edge's budget (Port budgets), so its tree to every scan flop and
+clock gate is timed for the shift edges and for the capture edge after its
+fall.
 
 Chain n = 2k + j runs from scan_in[n] through one eighth of the top's flops
 (the west four chains serve S0 and S1), then the lockup latch
@@ -203,18 +210,18 @@ a chain inverts at every flop.
 ==========  =========  ===========  ===========  ======
 chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
-0, 2, 6     400        0            2,760        3,160
-4           401        0            2,760        3,161
-1, 3, 5     400        1            2,761        3,161
-7           401        1            2,761        3,162
+0, 2, 4, 6  400        0            2,760        3,160
+1, 5        400        1            2,761        3,161
+3, 7        401        1            2,761        3,162
 ==========  =========  ===========  ===========  ======
 
-The spare flops are on no chain (see Spare cells), except the one that
-ECO 2 took for the overrun register, ``spare_07_05_sdf``, which follows
-``u_cfg.phase_q[3]`` in chain 4 and made it one flop longer and inverted
-at its output (release 2.0: 3,160). ``make scan-shift`` traced and shifted
-every chain of both levels at these lengths. A load of the longest chain
-takes 3,162 cycles, 15.8 us at 200 MHz.
+The spare flops are on no chain again (see Spare cells), and the chains are
+stitched by location from the rebuilt placement: chain 3 is one flop longer
+and chain 4 one shorter than at release 2.0 (3,161 and 3,161 at release
+2.1, where chain 4 held ECO 2's spare flop).
+``make scan-shift`` traced and shifted every chain of both levels at these
+lengths. A load of the longest chain takes 3,162 cycles, 15.8 us at
+200 MHz.
 
 Sensor
 ------
@@ -270,12 +277,10 @@ low, so it is on no scan chain. A fix in metal only, as ECO 2 was made
   routed database, the layers it does not need held too, and with no cell
   added, removed, moved or resized among its goals.
 
-ECO 2 used 22 spare gates and one spare flop in five groups next to the
-configuration unit (spare_06_05, spare_07_05, spare_07_06, spare_07_07 and
-spare_08_05), and left 249 of the top's 272 spare gates and flops free,
-some in every group. The top's ``fsync_top_spares.csv`` names, in its
-column ``eco_net``, the net that each spare in use drives; the slice's
-spares are all free. It changed the masks of M1 to M6 and V1 to V5 only.
+ECO 2 used 23 of the top's spares at release 2.1 (``runs/eco_2.rst``).
+Release 3.0 holds ECO 2's function in its sources, so every group of both
+levels is full again: 272 spare gates and flops at the top and 320 in each
+slice, all free, with their inputs tied.
 
 The spares are dont_touch, so repair in the fix's round leaves the unused
 ones, and the unused ones stay tied. They draw only leakage and the spare
@@ -289,7 +294,8 @@ the mean clock arrival at our registers. Every input is taken as driven by a
 BUFx4 (BUFx4_ASAP7_75t_L) and every output as driving 5 fF. All minimum
 delays are 0, so an input may change at the mean arrival and our outputs do
 not change before it. Clock uncertainty (27 ps setup, 8 ps hold) and 5% OCV
-come on top, and in shift the same budgets stand at 5 ns.
+come on top, and in shift the same budgets stand at 5 ns, scan_en's among
+them.
 
 =====  ==========================================  ======  ======  ===================================
 edge   ports                                       input   output  outside
@@ -305,8 +311,31 @@ south  scan_out                                            445 ps  the DSP's res
 
 The rx, tx and cfg budgets are the specification's. The reset and test
 controller shares the control network of the configuration port, and the
-south edge takes that port's budget (:doc:`budgets`). The sign-off run measured
-7.9 ps of skew across our port registers (sign-off figure ``port_skew_ns``).
+south edge takes that port's budget (:doc:`budgets`).
+
+Our own constraints add the spread of the timing model's clock tree paths
+around the mean arrival to two minimum delays, since the model bounds the
+mean only by them: every output holds 20 ps past the mean arrival, and
+scan_en may change 45 ps before it (:doc:`budgets`). The budgets the DSP
+times against stay those of the table.
+
+Release 3.0 against release 2.1
+-------------------------------
+
+For the DSP's integration only three things change, and the abstract, the
+pin order and the budgets of the table do not:
+
+* the function of release 2.1 is now in the base layers, with the same
+  registers and the same ID (0x46530001);
+* the scan chains are 3,160 to 3,162 flops long as above, chain 4 one flop
+  shorter than at release 2.1;
+* scan_en is timed in shift against the 5 ns clock with the south edge's
+  budget of 445 ps and a minimum of 0, and may change down to 45 ps before
+  the mean arrival without breaking hold, so the test controller needs no
+  margin of its own.
+
+The figures of both levels against release 2.1 are in
+``runs/release_3_0.rst``.
 
 Release 2.0 against release 1.1
 -------------------------------

@@ -274,6 +274,23 @@ report_checks -path_delay max -from [get_ports scan_en] -group_path_count 1 -for
 section SCAN_ENABLE_HOLD
 report_checks -path_delay min -from [get_ports scan_en] -group_path_count 1 -format full -digits 2 >> $report
 
+# Arrival of scan_en at each slice's pin against the mean clock arrival at
+# the registers, for the slice's shift budget. A hierarchical pin has no
+# arrival of its own, so the slice's first cells on the net stand for it.
+section SCAN_ENABLE_PINS
+set mean [mean_clock_arrival clk]
+foreach instance [expr {$mode eq "shift" ? $slices : {}}] {
+    set slice [get_full_name $instance]
+    set latest -1e9
+    set earliest 1e9
+    foreach pin [get_pins -of_objects [get_nets $slice/scan_en]] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set earliest [expr {min($earliest, [get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    }
+    note "pin $slice/scan_en latest [format %.2f [expr {$latest - $mean}]] earliest [format %.2f [expr {$earliest - $mean}]]"
+}
+
 # TYPICAL-ONLY MACROS
 # The SRAMs and register files have one typical view for every corner, so a
 # slack on their paths is an estimate.

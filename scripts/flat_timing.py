@@ -33,7 +33,7 @@ DEFAULT_TOOL = "sta -no_init -no_splash -exit -threads 1"
 TIMEOUT_S = 3600
 SECTIONS = ["LINK", "PARASITICS", "CLOCKS", "CHECK_SETUP", "REGISTERS", "SUMMARY", "SETUP", "HOLD", "BOUNDARY",
             "INTO_SLICE_SETUP", "INTO_SLICE_HOLD", "OUT_OF_SLICE_SETUP", "OUT_OF_SLICE_HOLD",
-            "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
+            "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "SCAN_ENABLE_PINS", "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
 CROSSINGS = [("into_slice", "INTO_SLICE"), ("out_of_slice", "OUT_OF_SLICE")]
 NUMBER = r"-?\d+(?:\.\d+)?"
 
@@ -242,6 +242,8 @@ PARSERS = {
     "SUMMARY": ("summary", parse_summary),
     "BOUNDARY": ("boundary", lambda lines: parse_single(lines, "BOUNDARY", r"pins input (\d+) output (\d+)")),
     "MACROS": ("macros", lambda lines: parse_single(lines, "MACROS", r"macros (\d+)")[0]),
+    "SCAN_ENABLE_PINS": ("scan_enable_pins", lambda lines: parse_lines(
+        lines, {"pin": rf"pin (\w+)/scan_en latest ({NUMBER}) earliest ({NUMBER})"}, "SCAN_ENABLE_PINS")),
 }
 PATH_SECTIONS = ("SETUP", "HOLD", "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "MACRO_SETUP", "MACRO_HOLD") + tuple(
     f"{prefix}_{side}" for _, prefix in CROSSINGS for side in ("SETUP", "HOLD"))
@@ -265,6 +267,14 @@ def parse_report(path):
         except ParseError as error:
             report["errors"].append(str(error))
     return report
+
+
+def slice_scan_enable_budget():
+    text = (ROOT / "constraints" / "fsync_slice_shift.sdc").read_text()
+    found = dict(re.findall(rf"^set_input_delay \{{\*\}}\$outside -(max|min) ({NUMBER}) \[get_ports scan_en\]", text, re.M))
+    if set(found) != {"max", "min"}:
+        raise ParseError("constraints/fsync_slice_shift.sdc gives scan_en no shift budget")
+    return {side: float(value) for side, value in found.items()}
 
 
 def clock_period(mode):
@@ -435,6 +445,24 @@ def judge(session):
         figures[f"scan_enable_{label}_path"] = f"{path['start']} -> {path['end']}"
         if path["slack"] < 0:
             failures.append(("slack", f"scan_en {label} {path['slack']:.2f} ps to {path['end']}"))
+
+    # In shift each slice's scan_en pin reports its arrival against the mean, for the slice's budget.
+    if session.mode == "shift" and "scan_enable_pins" in report and "registers" in report:
+        pins = {groups[0]: (float(groups[1]), float(groups[2])) for _, groups in report["scan_enable_pins"]}
+        if sorted(pins) != SLICES or any(abs(value) > 1e6 for pair in pins.values() for value in pair):
+            failures.append(("scan_enable", f"scan_en arrivals at {', '.join(sorted(pins)) or 'no slice'}, "
+                                            f"expected {', '.join(SLICES)}"))
+        else:
+            latest = max(pins.values(), key=lambda pair: pair[0])
+            earliest = min(pins.values(), key=lambda pair: pair[1])
+            figures["scan_enable_pin_latest_ps"] = f"{latest[0]:.2f}"
+            figures["scan_enable_pin_earliest_ps"] = f"{earliest[1]:.2f}"
+            budget = slice_scan_enable_budget()
+            outside = [f"{name} {late:.2f}/{early:.2f} ps" for name, (late, early) in sorted(pins.items())
+                       if late > budget["max"] or early < budget["min"]]
+            if outside:
+                failures.append(("scan_enable", f"scan_en reaches {', '.join(outside)} after the mean arrival, "
+                                                f"outside the slice's shift budget of {budget['min']:g} to {budget['max']:g} ps"))
 
     # TYPICAL-ONLY MACROS
     if report.get("macros") == 0:
