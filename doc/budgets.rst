@@ -79,12 +79,12 @@ input      1200        0           scan_en, shift mode only
 =========  ==========  ==========  =====================================
 
 * Latest: the top's budget of 445 ps and its tree, whose hold repair delays
-  each slice's branch, bring scan_en to the slice pins 805 to 916 ps after
-  the mean clock arrival at SS. The budget of 1,200 ps keeps 284 ps in hand
+  each slice's branch, bring scan_en to the slice pins 759 to 944 ps after
+  the mean clock arrival at SS. The budget of 1,200 ps keeps 256 ps in hand
   in the worst placement and leaves the slice over 3.7 ns of the shift
   cycle.
 * Earliest: the top lets scan_en change 45 ps before its mean arrival
-  (below), and its tree still brings it to the slice pins 103 to 154 ps
+  (below), and its tree still brings it to the slice pins 80 to 164 ps
   after the mean at FF, so a minimum of 0 holds in all four placements.
   The top also times each slice's hold arc at its pin directly.
 

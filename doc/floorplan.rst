@@ -235,6 +235,17 @@ split by x, and each chain snakes through its part in vertical bands of 10 um.
   eighth of the top's flops (the west four eighths feed S0 and S1), a lockup
   latch that is open while clk is low, and chain j of slice k, whose scan_out
   already drives scan_out[2k+j].
+* At the top, each of the 19 flops that capture the sensor's outputs feeds
+  the functional leg of its own test multiplexer and the test leg of its
+  neighbour's (``rtl/fsync_sensor_if.sv``). test_mode blocks the functional
+  leg in test, so a repair buffer that took that leg alone off the net would
+  drive a net that no scan flop observes. The first release build of 3.0 had
+  one such hold buffer, and the SCOAP check failed on it
+  (``runs/release_3_0.rst``). Right after stitching, the flow gives each of
+  these flops' scan paths a buffer of its own (``sensor_scan_buffer_*``) and
+  keeps the nets from the flop through inverters to the multiplexers from
+  repair (38 nets), so that repairs delay these paths behind the
+  multiplexers.
 
 Spare cells
 -----------
@@ -361,7 +372,8 @@ repaired against the 45 ps by which it may lead the mean arrival
 the top's port instead, because neither mode timed it. With the tree timed,
 the repair needs no such chain: a build with the chain ended with 2,012 hold
 buffers at the top, one without it 1,934, both meeting hold, so the
-chain is gone.
+chain is gone. With the sensor's capture nets kept from repair (above),
+release 3.0's top has 1,819.
 
 Routing and power
 -----------------

@@ -46,4 +46,58 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$lockup findITerm D] connect $previous
     puts "scan chain $chain: [llength $order] top flops, lockup latch, [$slice getName] chain [expr {$chain % 2}]"
 }
+
+# SENSOR CAPTURE LEGS
+# Each flop at the sensor's outputs reaches the logic through the functional
+# leg of its test multiplexer, which test_mode blocks in test, and through its
+# neighbour's test leg (rtl/fsync_sensor_if.sv). A repair buffer that took the
+# functional leg alone off such a net would drive a net that no scan flop
+# observes, and the SCOAP check fails on it. So each flop's scan path leaves
+# through a buffer of its own, whose net repairs may still split, and the nets
+# from the flop through inverters and buffers to the logic are kept from
+# repair: hold and setup repairs then work behind the multiplexers, where the
+# nets are observable in both modes.
+set capture_flops {}
+foreach inst [$block getInsts] {
+    if {[string match "u_sensor_if.*_capture*" [$inst getName]]} {
+        lappend capture_flops $inst
+    }
+}
+if {[llength $capture_flops] != 19} {
+    error "sensor capture legs: [llength $capture_flops] capture flops found, 19 expected"
+}
+set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_buffers 0
+set kept_nets 0
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $capture_flops] {
+    set flop_net [[$flop findITerm QN] getNet]
+    foreach iterm [$flop_net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SI"} continue
+        set buffer [odb::dbInst_create $block $scan_buffer_master "sensor_scan_buffer_$scan_buffers"]
+        set scan_net [odb::dbNet_create $block "sensor_scan_$scan_buffers"]
+        $iterm disconnect
+        $iterm connect $scan_net
+        [$buffer findITerm A] connect $flop_net
+        [$buffer findITerm Y] connect $scan_net
+        $buffer setLocation {*}[$flop getLocation]
+        $buffer setPlacementStatus PLACED
+        incr scan_buffers
+    }
+    set queue [list $flop_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        $net setDoNotTouch 1
+        incr kept_nets
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match "sensor_scan_buffer_*" [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![string match "INV*" $master] && ![string match "BUF*" $master]} continue
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "sensor capture legs: [llength $capture_flops] flops, $scan_buffers scan buffers, $kept_nets nets kept from repair"
 global_connect
