@@ -142,6 +142,14 @@ spread to the minimum delays where it binds:
   since its flops stand all over the die, down to the earliest clock tree
   branch.
 
+At release 3.0 the model's paths lie 30.7 ps before and 25.2 ps after the
+mean arrival at SS (275.6 to 331.5 against 306.3 ps), and 18.2 ps before
+and 18.8 ps after it at FF (169.5 to 206.5 against 187.7 ps;
+``runs/release_3_0.rst``). scan_en's 45 ps still covers the earliest path.
+The latest exceeds the outputs' 20 ps at SS by 5.2 ps, where the port-arc
+check finds 30.2 ps of output hold margin or more, and stays within it at
+FF, where output hold binds.
+
 The other inputs reach port registers beside their pins, whose clock lies
 within 30 ps of the mean, and meet the model's hold without it. The port-arc
 check (``make port-arcs``) reads the model itself against the budgets

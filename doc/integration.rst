@@ -109,12 +109,12 @@ straps of each net along their length.
 
 The static IR budget of 2.5% a rail is shared between the levels, since their
 drops add. The figures are at SS with the 0.63 V supply and the workload's
-199.7 mW for one copy, of which each slice draws 40.94 mW.
+199.9 mW for one copy, of which each slice draws 40.97 mW.
 
 =====================================  =====  ====================  =============================
 share                                  limit  measured              run
 =====================================  =====  ====================  =============================
-inside a slice                         0.75%  VDD 0.31%, VSS 0.29%  slice sign-off ``ir``
+inside a slice                         0.75%  VDD 0.33%, VSS 0.29%  slice sign-off ``ir``
 top, from the M9 pins                  1.75%  VDD 1.10%, VSS 1.26%  top sign-off ``ir``
 sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make sensor-ir``
 =====================================  =====  ====================  =============================
@@ -122,8 +122,8 @@ sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make senso
 The slice and top shares are ``ir_drop_pct`` in
 ``signoff/fsync_slice.limits.toml`` and ``signoff/fsync_top.limits.toml``, and
 the sensor's limit stands in ``scripts/sensor_ir.py``. The top's worst drop is
-6.90 mV on VDD and 7.96 mV on VSS, both at the register file
-``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_2_0.rst``).
+6.91 mV on VDD and 7.96 mV on VSS, both at the register file
+``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_3_0.rst``).
 The two shares spend the whole 2.5% from our M9 pins down to the cells, so
 any static drop in the DSP's grid above our pins is outside this budget and
 must come out of the DSP's own.
@@ -140,9 +140,9 @@ one cycle in eight.
 ===========================================  =========  =========  ====================================
 figure                                       SS (ps)    FF (ps)    source
 ===========================================  =========  =========  ====================================
-clk pin, shortest and longest clock tree     292.4,     174.8,     ``fsync_top_SS.lib`` and ``_FF.lib``
-path, at a BUFx4's edge (32.0 and 16.3 ps)   353.1      218.5      as ``make port-arcs`` reads them
-mean arrival at the top's registers          327.4      198.0      sign-off figures
+clk pin, shortest and longest clock tree     275.6,     169.5,     ``fsync_top_SS.lib`` and ``_FF.lib``
+path, at a BUFx4's edge (31.6 and 16.2 ps)   331.5      206.5      as ``make port-arcs`` reads them
+mean arrival at the top's registers          306.3      187.7      sign-off figures
                                                                    ``clock_arrival_clk_func_*``
 ===========================================  =========  =========  ====================================
 
@@ -150,8 +150,8 @@ The models carry the clock tree of the top and, through the slice models,
 of the slices. The DSP's tree should deliver its edge to our clk pin early by
 the mean arrival, so that our registers see the edge with the DSP's.
 
-The port budgets count from the mean arrival at our registers (327.4 ps at SS,
-198.0 ps at FF), and the DSP's registers that face our ports should see their
+The port budgets count from the mean arrival at our registers (306.3 ps at SS,
+187.7 ps at FF), and the DSP's registers that face our ports should see their
 edge at that time. Any offset between the two comes out of the budgets.
 
 Resets
@@ -216,9 +216,10 @@ chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
 
 The spare flops are on no chain again (see Spare cells), and the chains are
-stitched by location from the rebuilt placement: chain 3 is one flop longer
-and chain 4 one shorter than at release 2.0 (3,161 and 3,161 at release
-2.1, where chain 4 held ECO 2's spare flop).
+stitched by location from the rebuilt placement. Against release 2.1,
+chain 3 is one flop longer and chain 4, which held ECO 2's spare flop, one
+shorter (3,161 and 3,161 there); against release 2.0 only chain 3 changed,
+by one flop.
 ``make scan-shift`` traced and shifted every chain of both levels at these
 lengths. A load of the longest chain takes 3,162 cycles, 15.8 us at
 200 MHz.
@@ -327,8 +328,8 @@ pin order and the budgets of the table do not:
 
 * the function of release 2.1 is now in the base layers, with the same
   registers and the same ID (0x46530001);
-* the scan chains are 3,160 to 3,162 flops long as above, chain 4 one flop
-  shorter than at release 2.1;
+* the scan chains are 3,160 to 3,162 flops long as above: chain 3 is one
+  flop longer and chain 4 one shorter than at release 2.1;
 * scan_en is timed in shift against the 5 ns clock with the south edge's
   budget of 445 ps and a minimum of 0, and may change down to 45 ps before
   the mean arrival without breaking hold, so the test controller needs no
@@ -400,5 +401,5 @@ The slack of every path to or from these macros is an estimate.
 
 Power and IR take the macros at fixed figures, 4 mW for each 256x64, 2.5 mW
 for the 256x32, 3 mW for each 128x64 (``[power]`` of the limits files) and
-0.4 mW for the sensor (``signoff/fsync_top_common.toml``). The 199.7 mW of one copy
+0.4 mW for the sensor (``signoff/fsync_top_common.toml``). The 199.9 mW of one copy
 and every drop figure above are estimates for that reason.
