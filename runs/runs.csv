@@ -62,3 +62,7 @@ eco2_final,fsync_top,final,90.0,0,9.6,,0,22172,2581.6,83.7,one region output a s
 eco2_trial,fsync_top,signoff,114.6,0,9.7,0,0,18634,2478.4,83.7,first sign-off of the ECO'd top with the release bars: failed frozen on M1 (VIA12 landings) and the bench checks (release 2.0's bench with the new runs listed); goals pass with 56 nets rerouted; see runs/eco_2.rst
 release_2_1,fsync_slice,signoff,223.8,0,6.6,0,0,33194,5207.6,48.7,SIGNOFF PASS with --release on a clean checkout of 7cabbc5; release 2.0's slice; see runs/release_2_1.rst
 release_2_1,fsync_top-eco2,signoff,114.6,0,9.7,0,0,18634,2478.4,83.7,SIGNOFF PASS with --release on a clean checkout of 7cabbc5; frozen 13/13; 0 cells added, moved, removed or resized; 56 nets rerouted; own checks and hand-off pass; see runs/release_2_1.rst
+release_3_0_first,fsync_top,signoff,130.6,0,8.7,0,0,18754,2471.6,83.7,clean checkout of 6a6d5e6: SIGNOFF PASS with --release on both levels; SCOAP failed (hold8038 drove a test multiplexer's functional leg alone); see runs/release_3_0.rst
+release_2_1_shift_probe,fsync_top-eco2,flat,2198.5,0,-6.19,,,,,,release 2.1's layout (7cabbc5) under release 3.0's constraints in flat timing: scan_en hold -6.19 ps at FF to sensor_rst_n_q; scan_en at the slice pins up to 1602.7 ps at SS against the 1200 ps budget; see runs/release_3_0.rst
+release_3_0,fsync_slice,signoff,235.9,0,9.1,0,0,33468,5210.2,48.7,SIGNOFF PASS with --release on a clean checkout of b68e47e; see runs/release_3_0.rst
+release_3_0,fsync_top,signoff,131.7,0,8.1,0,0,18590,2470.4,83.7,SIGNOFF PASS with --release on a clean checkout of b68e47e; scan_en timed in shift; SCOAP none of 393; own checks and hand-off pass; see runs/release_3_0.rst
