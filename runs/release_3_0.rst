@@ -303,11 +303,15 @@ keep these hashes.
 CI
 --
 
-A rehearsal of CI on a clean clone of commit 8a3d02d, with an empty HOME
-and four threads (``THREADS=4 bash .ci/run``), passed in 1,408 s (23.5
-minutes) while the release run shared the machine; one on commit 6a6d5e6
-beside the first release build passed in 1,520 s. Release 2.1's took
-1,203 s on an idle machine and 1,396 s shared.
+A rehearsal of CI on a clean clone of commit 1cd3c68, the record's, with an
+empty HOME and four threads (``THREADS=4 bash .ci/run``) on an otherwise
+idle machine, passed in 1,332 s (22.2 minutes): the bench in the simulator
+(12 of 12), the slice's bench (3 of 3), the model's tests, the source checks
+of both levels, both levels through placement, the floorplan checks and
+their failing cases, the slice's equivalence and the early sign-off.
+Rehearsals beside the release builds, on 8a3d02d and 6a6d5e6, passed in
+1,408 s and 1,520 s. Release 2.1's took 1,203 s on an idle machine and
+1,396 s shared.
 
 What failed or went unchecked
 -----------------------------
