@@ -1,6 +1,15 @@
 include tools/tools.mk
 
 THREADS ?= 8
+# SPEED GRADE
+# Release 4.0 is the 1,250 MHz grade: constraints/grade.sdc sets its clock,
+# and signoff/fsync_slice_1250.toml and signoff/fsync_top_1250.toml are its
+# sign-off configurations. The 1,125 MHz grade is release 3.0, which rebuilds
+# from its own commit.
+GRADE = 1250
+SLICE_CONFIG = signoff/fsync_slice_$(GRADE).toml
+TOP_CONFIG = signoff/fsync_top_$(GRADE).toml
+GRADE_PERIOD_PS := $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' constraints/grade.sdc)
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 KIT = $(FLOW_HOME)/platforms/asap7
 export THREADS
@@ -11,7 +20,7 @@ all: slice top
 # SOURCES
 SLICE_RTL = rtl/fsync_pkg.sv rtl/fsync_clock_gate.sv rtl/fsync_sram_256x64.sv $(sort $(wildcard rtl/fsync_slice*.sv))
 TOP_RTL = rtl/fsync_pkg.sv $(filter-out rtl/fsync_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-level_constraints = constraints/ocv.sdc $(sort $(wildcard constraints/$(1)_*.sdc))
+level_constraints = constraints/grade.sdc constraints/ocv.sdc $(sort $(wildcard constraints/$(1)_*.sdc))
 FLOW_COMMON = flow/settings.tcl flow/open.tcl
 
 SLICE_MACRO_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib
@@ -88,6 +97,19 @@ $(eval $(call level_rules,fsync_top,top,$(TOP_RTL),$(TOP_MACRO_LIBS),$(TOP_MACRO
 
 slice: place-slice views-slice
 top: place-top
+
+# PATHS BY CLASS
+# The worst setup path of each class of paths of a level at placement, after
+# the clock tree and at the end (flow/path_groups.tcl): STAGE.groups holds the
+# table and STAGE.group_paths each class's worst path.
+PATH_STAGES = place cts final
+.PHONY: path-groups
+path-groups: $(foreach level,fsync_slice fsync_top,$(foreach stage,$(PATH_STAGES),build/$(level)/$(stage).groups))
+
+build/%.groups: build/%.odb flow/path_groups.tcl $(FLOW_COMMON)
+	LEVEL=$(patsubst %/,%,$(dir $*)) BUILD=build/$(patsubst %/,%,$(dir $*)) STAGE=$(notdir $*) $(PNR) flow/path_groups.tcl \
+	    > build/$*_groups.log 2>&1 || { tail -25 build/$*_groups.log; exit 1; }
+	@cat $@
 
 # SLICE VIEWS
 # The abstract and one timing model a corner of the routed slice, each from a
@@ -425,11 +447,12 @@ doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
 # level fails, so that all reports stand. The sensor-pin IR check reads the
 # top's run. SIGNOFF_BARS= runs the command without the release bars.
 SIGNOFF_BARS ?= --release
-TOP_SIGNOFF = build/signoff/fsync_top
+SLICE_SIGNOFF = build/signoff/fsync_slice_$(GRADE)
+TOP_SIGNOFF = build/signoff/fsync_top_$(GRADE)
 .PHONY: signoff own-checks
 signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
-	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_slice.toml; slice=$$?; \
-	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/fsync_top.toml; top=$$?; \
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) $(SLICE_CONFIG); slice=$$?; \
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) $(TOP_CONFIG); top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
@@ -521,7 +544,7 @@ handoff: views-slice views-top $(HANDOFF_VIEWS) build/fsync_slice/final.def buil
 	$(PYTHON) scripts/spare_list.py build/fsync_slice/final.def build/handoff_work/fsync_slice_spares.csv
 	$(PYTHON) scripts/spare_list.py build/fsync_top/final.def build/handoff_work/fsync_top_spares.csv
 	$(PYTHON) scripts/handoff.py --out build/handoff --top build/fsync_top --top-made "make final-top" \
-	    --top-report $(TOP_SIGNOFF)/report.json \
+	    --top-report $(TOP_SIGNOFF)/report.json --slice-report $(SLICE_SIGNOFF)/report.json \
 	    --unchanged fsync_top.lef=$(RELEASE_1_0_TOP_LEF) --unchanged fsync_top_pins.csv=$(RELEASE_1_0_TOP_PINS) \
 	    --unchanged fsync_slice_pins.csv=$(RELEASE_1_0_SLICE_PINS) --unchanged fsync_slice.lef=$(RELEASE_2_0_SLICE_LEF)
 
@@ -563,9 +586,9 @@ check-floorplan-routed-fails: $(CHECK_TOP)/final.def $(CHECK_TOP_UNLOADED)
 .PHONY: early early-slice early-top
 early: early-slice early-top
 early-slice: build/fsync_slice/place.odb
-	signoff run signoff/fsync_slice.toml --early build/fsync_slice/place.def
+	signoff run $(SLICE_CONFIG) --early build/fsync_slice/place.def
 early-top: build/fsync_top/place.odb views-slice
-	signoff run signoff/fsync_top.toml --early build/fsync_top/place.def
+	signoff run $(TOP_CONFIG) --early build/fsync_top/place.def
 
 # TESTBENCH IN THE SIMULATOR
 # Every run of tb/runs.txt, four-state, with the memory, clock gate and sensor
@@ -573,7 +596,7 @@ early-top: build/fsync_top/place.odb views-slice
 BENCH_FILES = rtl/fsync_pkg.sv $(filter-out rtl/fsync_pkg.sv rtl/thermal_droop_sensor.sv,$(TOP_RTL)) \
               sim/thermal_droop_sensor_pkg.sv $(filter-out sim/thermal_droop_sensor_pkg.sv,$(sort $(wildcard sim/*.sv))) \
               tb/fsync_tb_pkg.sv tb/fsync_tb.sv
-BENCH_PERIOD = +period_ns=0.88888
+BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN {print $(GRADE_PERIOD_PS) / 1000}')
 
 .PHONY: sim
 sim:
@@ -630,9 +653,9 @@ SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-sources signoff-sources-slice signoff-sources-top signoff-sources-eco
 signoff-sources: signoff-sources-slice signoff-sources-top
 signoff-sources-slice:
-	signoff run signoff/fsync_slice.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
+	signoff run $(SLICE_CONFIG) -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_slice
 signoff-sources-top:
-	signoff run signoff/fsync_top.toml -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
+	signoff run $(TOP_CONFIG) -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_top
 signoff-sources-eco: eco-set $(ECO_SRC)/.applied
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(SOURCE_CHECKS) --out build/signoff/sources_$(ECO_NAME)
 

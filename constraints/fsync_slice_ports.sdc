@@ -11,12 +11,14 @@ set_load 3.0 [all_outputs]
 set_max_transition 80 [all_outputs]
 
 # PORT BUDGETS
-# Every input comes from a spine register beside the pins and every output goes
-# to a spine register, so one pair of budgets serves all four placements.
+# One pair of budgets serves all four placements. Each covers the latest
+# arrival at an input pin and the largest outside share at an output pin that
+# flat timing of the top finds in any placement at 800 ps, with margin
+# (doc/budgets.rst); flat timing fails where a pin leaves them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget 400
-set output_budget 500
+set input_budget 490
+set output_budget 550
 
 # Reset and test controls
 set control_inputs [get_ports {rst_n test_mode scan_en scan_in*}]

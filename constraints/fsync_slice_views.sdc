@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 888.88 [get_ports clk]
+source constraints/grade.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

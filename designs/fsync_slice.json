@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.88888,
-      "target_ns": 0.88888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

@@ -291,6 +291,48 @@ foreach instance [expr {$mode eq "shift" ? $slices : {}}] {
     note "pin $slice/scan_en latest [format %.2f [expr {$latest - $mean}]] earliest [format %.2f [expr {$earliest - $mean}]]"
 }
 
+# Each functional slice pin against the mean clock arrival at the registers,
+# for the slice's port budgets. An input gives the latest and earliest
+# arrival at the slice's first cells on its net, an output the setup and hold
+# required times at the slice's driver of its net. The scan and mode pins are
+# timed in shift (above) and stay out.
+section SLICE_PINS
+foreach instance [expr {$mode eq "func" ? $slices : {}}] {
+    set slice [get_full_name $instance]
+    foreach pin [get_pins $slice/*] {
+        set name [string range [get_full_name $pin] [string length $slice/] end]
+        if {[string match {clk} $name] || [string match {scan_*} $name] || $name eq "test_mode"} continue
+        set direction [get_property $pin direction]
+        set late -1e9
+        set early 1e9
+        set found 0
+        foreach leaf [get_pins -of_objects [get_nets $slice/$name]] {
+            if {[get_property $leaf is_hierarchical]} continue
+            if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
+                set late [expr {max($late, [get_property $leaf arrival_max_rise], [get_property $leaf arrival_max_fall])}]
+                set early [expr {min($early, [get_property $leaf arrival_min_rise], [get_property $leaf arrival_min_fall])}]
+                incr found
+            } elseif {$direction eq "output" && [get_property $leaf direction] eq "output"} {
+                # The required time of an edge is its arrival plus its slack.
+                set setup 1e9
+                set hold -1e9
+                foreach edge {rise fall} {
+                    set setup [expr {min($setup, [get_property $leaf arrival_max_$edge] + [get_property $leaf slack_max_$edge])}]
+                    set hold [expr {max($hold, [get_property $leaf arrival_min_$edge] - [get_property $leaf slack_min_$edge])}]
+                }
+                set late $setup
+                set early $hold
+                incr found
+            }
+        }
+        if {!$found} {
+            note "port $slice/$name $direction none"
+            continue
+        }
+        note "port $slice/$name $direction [format %.2f [expr {$late - $mean}]] [format %.2f [expr {$early - $mean}]]"
+    }
+}
+
 # TYPICAL-ONLY MACROS
 # The SRAMs and register files have one typical view for every corner, so a
 # slack on their paths is an estimate.

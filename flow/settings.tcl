@@ -27,11 +27,11 @@ source flow/$level.tcl
 # SCAN ENABLE
 # The functional constraints hold scan_en low, and shift times it against a
 # 5 ns clock. The flow frees it, and gives its paths five functional cycles
-# for setup (4,444 ps, within the shift clock's 5 ns) and the usual edge for
-# hold, so that its tree is timed as in shift. Registers on sensor_clk keep
-# their single-cycle checks, which are stricter. A negative input delay in place
-# of the multicycle would move its hold check too, since the timer takes the
-# lesser of the two delays for hold.
+# for setup (4,000 ps at 1,250 MHz, within the shift clock's 5 ns) and the
+# usual edge for hold, so that its tree is timed as in shift. Registers on
+# sensor_clk keep their single-cycle checks, which are stricter. A negative
+# input delay in place of the multicycle would move its hold check too, since
+# the timer takes the lesser of the two delays for hold.
 proc time_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]

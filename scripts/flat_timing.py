@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from functools import lru_cache
 from pathlib import Path
 
-from layout_views import ROOT, NetlistParser, SelfTest, ViewError, top_option
+from layout_views import ROOT, NetlistParser, SelfTest, ViewError, resolve_grade, top_option
 
 AREA = ROOT / "build" / "flat_timing"
 SCRIPT = "flow/flat_timing.tcl"
@@ -33,7 +33,7 @@ DEFAULT_TOOL = "sta -no_init -no_splash -exit -threads 1"
 TIMEOUT_S = 3600
 SECTIONS = ["LINK", "PARASITICS", "CLOCKS", "CHECK_SETUP", "REGISTERS", "SUMMARY", "SETUP", "HOLD", "BOUNDARY",
             "INTO_SLICE_SETUP", "INTO_SLICE_HOLD", "OUT_OF_SLICE_SETUP", "OUT_OF_SLICE_HOLD",
-            "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "SCAN_ENABLE_PINS", "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
+            "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "SCAN_ENABLE_PINS", "SLICE_PINS", "MACROS", "MACRO_SETUP", "MACRO_HOLD", "END"]
 CROSSINGS = [("into_slice", "INTO_SLICE"), ("out_of_slice", "OUT_OF_SLICE")]
 NUMBER = r"-?\d+(?:\.\d+)?"
 
@@ -50,7 +50,7 @@ class ParseError(Exception):
 # SESSIONS
 class Session:
     def __init__(self, name, corner, mode, folder, top, netlists=None, slice_spefs=None, period=None,
-                 test_enable="mode"):
+                 test_enable="mode", budgets=None):
         self.name = name
         self.corner = corner
         self.mode = mode
@@ -60,6 +60,7 @@ class Session:
         self.slice_spefs = slice_spefs if slice_spefs is not None else {instance: SLICE_SPEF for instance in SLICES}
         self.period = period
         self.test_enable = test_enable
+        self.budgets = budgets
         self.returncode = None
         self.seconds = 0.0
         self.problem = None
@@ -244,6 +245,9 @@ PARSERS = {
     "MACROS": ("macros", lambda lines: parse_single(lines, "MACROS", r"macros (\d+)")[0]),
     "SCAN_ENABLE_PINS": ("scan_enable_pins", lambda lines: parse_lines(
         lines, {"pin": rf"pin (\w+)/scan_en latest ({NUMBER}) earliest ({NUMBER})"}, "SCAN_ENABLE_PINS")),
+    "SLICE_PINS": ("slice_pins", lambda lines: parse_lines(
+        lines, {"port": rf"port (\w+)/(\S+) (input|output) ({NUMBER}) ({NUMBER})",
+                "none": r"port (\w+)/(\S+) (input|output) none"}, "SLICE_PINS")),
 }
 PATH_SECTIONS = ("SETUP", "HOLD", "SCAN_ENABLE_SETUP", "SCAN_ENABLE_HOLD", "MACRO_SETUP", "MACRO_HOLD") + tuple(
     f"{prefix}_{side}" for _, prefix in CROSSINGS for side in ("SETUP", "HOLD"))
@@ -277,8 +281,29 @@ def slice_scan_enable_budget():
     return {side: float(value) for side, value in found.items()}
 
 
-def clock_period(mode):
+def slice_port_budgets():
+    """The slice's functional port budgets (constraints/fsync_slice_ports.sdc): one pair for every pin."""
+    text = (ROOT / "constraints" / "fsync_slice_ports.sdc").read_text()
+    found = dict(re.findall(rf"^set (input|output)_budget ({NUMBER})\s*$", text, re.M))
+    minimums = set(re.findall(rf"^set_(?:input|output)_delay \{{\*\}}\$outside -min ({NUMBER}) ", text, re.M))
+    if set(found) != {"input", "output"} or len(minimums) != 1:
+        raise ParseError("constraints/fsync_slice_ports.sdc gives no single input and output budget and minimum")
+    return {"input": float(found["input"]), "output": float(found["output"]), "min": float(minimums.pop())}
+
+
+def clock_uncertainty(mode, side):
     text = (ROOT / "constraints" / f"fsync_top_{mode}.sdc").read_text()
+    match = re.search(rf"^set_clock_uncertainty -{side} ({NUMBER}) \[get_clocks clk\]", text, re.M)
+    if not match:
+        raise ParseError(f"constraints/fsync_top_{mode}.sdc gives clk no {side} uncertainty")
+    return float(match.group(1))
+
+
+def clock_period(mode):
+    try:
+        text = resolve_grade((ROOT / "constraints" / f"fsync_top_{mode}.sdc").read_text(), f"fsync_top_{mode}.sdc")
+    except ViewError as error:
+        raise ParseError(str(error))
     match = re.search(rf"create_clock -name clk -period ({NUMBER})", text)
     if not match:
         raise ParseError(f"constraints/fsync_top_{mode}.sdc creates no clock clk")
@@ -464,6 +489,10 @@ def judge(session):
                 failures.append(("scan_enable", f"scan_en reaches {', '.join(outside)} after the mean arrival, "
                                                 f"outside the slice's shift budget of {budget['min']:g} to {budget['max']:g} ps"))
 
+    # In the functional mode each slice pin reports what the top asks of it, for the slice's port budgets.
+    if session.mode == "func" and "slice_pins" in report and "registers" in report:
+        failures += judge_slice_pins(session, report["slice_pins"], figures)
+
     # TYPICAL-ONLY MACROS
     if report.get("macros") == 0:
         failures.append(("macros", "no SRAM or register file found"))
@@ -480,6 +509,70 @@ def judge(session):
         figures[f"macro_{label}_view"] = view(path)
     figures["run_s"] = f"{session.seconds:.0f}"
     return failures, figures
+
+
+def judge_slice_pins(session, lines, figures):
+    """Every functional slice pin in all four placements against the slice's port budgets.
+
+    An input must arrive within the input budget after the mean clock arrival
+    and not before the minimum. At an output the top's setup required time
+    leaves the outside share (period less setup uncertainty less the required
+    time), which must lie within the output budget, and its hold required time
+    must lie within the hold uncertainty less the minimum."""
+    failures = []
+    if session.budgets is not None:
+        budgets = session.budgets
+    else:
+        budgets = slice_port_budgets()
+    period = session.period if session.period is not None else clock_period("func")
+    setup_uncertainty = clock_uncertainty("func", "setup")
+    hold_uncertainty = clock_uncertainty("func", "hold")
+    missing = [f"{groups[0]}/{groups[1]}" for key, groups in lines if key == "none"]
+    if missing:
+        failures.append(("slice_pins", f"no cell on the net of {', '.join(missing[:5])}"))
+    pins = {}
+    for key, groups in lines:
+        if key == "port":
+            pins.setdefault(groups[0], {})[groups[1]] = (groups[2], float(groups[3]), float(groups[4]))
+    counts = {name: len(pins.get(name, {})) for name in SLICES}
+    if min(counts.values()) == 0 or len(set(counts.values())) > 1:
+        failures.append(("slice_pins", "slice pins reported " + ", ".join(f"{name} {count}" for name, count in counts.items())))
+        return failures
+    needs = {"input_latest": [], "input_earliest": [], "output_share": [], "output_hold": []}
+    for slice_name, ports in sorted(pins.items()):
+        for port, (direction, late, early) in sorted(ports.items()):
+            where = f"{slice_name}/{port}"
+            if direction == "input":
+                needs["input_latest"].append((late, where))
+                needs["input_earliest"].append((early, where))
+            else:
+                needs["output_share"].append((period - setup_uncertainty - late, where))
+                needs["output_hold"].append((early, where))
+    figures["slice_pins"] = str(sum(counts.values()))
+    latest = max(needs["input_latest"]) if needs["input_latest"] else None
+    earliest = min(needs["input_earliest"]) if needs["input_earliest"] else None
+    share = max(needs["output_share"]) if needs["output_share"] else None
+    hold = max(needs["output_hold"]) if needs["output_hold"] else None
+    if None in (latest, earliest, share, hold):
+        failures.append(("slice_pins", "the slice pins lack inputs or outputs"))
+        return failures
+    figures["slice_input_latest_ps"] = f"{latest[0]:.2f} {latest[1]}"
+    figures["slice_input_earliest_ps"] = f"{earliest[0]:.2f} {earliest[1]}"
+    figures["slice_output_share_ps"] = f"{share[0]:.2f} {share[1]}"
+    figures["slice_output_hold_required_ps"] = f"{hold[0]:.2f} {hold[1]}"
+    outside = []
+    outside += [f"input {where} arrives {value:.2f} ps after the mean, past the {budgets['input']:g} ps budget"
+                for value, where in needs["input_latest"] if value > budgets["input"]]
+    outside += [f"input {where} arrives {value:.2f} ps after the mean, before the {budgets['min']:g} ps minimum"
+                for value, where in needs["input_earliest"] if value < budgets["min"]]
+    outside += [f"output {where} leaves {value:.2f} ps outside, past the {budgets['output']:g} ps budget"
+                for value, where in needs["output_share"] if value > budgets["output"]]
+    outside += [f"output {where} must hold to {value:.2f} ps after the mean, past the "
+                f"{hold_uncertainty - budgets['min']:g} ps that the minimum gives"
+                for value, where in needs["output_hold"] if value > hold_uncertainty - budgets["min"]]
+    if outside:
+        failures.append(("slice_pins", f"{len(outside)} slice pins outside the slice's budgets; first {outside[0]}"))
+    return failures
 
 
 def judge_clocking(session, registers, check_setup, figures):
@@ -592,6 +685,10 @@ def check(tool, jobs, top):
                                              for label in ("setup", "hold")):
             if f"{key}_path" in figures:
                 print(f"    {key}: {figures[f'{key}_path']} ({figures[f'{key}_view']})")
+        if "slice_pins" in figures:
+            print(f"    slice pins: {figures['slice_pins']}; input latest {figures['slice_input_latest_ps']}, "
+                  f"earliest {figures['slice_input_earliest_ps']}; output share {figures['slice_output_share_ps']}, "
+                  f"hold required {figures['slice_output_hold_required_ps']} (ps after the mean)")
     write_figures(AREA / "figures.txt", tool, sessions, results, wall)
     failed = sum(1 for failures, _ in results if failures)
     print(f"{len(sessions) - failed} passed, {failed} failed; {wall:.0f} s with {tool}; figures in "
@@ -658,6 +755,14 @@ def self_test(tool, jobs, top):
     text = source.read_text() if source.is_file() else ""
     (cut_report.folder / "report.txt").write_text(text[:text.find("== HOLD")] if "== HOLD" in text else "")
     cases.append(("report-cut", {"parse"}, cut_report))
+
+    # The intact report against slice budgets that leave the top too little
+    # (each a quarter of the stated one), as of budgets from another layout
+    stated = slice_port_budgets()
+    tight = Session("tight slice budgets", "SS", "func", intact.folder, top,
+                    budgets={"input": stated["input"] / 4, "output": stated["output"] / 4, "min": stated["min"]})
+    tight.returncode = 0
+    cases.append(("slice-budgets-tight", {"slice_pins"}, tight))
 
     # Only a failure that the intact layouts do not show counts.
     known = {kind for kind, _ in judge(intact)[0]}

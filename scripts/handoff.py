@@ -54,8 +54,8 @@ def views(top, made):
     ]
 
 
-def reports(top_report):
-    return {"fsync_slice": "build/signoff/fsync_slice/report.json", "fsync_top": top_report}
+def reports(top_report, slice_report):
+    return {"fsync_slice": slice_report, "fsync_top": top_report}
 
 
 def digest(path):
@@ -142,7 +142,7 @@ def complete_scratch(scratch, views, reports):
 def self_test():
     """Hand-offs with a view missing, empty, changed where it must not, or a level not passed must fail."""
     views_of_test = views("build/top", "test")
-    reports_of_test = reports("build/signoff/top/report.json")
+    reports_of_test = reports("build/signoff/top/report.json", "build/signoff/slice/report.json")
     same = digest_text("view\n")
     cases = [
         ("complete", None, {"fsync_top.lef": same}),
@@ -175,7 +175,8 @@ def main():
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--top", default="build/fsync_top", help="folder of the routed top and its views")
     parser.add_argument("--top-made", default="make final-top", help="what built the top")
-    parser.add_argument("--top-report", default="build/signoff/fsync_top/report.json")
+    parser.add_argument("--top-report", default="build/signoff/fsync_top_1250/report.json")
+    parser.add_argument("--slice-report", default="build/signoff/fsync_slice_1250/report.json")
     parser.add_argument("--unchanged", action="append", default=[], metavar="VIEW=SHA256",
                         help="a view that must keep this hash (first 16 digits)")
     parser.add_argument("--self-test", action="store_true", help="incomplete hand-offs, each of which must fail")
@@ -183,7 +184,7 @@ def main():
     if args.self_test:
         return self_test()
     unchanged = dict(item.split("=", 1) for item in args.unchanged)
-    return gather(ROOT, ROOT / args.out, views(args.top, args.top_made), reports(args.top_report), unchanged)
+    return gather(ROOT, ROOT / args.out, views(args.top, args.top_made), reports(args.top_report, args.slice_report), unchanged)
 
 
 if __name__ == "__main__":

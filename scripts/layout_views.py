@@ -46,6 +46,18 @@ def flow_settings(*paths):
     return settings
 
 
+def resolve_grade(text, where):
+    """A constraint file's text with the grade's clock period in place of
+    $clk_period, which constraints/grade.sdc sets once for every mode."""
+    if "$clk_period" not in text:
+        return text
+    grade = (ROOT / "constraints" / "grade.sdc").read_text()
+    found = re.findall(r"^set clk_period ([\d.]+)\s*$", grade, re.M)
+    if len(found) != 1:
+        raise ViewError(f"{where} reads $clk_period, which constraints/grade.sdc does not set once")
+    return text.replace("$clk_period", found[0])
+
+
 # REPORTS
 class Report:
     def __init__(self, verbose=True):

@@ -6,7 +6,7 @@ import sys
 import time
 from pathlib import Path
 
-from layout_views import (KIT, ROOT, Liberty, Report, SelfTest, ViewError, port_bits, read_netlist, top_option,
+from layout_views import (KIT, ROOT, Liberty, Report, SelfTest, ViewError, port_bits, read_netlist, resolve_grade, top_option,
                           write_figures)
 
 LEVEL = "fsync_top"
@@ -22,7 +22,7 @@ UNUSED_INPUTS = {f"cfg_in_data[{bit}]" for bit in range(16, 30)}
 # CONSTRAINTS
 def read_constraints():
     """Clock, uncertainties, port budgets, load, driver and derates from the top's constraints."""
-    func = (ROOT / "constraints" / f"{LEVEL}_func.sdc").read_text()
+    func = resolve_grade((ROOT / "constraints" / f"{LEVEL}_func.sdc").read_text(), f"{LEVEL}_func.sdc")
     ports = (ROOT / "constraints" / f"{LEVEL}_ports.sdc").read_text()
     # The budgets are the specification's. The model spread after them is the
     # top's own margin for the model's clock tree paths, which this check
@@ -55,8 +55,8 @@ def read_constraints():
 
 def read_modes():
     """The ports that the functional mode holds constant, and the shift clock's period."""
-    func = (ROOT / "constraints" / f"{LEVEL}_func.sdc").read_text()
-    shift = (ROOT / "constraints" / f"{LEVEL}_shift.sdc").read_text()
+    func = resolve_grade((ROOT / "constraints" / f"{LEVEL}_func.sdc").read_text(), f"{LEVEL}_func.sdc")
+    shift = resolve_grade((ROOT / "constraints" / f"{LEVEL}_shift.sdc").read_text(), f"{LEVEL}_shift.sdc")
     held = set(re.findall(r"^set_case_analysis [01] \[get_ports (\S+)\]", func, re.M))
     period = re.search(r"^create_clock -name clk -period ([\d.]+) \[get_ports clk\]", shift, re.M)
     if not held or not period:

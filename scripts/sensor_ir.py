@@ -291,8 +291,8 @@ def self_test(real):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop at the supply pins of the droop sensor.")
-    parser.add_argument("run", nargs="?", default=str(ROOT / "build" / "signoff" / "fsync_top"),
-                        help="sign-off run folder of the top (default build/signoff/fsync_top)")
+    parser.add_argument("run", nargs="?", default=str(ROOT / "build" / "signoff" / "fsync_top_1250"),
+                        help="sign-off run folder of the top (default build/signoff/fsync_top_1250)")
     parser.add_argument("--report", default=str(ROOT / "build" / "sensor_ir" / "report.txt"))
     parser.add_argument("--self-test", action="store_true",
                         help="check broken copies under build/sensor_ir/broken, each of which must fail")

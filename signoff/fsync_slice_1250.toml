@@ -1,4 +1,4 @@
-include = "signoff/fsync_slice.limits.toml"
+include = "signoff/fsync_slice_1250.limits.toml"
 design = "designs/fsync_slice.json"
 
 [files]
@@ -19,8 +19,8 @@ sdc = ["constraints/fsync_slice_shift.sdc"]
 # One set for all four placements, derived in doc/budgets.rst.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 

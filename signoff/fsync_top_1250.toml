@@ -1,4 +1,4 @@
-include = ["signoff/fsync_top.limits.toml", "signoff/fsync_top_common.toml"]
+include = ["signoff/fsync_top_1250.limits.toml", "signoff/fsync_top_common.toml"]
 design = "design.json"
 
 [files]

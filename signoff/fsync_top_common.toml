@@ -32,6 +32,7 @@ name = "fsync_slice"
 lef = "build/fsync_slice/views/fsync_slice.lef"
 gds = "build/fsync_slice/final.gds"
 lib = { slow = "build/fsync_slice/views/fsync_slice_SS.lib", typical = "build/fsync_slice/views/fsync_slice_TT.lib", fast = "build/fsync_slice/views/fsync_slice_FF.lib" }
+report = "build/signoff/fsync_slice_1250/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
