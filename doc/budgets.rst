@@ -2,68 +2,88 @@ Port budgets
 ============
 
 Every path across a slice boundary runs from a register of one level to a
-register of the other within one cycle of clk (888.88 ps, of which 27 ps are
-setup uncertainty). A budget splits that cycle between the two levels: the
-slice's constraints give the outside share as the port delay, and the top must
-reach the slice pin within it. Budgets count from the mean clock arrival at
-the registers (``at_mean_arrival``), so the tree latency of either level does
-not enter them.
+register of the other within one cycle of clk (800 ps at the 1,250 MHz
+grade of release 4.0, of which 27 ps are setup uncertainty). A budget splits
+that cycle between the two levels: the slice's constraints give the outside
+share as the port delay, and the top must reach the slice pin within it.
+Budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), so the tree latency of either level does not enter
+them.
 
 Slice budgets
 -------------
 
-One set of budgets serves all four placements, because the pin order is the
-same in each and the south slices are mirrored about x, so every slice shows
-the same edge to the spine.
+One set of budgets serves all four placements. Each is derived from what the
+top's paths ask of the slice pins in all four placements at 800 ps, as flat
+timing of the routed top with its four routed slices reports them
+(``make flat-timing``, section ``SLICE_PINS``): the latest arrival at each
+input pin and, at each output pin, the outside share, which is the period
+less the setup uncertainty less the top's required time at the pin, all
+counted from the mean clock arrival at the registers.
 
 =========  ==========  ==========  =====================================
 direction  max (ps)    min (ps)    ports
 =========  ==========  ==========  =====================================
-input      400         0           every input but clk
-output     500         0           every output
+input      490         0           every input but clk and the scan pins
+output     550         0           every output but the scan outputs
 =========  ==========  ==========  =====================================
 
 Each input is driven by a BUFx4 and each output drives 3 fF with at most
-80 ps of transition.
+80 ps of transition. Flat timing fails where a pin leaves these budgets, so
+a layout whose top asks more of the slice than its budgets give does not
+pass (``make flat-timing-fails`` shows it failing on budgets of a quarter).
 
 Inputs
 ~~~~~~
 
-Every slice input comes from a top register beside its pins: the fan-out
-registers of cycle 2, the decoder's correction registers, and the combine
-register of cycle 5 for ``in_bcast``. Inside the slice each input goes
-straight to its port register, which stands in the band along the pin edge
-above its pin.
+The latest input arrivals at SS, by group of pins, over the four placements:
 
-* Outside, the path is the spine register's clock to output (60 to 70 ps at
-  SS), a buffer and the wire to the pin. The wire is a few microns for the
-  fan-out registers and up to 85 um for the broadcast, since the syndrome pins
-  sit in the middle of each slice edge, about 85 um from the spine centre in
-  every placement. Adding 30 ps of skew between the two levels' registers
-  (the sign-off bound at port registers), the outside needs at most about
-  200 ps.
-* Inside, the placed slice's timing model asks 27 to 56 ps of setup at the
-  pin (rst_n, behind its reset gates, 64 ps).
+===============================  ==========  ======================
+pins                             latest      where
+===============================  ==========  ======================
+in_bcast                         474.9 ps    slice 1
+in_data                          473.5 ps    slice 3
+in_absorb                        307.6 ps    slice 3
+in_corr_valid                    288.6 ps    slice 0
+in_syn_en, in_eval               263.8 ps    slice 3
+every other input                143 ps      or less
+===============================  ==========  ======================
 
-The input budget of 400 ps leaves 462 ps inside, so both sides keep over
-200 ps in hand.
+The broadcast leaves the combine register on the spine and runs the length
+of a slice to its syndrome pins. The fan-out registers of cycle 2 stand on
+the spine too, but the slice's own clock tree puts its port registers late,
+so its SS model asks up to 164 ps of hold at a data input pin (170.7 ps at
+rst_n, at the slowest edges of its tables), and the top's hold repair then
+lengthens each data input. Inside, the same model asks at most 31.6 ps of
+setup at a data pin. The input budget
+of 490 ps keeps 15.1 ps above the latest arrival and leaves 283 ps inside,
+where the slice's own constraints find its input ports with 98.1 ps to
+spare (``make path-groups``, ``build/fsync_slice/final.groups``).
+
+At release 3.0 the budget was 400 ps, from an estimate of the outside of
+about 200 ps. The first layout at 800 ps showed in_bcast[18] arriving at
+slice 1 465.4 ps after the mean, and the budget was set from that
+measurement (``runs/release_4_0.rst``).
 
 Outputs
 ~~~~~~~
 
-Every slice output comes from a register in the band along the pin edge and
-goes to a top register on the spine: the combine stage for ``out_partial``,
-the scheduler for ``out_verdict``, the decoder for ``out_syn`` and the output
-path for ``out_rd_data``.
+The largest outside shares at SS, by group of pins:
 
-* Inside, the model gives 68 to 82 ps from clk to the pin at a light load.
-* Outside, the longest is ``out_partial``: up to 85 um of wire to the spine
-  centre, the scaling by alpha^(64k) and alpha^(192k) and the four-way XOR
-  (about seven gate levels, 180 ps at SS), setup and 30 ps of skew, about
-  330 ps in all.
+===============================  ==========  ======================
+pins                             share       where
+===============================  ==========  ======================
+out_partial                      513.1 ps    slice 2
+out_rd_data                      335.7 ps    slice 0
+out_verdict                      269.2 ps    slice 3
+out_syn                          233.2 ps    slice 0
+===============================  ==========  ======================
 
-The output budget of 500 ps leaves 362 ps inside, so the slice keeps about
-270 ps in hand and the top about 170 ps on its longest output path.
+``out_partial`` is the longest: each slice's partial syndrome is scaled by
+alpha^(64k) and alpha^(192k) and XORed four ways into the combine register on
+the spine. The output budget of 550 ps keeps 36.9 ps above it and leaves
+223 ps inside, where the slice's constraints find its output ports with
+79.6 ps to spare.
 
 Scan enable in shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -79,26 +99,30 @@ input      1200        0           scan_en, shift mode only
 =========  ==========  ==========  =====================================
 
 * Latest: the top's budget of 445 ps and its tree, whose hold repair delays
-  each slice's branch, bring scan_en to the slice pins 759 to 944 ps after
-  the mean clock arrival at SS. The budget of 1,200 ps keeps 256 ps in hand
+  each slice's branch, bring scan_en to the slice pins 833 to 921 ps after
+  the mean clock arrival at SS. The budget of 1,200 ps keeps 279 ps in hand
   in the worst placement and leaves the slice over 3.7 ns of the shift
   cycle.
 * Earliest: the top lets scan_en change 45 ps before its mean arrival
-  (below), and its tree still brings it to the slice pins 80 to 164 ps
+  (below), and its tree still brings it to the slice pins 109 to 149 ps
   after the mean at FF, so a minimum of 0 holds in all four placements.
   The top also times each slice's hold arc at its pin directly.
 
-The arrivals are those of ``make flat-timing`` on release 3.0
-(``runs/release_3_0.rst``), which reports them for every placement. In
+The shift clock is the same 5 ns at both grades, so the budget stands. In
 functional mode scan_en is held at 0 at both levels.
 
 Hold
 ~~~~
 
-Both minimum delays are 0. An input may then change right at the mean clock
-arrival, so the slice's port registers meet hold without help from the top's
-clock-to-output, and the top's registers check their own hold against the
-slice model's clock-to-output.
+Both minimum delays are 0. The earliest input arrival is 9.1 ps after the
+mean at FF (in_corr_mask[12] of slice 1), so an input may be taken to change
+right at the mean clock arrival, and the slice's port registers meet hold
+without help from the top's clock-to-output. At the outputs the top's hold
+required time lies at most 17.6 ps before the mean (FF), within the 8 ps
+after it that a minimum of 0 and the hold uncertainty give.
+
+All figures of this section are those of ``make flat-timing`` on release
+4.0's layout (``runs/release_4_0.rst``).
 
 Top budgets
 -----------
@@ -130,10 +154,8 @@ Model spread
 
 The DSP times the top through its timing model, which counts from the clk
 pin and bounds the registers' mean clock arrival, from which our budgets
-count, only by its shortest and longest clock tree path. At release 2.0 the
-shortest came 40 ps before the mean arrival (scan_en's flops, at SS) and the
-longest 17 ps after it (at FF). Our own constraints therefore add that
-spread to the minimum delays where it binds:
+count, only by its shortest and longest clock tree path. Our own
+constraints therefore add that spread to the minimum delays where it binds:
 
 * every output holds 20 ps past the mean arrival (output delay -min -20),
   so that an output that meets hold against the mean also meets it against
@@ -142,24 +164,45 @@ spread to the minimum delays where it binds:
   since its flops stand all over the die, down to the earliest clock tree
   branch.
 
-At release 3.0 the model's paths lie 30.7 ps before and 25.2 ps after the
-mean arrival at SS (275.6 to 331.5 against 306.3 ps), and 18.2 ps before
-and 18.8 ps after it at FF (169.5 to 206.5 against 187.7 ps;
-``runs/release_3_0.rst``). scan_en's 45 ps still covers the earliest path.
-The latest exceeds the outputs' 20 ps at SS by 5.2 ps, where the port-arc
-check finds 30.2 ps of output hold margin or more, and stays within it at
-FF, where output hold binds.
+Release 4.0's own tree gives the spread. Its models' clock tree paths, at a
+BUFx4's edge on the clk pin (``make port-arcs``), against the mean arrival at
+the registers (the sign-off's figures ``clock_arrival_clk_func_*``):
+
+======  ===============  ============  ===========  ==========
+corner  model's paths    mean arrival  before mean  after mean
+======  ===============  ============  ===========  ==========
+SS      281.7 to 322.7   311.7         30.0         11.0
+TT      208.4 to 244.4   230.1         21.7         14.3
+FF      167.1 to 202.8   184.2         17.1         18.6
+======  ===============  ============  ===========  ==========
+
+The latest path lies at most 18.6 ps after the mean (FF), within the
+outputs' 20 ps by 1.4 ps, and the earliest at most 30.0 ps before it (SS),
+within scan_en's 45 ps by 15.0 ps. Both values were first set from release
+2.0's tree (40 ps before, 17 ps after); at release 3.0 the latest path lay
+25.2 ps after the mean at SS, past the 20 ps, and release 4.0's tree, built
+at 800 ps, keeps within both. A tree that spreads further needs them again.
 
 The other inputs reach port registers beside their pins, whose clock lies
 within 30 ps of the mean, and meet the model's hold without it. The port-arc
 check (``make port-arcs``) reads the model itself against the budgets
 above, without the spread.
 
-Outcome at placement
---------------------
+Outcome by stage
+----------------
 
-At placement, with ideal clocks at SS, every slice port path meets its budget
-with at least 245 ps to spare (the functional scan output, then
-``out_rd_data`` at 251 ps). At the top, the paths into and out of the slices
-meet with over 120 ps to spare. The measured slacks of each run are in
-``runs/``.
+``make path-groups`` tables the worst setup path of each class of paths at
+placement, after the clock tree and at the end, at SS. With the budgets
+above, at 800 ps:
+
+==========================================  =========  =========  =========
+class                                       placement  tree       final
+==========================================  =========  =========  =========
+slice input ports                           186.7      70.9       98.1
+slice output ports                          135.7      87.0       79.6
+top, slice outputs to the spine (combine)   109.7      90.6       123.3
+top, broadcast and fan-out to the slices    275.4      225.6      155.2
+==========================================  =========  =========  =========
+
+Slacks in ps, each against the level's own constraints, the top's against
+the slice's models. The measured slacks of each run are in ``runs/``.

@@ -7,6 +7,10 @@ The frame synchronizer is laid out as two levels. The column slice
 scheduler, the decoder and the sensor. The flow scripts in ``flow/`` find
 every macro, pin and register by query, so the numbers below are the only
 settings, and they live in ``flow/fsync_slice.tcl`` and ``flow/fsync_top.tcl``.
+Release 4.0, the 1,250 MHz grade, keeps this floorplan and these settings
+unchanged: at 800 ps every class of paths met at placement, after the tree
+and at the end (``runs/release_4_0.rst``), so no size, placement or grid
+moved.
 
 Slice
 -----
@@ -298,7 +302,7 @@ the far end is
 
 for L in um, which reaches the Liberty limit of 320 ps at L = 115 um. A
 wire of that length adds about 145 ps (gate and wire), so a fix that goes
-out and back at full reach spends a third of the 888.88 ps period and
+out and back at full reach spends over a third of the 800 ps period and
 leaves the rest to the logic of the path. Every standard cell must
 therefore have a spare group within 115 um.
 
@@ -373,7 +377,7 @@ the top's port instead, because neither mode timed it. With the tree timed,
 the repair needs no such chain: a build with the chain ended with 2,012 hold
 buffers at the top, one without it 1,934, both meeting hold, so the
 chain is gone. With the sensor's capture nets kept from repair (above),
-release 3.0's top has 1,819.
+release 3.0's top has 1,819, and release 4.0's, at 800 ps, 2,104.
 
 Routing and power
 -----------------

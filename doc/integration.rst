@@ -6,12 +6,14 @@ places four times, once for each FEC stream. Each copy holds four placements
 of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
-These notes describe release 3.0, both levels rebuilt from sources that
-hold the sensor event of release 1.1 and the function of release 2.1
-(SENSOR_RESULT bit 30 and CONTROL bit 1), with every spare group full and
-scan_en timed in shift. Its outline, pins, abstract and pin orders equal
-release 1.0's, and the slice's abstract equals release 2.0's. Measured
-figures come from the release run of release 3.0 (``runs/release_3_0.rst``),
+These notes describe release 4.0, the 1,250 MHz speed grade of the part:
+clk at 800 ps (320 Gb/s a stream), the sensor clock at clk/8 (6,400 ps) and
+scan shift at 5 ns. It is a drop-in for release 3.0, the 1,125 MHz grade:
+the same sources, function, outline, pins, abstract and pin orders, with
+the same port budgets in picoseconds. Its outline, pins, abstract and pin
+orders equal release 1.0's, and the slice's abstract equals release 2.0's.
+Measured figures come from the release run of release 4.0
+(``runs/release_4_0.rst``),
 which signed off both levels and ran the own checks on the same layouts,
 and geometry from
 ``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan check
@@ -109,21 +111,22 @@ straps of each net along their length.
 
 The static IR budget of 2.5% a rail is shared between the levels, since their
 drops add. The figures are at SS with the 0.63 V supply and the workload's
-199.9 mW for one copy, of which each slice draws 40.97 mW.
+221.8 mW for one copy at 800 ps, of which each slice draws 45.48 mW.
 
 =====================================  =====  ====================  =============================
 share                                  limit  measured              run
 =====================================  =====  ====================  =============================
-inside a slice                         0.75%  VDD 0.33%, VSS 0.29%  slice sign-off ``ir``
-top, from the M9 pins                  1.75%  VDD 1.10%, VSS 1.26%  top sign-off ``ir``
+inside a slice                         0.75%  VDD 0.39%, VSS 0.32%  slice sign-off ``ir``
+top, from the M9 pins                  1.75%  VDD 1.22%, VSS 1.40%  top sign-off ``ir``
 sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make sensor-ir``
 =====================================  =====  ====================  =============================
 
 The slice and top shares are ``ir_drop_pct`` in
-``signoff/fsync_slice.limits.toml`` and ``signoff/fsync_top.limits.toml``, and
-the sensor's limit stands in ``scripts/sensor_ir.py``. The top's worst drop is
-6.91 mV on VDD and 7.96 mV on VSS, both at the register file
-``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_3_0.rst``).
+``signoff/fsync_slice_1250.limits.toml`` and
+``signoff/fsync_top_1250.limits.toml``, and the sensor's limit stands in
+``scripts/sensor_ir.py``. The top's worst drop is 7.67 mV on VDD and
+8.84 mV on VSS, both at the register file
+``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_4_0.rst``).
 The two shares spend the whole 2.5% from our M9 pins down to the cells, so
 any static drop in the DSP's grid above our pins is outside this budget and
 must come out of the DSP's own.
@@ -140,9 +143,9 @@ one cycle in eight.
 ===========================================  =========  =========  ====================================
 figure                                       SS (ps)    FF (ps)    source
 ===========================================  =========  =========  ====================================
-clk pin, shortest and longest clock tree     275.6,     169.5,     ``fsync_top_SS.lib`` and ``_FF.lib``
-path, at a BUFx4's edge (31.6 and 16.2 ps)   331.5      206.5      as ``make port-arcs`` reads them
-mean arrival at the top's registers          306.3      187.7      sign-off figures
+clk pin, shortest and longest clock tree     281.7,     167.1,     ``fsync_top_SS.lib`` and ``_FF.lib``
+path, at a BUFx4's edge (33.4 and 17.0 ps)   322.7      202.8      as ``make port-arcs`` reads them
+mean arrival at the top's registers          311.7      184.2      sign-off figures
                                                                    ``clock_arrival_clk_func_*``
 ===========================================  =========  =========  ====================================
 
@@ -150,8 +153,8 @@ The models carry the clock tree of the top and, through the slice models,
 of the slices. The DSP's tree should deliver its edge to our clk pin early by
 the mean arrival, so that our registers see the edge with the DSP's.
 
-The port budgets count from the mean arrival at our registers (306.3 ps at SS,
-187.7 ps at FF), and the DSP's registers that face our ports should see their
+The port budgets count from the mean arrival at our registers (311.7 ps at SS,
+184.2 ps at FF), and the DSP's registers that face our ports should see their
 edge at that time. Any offset between the two comes out of the budgets.
 
 Resets
@@ -183,7 +186,7 @@ Scan and test controls
 =====  =========  =======  ========================
 mode   test_mode  scan_en  clk period
 =====  =========  =======  ========================
-func   0          0        888.88 ps (1.125 GHz)
+func   0          0        800 ps (1.25 GHz)
 shift  1          timed    5 ns (200 MHz)
 =====  =========  =======  ========================
 
@@ -216,7 +219,8 @@ chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
 
 The spare flops are on no chain again (see Spare cells), and the chains are
-stitched by location from the rebuilt placement. Against release 2.1,
+stitched by location from the rebuilt placement. Release 4.0's chains
+equal release 3.0's. Against release 2.1,
 chain 3 is one flop longer and chain 4, which held ECO 2's spare flop, one
 shorter (3,161 and 3,161 there); against release 2.0 only chain 3 changed,
 by one flop.
@@ -279,8 +283,8 @@ low, so it is on no scan chain. A fix in metal only, as ECO 2 was made
   added, removed, moved or resized among its goals.
 
 ECO 2 used 23 of the top's spares at release 2.1 (``runs/eco_2.rst``).
-Release 3.0 holds ECO 2's function in its sources, so every group of both
-levels is full again: 272 spare gates and flops at the top and 320 in each
+Since release 3.0 ECO 2's function is in the sources, so every group of
+both levels is full again, at release 4.0 too: 272 spare gates and flops at the top and 320 in each
 slice, all free, with their inputs tied.
 
 The spares are dont_touch, so repair in the fix's round leaves the unused
@@ -290,7 +294,7 @@ flops' clock load (about 0.1% of each level's power).
 Port budgets
 ------------
 
-A budget is the share of the 888.88 ps cycle outside our block, counted from
+A budget is the share of the 800 ps cycle outside our block, counted from
 the mean clock arrival at our registers. Every input is taken as driven by a
 BUFx4 (BUFx4_ASAP7_75t_L) and every output as driving 5 fF. All minimum
 delays are 0, so an input may change at the mean arrival and our outputs do
@@ -310,15 +314,33 @@ south  rst_n, sensor_rst_n, test_mode, scan_en,    445 ps          the DSP's res
 south  scan_out                                            445 ps  the DSP's reset and test controller
 =====  ==========================================  ======  ======  ===================================
 
-The rx, tx and cfg budgets are the specification's. The reset and test
-controller shares the control network of the configuration port, and the
-south edge takes that port's budget (:doc:`budgets`).
+The rx, tx and cfg budgets are the specification's, and stand in picoseconds
+at both grades, since the neighbours' delays do not scale with the clock.
+The reset and test controller shares the control network of the
+configuration port, and the south edge takes that port's budget
+(:doc:`budgets`).
 
 Our own constraints add the spread of the timing model's clock tree paths
 around the mean arrival to two minimum delays, since the model bounds the
 mean only by them: every output holds 20 ps past the mean arrival, and
-scan_en may change 45 ps before it (:doc:`budgets`). The budgets the DSP
-times against stay those of the table.
+scan_en may change 45 ps before it (:doc:`budgets`). Release 4.0's models
+lie at most 18.6 ps after the mean (FF) and 30.0 ps before it (SS), within
+both. The budgets the DSP times against stay those of the table.
+
+Release 4.0 against release 3.0
+-------------------------------
+
+Release 4.0 runs clk at 800 ps where release 3.0 ran 888.88 ps. For the
+DSP's integration nothing else changes: the abstract, the pin orders, the
+port budgets of the table, the function and its registers and ID
+(0x46530001), the scan chains (3,160 to 3,162 flops), the modes and the
+resets are release 3.0's. The sensor clock follows clk (6,400 ps), and a
+load of the longest chain still takes 15.8 us at 200 MHz. The search,
+confirmation and verdict bounds are in cycles and stand; in time they
+shrink with the period. Power at the workload rises with the clock, from
+199.9 to 221.8 mW a copy, and the top's drop from 1.10% / 1.26% to 1.22% /
+1.40% of the rail. The figures of both levels against release 3.0 are in
+``runs/release_4_0.rst``.
 
 Release 3.0 against release 2.1
 -------------------------------
@@ -399,7 +421,9 @@ OCV derate, 0.90 early and 1.10 late against 0.95 and 1.05
 (``constraints/fsync_top_ports.sdc``, ``constraints/fsync_slice_ports.sdc``).
 The slack of every path to or from these macros is an estimate.
 
-Power and IR take the macros at fixed figures, 4 mW for each 256x64, 2.5 mW
-for the 256x32, 3 mW for each 128x64 (``[power]`` of the limits files) and
-0.4 mW for the sensor (``signoff/fsync_top_common.toml``). The 199.9 mW of one copy
-and every drop figure above are estimates for that reason.
+Power and IR take the macros at fixed figures, scaled with the clock to
+1,250 MHz from the specification's figures at 1,125 MHz: 4.45 mW for each
+256x64, 2.78 mW for the 256x32, 3.34 mW for each 128x64 (``[power]`` of the
+limits files), and 0.4 mW for the sensor (``signoff/fsync_top_common.toml``).
+The 221.8 mW of one copy and every drop figure above are estimates for that
+reason.

@@ -16,7 +16,7 @@ Ports
 =================  ====  =====  ====================================================
 port               dir   width  function
 =================  ====  =====  ====================================================
-clk                in    1      core clock, 1.125 GHz
+clk                in    1      core clock, 1.25 GHz (1.125 GHz in release 3.0)
 rst_n              in    1      reset of the clk domain, active low, synchronous
 sensor_rst_n       in    1      reset of the sensor interface, active low, synchronous
 test_mode          in    1      0 in operation, 1 in scan shift

@@ -3,8 +3,11 @@ Frame synchronizer specification
 
 The frame synchronizer finds the block phase of one staircase-FEC stream and
 delivers its rows aligned, with a block start flag and a lock flag. Rows of 256
-hard decisions arrive at 1.125 GHz (888.88 ps) with a valid and no
-backpressure, which is 288 Gb/s. The DSP carries four copies, one per FEC
+hard decisions arrive at 1.25 GHz (800 ps) with a valid and no
+backpressure, which is 320 Gb/s, in the 1,250 MHz speed grade of release
+4.0; release 3.0 is the 1,125 MHz grade (888.88 ps, 288 Gb/s) of the same
+part. The search, confirmation and verdict bounds are counted in cycles and
+stand at both grades. The DSP carries four copies, one per FEC
 stream. The design is built in ASAP7 as the top level ``fsync_top`` and the
 column slice ``fsync_slice``, which is hardened once and placed four times.
 
@@ -301,8 +304,8 @@ Clocks, resets and modes
 =========== =========================================== ============
 clock       source                                      period
 =========== =========================================== ============
-clk         port clk                                    888.88 ps (func), 5 ns (shift)
-sensor_clk  clk through a clock gate open one cycle     7,111.04 ps
+clk         port clk                                    800 ps (func), 5 ns (shift)
+sensor_clk  clk through a clock gate open one cycle     6,400 ps
             in eight
 =========== =========================================== ============
 

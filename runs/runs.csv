@@ -66,3 +66,10 @@ release_3_0_first,fsync_top,signoff,130.6,0,8.7,0,0,18754,2471.6,83.7,clean chec
 release_2_1_shift_probe,fsync_top-eco2,flat,2198.5,0,-6.19,,,,,,release 2.1's layout (7cabbc5) under release 3.0's constraints in flat timing: scan_en hold -6.19 ps at FF to sensor_rst_n_q; scan_en at the slice pins up to 1602.7 ps at SS against the 1200 ps budget; see runs/release_3_0.rst
 release_3_0,fsync_slice,signoff,235.9,0,9.1,0,0,33468,5210.2,48.7,SIGNOFF PASS with --release on a clean checkout of b68e47e; see runs/release_3_0.rst
 release_3_0,fsync_top,signoff,131.7,0,8.1,0,0,18590,2470.4,83.7,SIGNOFF PASS with --release on a clean checkout of b68e47e; scan_en timed in shift; SCOAP none of 393; own checks and hand-off pass; see runs/release_3_0.rst
+release_4_0_first,fsync_slice,final,134.0,0,9.6,0,0,35424,5267.4,48.6,800 ps with release 3.0's slice budgets (400/500 ps); sign-off timing setup +158.7 and hold +8.9 ps; see runs/release_4_0.rst
+release_4_0_first,fsync_top,final,34.7,0,9.6,0,0,22451,2600.7,83.7,800 ps; the flow's worst is its own scan_en multicycle into sensor_clk registers; sign-off timing setup +84.5 and hold +9.0 ps; see runs/release_4_0.rst
+release_4_0_first,fsync_top,flat,80.41,0,9.55,,,,,,flat timing failed: 32 slice pins outside the slice's budgets (in_bcast[18] 465.41 ps against 400; out_partial[15] share 524.54 ps against 500); see runs/release_4_0.rst
+release_4_0_budgets,fsync_slice,final,78.9,0,9.1,0,0,35637,5287.8,48.8,slice budgets 490/550 ps from the measured slice pins (commit 6f4505c); sign-off timing setup +103.7 and hold +8.6 ps
+release_4_0_budgets,fsync_top,final,29.3,0,7.9,0,0,22113,2583.6,83.7,on the rebuilt slice; sign-off timing setup +60.1 and hold +9.0 ps; flat timing SS +50.93 and FF +9.05 ps with every slice pin within its budgets
+release_4_0_record,fsync_slice,signoff,103.7,0,8.6,0,0,33420,5223.1,48.8,whole sign-off with --record: SIGNOFF PASS fsync_slice_1250; runs/signoff.csv rows written
+release_4_0_record,fsync_top,signoff,60.1,0,9.0,0,0,18575,2480.5,83.7,whole sign-off with --record: SIGNOFF PASS fsync_top_1250 (221.8 mW; IR 1.22/1.40%); runs/signoff.csv rows written

@@ -10,7 +10,9 @@ were one shape a strap line; the top failed ``ir`` on that one
 
 Later runs on changed layouts are in ``runs/pin_tracks.rst``, which recorded
 the figures that ``runs/signoff.csv`` now holds, and in
-``runs/release_1_0.rst``.
+``runs/release_1_0.rst``. Since release 4.0 ``runs/signoff.csv`` holds only
+the figures of the 1,250 MHz configurations (``runs/release_4_0.rst``); the
+1,125 MHz figures recorded here stand in it at release 3.0's commit.
 
 fsync_slice
 -----------
