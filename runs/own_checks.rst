@@ -110,6 +110,20 @@ half, the slices unlinked, the test enables left at 1, a copy of the top
 netlist with the first register's clock pin open (scan_lockup_0 without a
 clock), and a report cut short.
 
+Since release 4.0 the check also measures every functional slice pin in all
+four placements against the slice's port budgets (section ``SLICE_PINS``
+of each functional session). Its failing cases then numbered 9, and on the
+layouts of commit 6f4505c ``make flat-timing-fails`` caught all 9; the new
+one judges the intact report against budgets of a quarter of the stated
+ones::
+
+    PASS slice-budgets-tight: the check fails as it must (slice_pins: 755 slice pins outside the slice's budgets; first input u_slice0/in_absorb arrives 173.60 ps after the mean, past the 122.5 ps budget)
+
+On the first layout at 800 ps, before the budgets were derived again, the
+intact layouts failed the same section (``runs/release_4_0.rst``), and the
+self-test then counted that case as missed, since a failure that the intact
+layouts show does not count.
+
 SCOAP of the sensor interface
 -----------------------------
 

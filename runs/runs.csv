@@ -73,3 +73,5 @@ release_4_0_budgets,fsync_slice,final,78.9,0,9.1,0,0,35637,5287.8,48.8,slice bud
 release_4_0_budgets,fsync_top,final,29.3,0,7.9,0,0,22113,2583.6,83.7,on the rebuilt slice; sign-off timing setup +60.1 and hold +9.0 ps; flat timing SS +50.93 and FF +9.05 ps with every slice pin within its budgets
 release_4_0_record,fsync_slice,signoff,103.7,0,8.6,0,0,33420,5223.1,48.8,whole sign-off with --record: SIGNOFF PASS fsync_slice_1250; runs/signoff.csv rows written
 release_4_0_record,fsync_top,signoff,60.1,0,9.0,0,0,18575,2480.5,83.7,whole sign-off with --record: SIGNOFF PASS fsync_top_1250 (221.8 mW; IR 1.22/1.40%); runs/signoff.csv rows written
+release_4_0,fsync_slice,signoff,103.7,0,8.6,0,0,33420,5223.1,48.8,SIGNOFF PASS with --release on a clean checkout of bd948b8 at 800 ps; see runs/release_4_0.rst
+release_4_0,fsync_top,signoff,60.1,0,9.0,0,0,18575,2480.5,83.7,SIGNOFF PASS with --release on a clean checkout of bd948b8 at 800 ps; 221.8 mW; own checks and hand-off pass; see runs/release_4_0.rst
