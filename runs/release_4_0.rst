@@ -348,6 +348,21 @@ excerpt shortens the corner or mode column and leaves out the sensor's
 rows. The record commit changes neither ``doc/integration.rst`` nor
 ``doc/budgets.rst``, so the hand-off's copies keep these hashes.
 
+CI
+--
+
+A rehearsal of CI on a clean clone of commit f754a12, the record's, with an
+empty HOME and four threads (``THREADS=4 bash .ci/run``) on an otherwise
+idle machine, passed in 1,285 s (21.4 minutes): the bench in the simulator
+(12 of 12) at ``+period_ns=0.8``, the slice's bench (3 of 3), the model's
+tests (141), the source checks of both levels with the grade's
+configurations (mutants 385 s for the slice, 666 s for the top), both
+levels through placement, the floorplan checks and their failing cases,
+the slice's equivalence and the early sign-off. Release 3.0's rehearsal
+took 1,332 s. An earlier rehearsal of the same commit is not counted: a
+first attempt, stopped after a few seconds, kept running in its deleted
+folder and wrote into the same log.
+
 What failed or went unchecked
 -----------------------------
 
