@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 16900
+
+# POWER
+# at SS on the workload at 800 ps, 12% below release 4.0's 45.485 mW
+[[goal]]
+figure = "power_mw"
+max = 40

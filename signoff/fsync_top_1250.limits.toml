@@ -70,3 +70,9 @@ min = 320
 [[goal]]
 figure = "die_area_um2"
 max = 85800
+
+# POWER
+# the top with its four slices, at SS on the workload at 800 ps, 16.5% below release 4.0's 221.78 mW
+[[goal]]
+figure = "power_mw"
+max = 185
