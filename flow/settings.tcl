@@ -29,11 +29,17 @@ source flow/$level.tcl
 # 5 ns clock. The flow frees it, and gives its paths five functional cycles
 # for setup (4,000 ps at 1,250 MHz, within the shift clock's 5 ns) and the
 # usual edge for hold, so that its tree is timed as in shift. Registers on
-# sensor_clk keep their single-cycle checks, which are stricter. A negative
+# sensor_clk get the same 4,000 ps, counted in clk's cycles at the launch
+# (-start): in shift sensor_clk is clk itself at 5 ns, and left single-cycle
+# these paths had 800 ps in the flow, which no mode asks of them. A negative
 # input delay in place of the multicycle would move its hold check too, since
 # the timer takes the lesser of the two delays for hold.
 proc time_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk]
+    if {[llength [get_clocks -quiet sensor_clk]]} {
+        set_multicycle_path -setup -start 5 -from [get_ports scan_en] -to [get_clocks sensor_clk]
+        set_multicycle_path -hold -start 4 -from [get_ports scan_en] -to [get_clocks sensor_clk]
+    }
 }
