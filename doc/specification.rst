@@ -320,6 +320,15 @@ port with the south edge's budget, so that its tree is timed at every scan
 flop and clock gate, for the shift edges and for the capture edge after its
 fall.
 
+Each memory's clock pin takes clk through a clock gate of its own, which
+passes an edge only where the memory is accessed at it: a window bank where
+it is written or read, the score table where it is written or read, and each
+register file's read and write clocks where that port is enabled. A memory
+does nothing at an edge whose access enable is low, and holds its read data,
+so the gates change nothing at the ports; they keep the macros' clock power
+to the cycles that use them. Their enables are the memories' own access
+enables, and their test enable is scan_en, as for every other gate.
+
 Both resets are active low and synchronous. Port input registers take the
 raw rst_n, so a transfer in the first cycle after reset is taken. Every stage
 behind them gets the reset delayed like its data, so the first row after

@@ -4,6 +4,7 @@ module fsync_confirm
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              abort,
   input  logic              start,
   input  logic [9:0]        confirm_limit,
@@ -142,6 +143,7 @@ module fsync_confirm
   fsync_rsyn_store u_store (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .flush             (flush),
     .load_valid        (rsyn_valid && state == LOAD),
     .load_row          (rsyn_row),

@@ -4,6 +4,7 @@ module fsync_rsyn_store
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               flush,
   input  logic               load_valid,         // R syndrome during B(b)
   input  logic [7:0]         load_row,
@@ -93,6 +94,7 @@ module fsync_rsyn_store
 
     fsync_regfile_128x64 u_regfile (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (read_valid || update_valid[f]),
       .read_address  (update_valid[f] ? own_row[7:1] : read_row[7:1]),
       .read_data     (read_data),

@@ -2,6 +2,7 @@
 module fsync_score_table (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // SCHEDULER WRITES
   input  logic       write_valid,
@@ -56,7 +57,8 @@ module fsync_score_table (
 
   // MACRO
   fsync_sram_256x32 u_sram (
-    .clk     (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),

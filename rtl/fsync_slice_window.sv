@@ -27,7 +27,8 @@ module fsync_slice_window (
     assign addr = write ? wr_addr[7:0] : rd_addr[7:0];
 
     fsync_sram_256x64 u_sram (
-      .clk     (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .ce_in   (write | read),
       .we_in   (write),
       .addr_in (addr),

@@ -361,6 +361,7 @@ module fsync_top
   fsync_score_table u_score (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .write_valid   (score_write),
     .write_address (score_address),
     .write_score   (score_value),
@@ -374,6 +375,7 @@ module fsync_top
   fsync_confirm u_confirm (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .abort         (restart),
     .start         (confirm_start),
     .confirm_limit (confirm_limit),
