@@ -111,6 +111,26 @@ build/%.groups: build/%.odb flow/path_groups.tcl $(FLOW_COMMON)
 	    > build/$*_groups.log 2>&1 || { tail -25 build/$*_groups.log; exit 1; }
 	@cat $@
 
+# HOLD BUFFERS AND MEMORY CLOCKS
+# Each level's hold buffers by what drives their chain and what it reaches
+# (flow/hold_buffers.tcl), and each memory's clock arrival against the
+# registers' mean with the worst paths at its pins and gate (flow/memory_clocks.tcl).
+.PHONY: hold-buffers memory-clocks
+hold-buffers: build/fsync_slice/hold_buffers.txt build/fsync_top/hold_buffers.txt
+memory-clocks: $(foreach level,fsync_slice fsync_top,build/$(level)/memory_clocks_SS.txt build/$(level)/memory_clocks_FF.txt)
+
+build/%/hold_buffers.txt: build/%/final.odb flow/hold_buffers.tcl
+	BUILD=build/$* $(PNR) flow/hold_buffers.tcl > build/$*/hold_buffers.log 2>&1 || { tail -25 build/$*/hold_buffers.log; exit 1; }
+	@cat $@
+
+define memory_clock_rules
+build/$(1)/memory_clocks_%.txt: build/$(1)/final.odb flow/memory_clocks.tcl $(FLOW_COMMON)
+	CORNER=$$* LEVEL=$(1) BUILD=build/$(1) $$(PNR) flow/memory_clocks.tcl > build/$(1)/memory_clocks_$$*.log 2>&1 \
+	    || { tail -25 build/$(1)/memory_clocks_$$*.log; exit 1; }
+	@head -12 $$@
+endef
+$(foreach level,fsync_slice fsync_top,$(eval $(call memory_clock_rules,$(level))))
+
 # SLICE VIEWS
 # The abstract and one timing model a corner of the routed slice, each from a
 # session of its own, for the top, and its constraints by mode.
@@ -449,6 +469,7 @@ doc/layout.png: build/fsync_top/final.odb flow/picture.tcl
 SIGNOFF_BARS ?= --release
 SLICE_SIGNOFF = build/signoff/fsync_slice_$(GRADE)
 TOP_SIGNOFF = build/signoff/fsync_top_$(GRADE)
+
 .PHONY: signoff own-checks
 signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
 	signoff run -j $(THREADS) $(SIGNOFF_BARS) $(SLICE_CONFIG); slice=$$?; \
@@ -458,6 +479,21 @@ signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
 
 own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan-routed top-abstract port-arcs
+
+# POWER BY GROUP AND CLOCK GATING
+# Read from the sign-off runs: each level's power by group of cells
+# (scripts/power_groups.py), and its registers behind a clock gate with the
+# share of clock edges that reach them on the workload, by unit
+# (scripts/clock_gating.py).
+.PHONY: power-groups clock-gating
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(SLICE_SIGNOFF)/report.json $(SLICE_SIGNOFF)/power/instances.tsv \
+	    signoff/fsync_slice_$(GRADE).limits.toml
+	$(PYTHON) scripts/power_groups.py $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/power/instances.tsv \
+	    signoff/fsync_top_$(GRADE).limits.toml signoff/fsync_top_common.toml
+clock-gating:
+	$(PYTHON) scripts/clock_gating.py $(SLICE_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/activity/activity.tcl
+	$(PYTHON) scripts/clock_gating.py $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/activity/activity.tcl
 
 # IR ESTIMATE
 # The power grid of a level solved with only its macros drawing current,
