@@ -478,14 +478,16 @@ signoff: build/fsync_slice/final.gds build/fsync_top/final.gds views-slice
 	$(MAKE) handoff; handoff=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$handoff -eq 0 ]
 
-own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan-routed top-abstract port-arcs
+own-checks: scan-shift flat-timing scoap sensor-ir check-floorplan-routed top-abstract port-arcs clock-gating
 
 # POWER BY GROUP AND CLOCK GATING
 # Read from the sign-off runs: each level's power by group of cells
 # (scripts/power_groups.py), and its registers behind a clock gate with the
 # share of clock edges that reach them on the workload, by unit
-# (scripts/clock_gating.py).
-.PHONY: power-groups clock-gating
+# (scripts/clock_gating.py). The latter fails where a memory clock pin takes
+# more edges than its access enable asks for, and clock-gating-fails passes
+# only if it fails on an activity with every memory clocked at every edge.
+.PHONY: power-groups clock-gating clock-gating-fails
 power-groups:
 	$(PYTHON) scripts/power_groups.py $(SLICE_SIGNOFF)/report.json $(SLICE_SIGNOFF)/power/instances.tsv \
 	    signoff/fsync_slice_$(GRADE).limits.toml
@@ -494,6 +496,9 @@ power-groups:
 clock-gating:
 	$(PYTHON) scripts/clock_gating.py $(SLICE_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/activity/activity.tcl
 	$(PYTHON) scripts/clock_gating.py $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/activity/activity.tcl
+clock-gating-fails:
+	$(PYTHON) scripts/clock_gating.py --self-test $(SLICE_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/activity/activity.tcl
+	$(PYTHON) scripts/clock_gating.py --self-test $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/activity/activity.tcl
 
 # IR ESTIMATE
 # The power grid of a level solved with only its macros drawing current,
