@@ -639,6 +639,14 @@ BENCH_FILES = rtl/fsync_pkg.sv $(filter-out rtl/fsync_pkg.sv rtl/thermal_droop_s
               tb/fsync_tb_pkg.sv tb/fsync_tb.sv
 BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN {print $(GRADE_PERIOD_PS) / 1000}')
 
+# MEMORY CLOCK GATE MUTANTS
+# Each kind of memory clock gate shut for good, and the window's chip enable
+# without its write term, each in a copy of the sources: the bench's first run
+# must fail on every one (scripts/gate_mutants.sh).
+.PHONY: gate-mutants
+gate-mutants:
+	scripts/gate_mutants.sh build/gate_mutants "$(SIM)" "$(BENCH_PERIOD)" $(BENCH_FILES)
+
 .PHONY: sim
 sim:
 	@mkdir -p build/sim
@@ -726,7 +734,7 @@ model-test-eco: eco-set $(ECO_SRC)/.applied
 
 # INTEGRATION
 .PHONY: test ci
-test: sim sim-slice model-test
+test: sim sim-slice model-test gate-mutants
 ci: test signoff-sources place-top check-floorplan check-floorplan-fails equiv-slice early
 
 .PHONY: clean-slice clean-top
