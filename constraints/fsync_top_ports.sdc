@@ -37,9 +37,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # MODEL SPREAD
 # The DSP times the top through its timing model, which bounds the mean clock
-# arrival only by its shortest and longest clock tree path, 30.0 ps before
-# (SS) and 18.6 ps after it (FF) at release 4.0 (doc/budgets.rst). Every
-# output therefore holds 20 ps past the mean arrival, and scan_en, whose scan
-# flops stand all over the die, may change 45 ps before it.
-set_output_delay {*}$outside -min -20 [all_outputs]
+# arrival only by its shortest and longest clock tree path, 29.4 ps before and
+# 23.9 ps after it (both SS) at release 5.0, whose gated memory clocks lie
+# late (doc/budgets.rst). Every output therefore holds 30 ps past the mean
+# arrival, and scan_en, whose scan flops stand all over the die, may change
+# 45 ps before it.
+set_output_delay {*}$outside -min -30 [all_outputs]
 set_input_delay {*}$outside -min -45 [get_ports scan_en]
