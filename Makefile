@@ -2,7 +2,7 @@ include tools/tools.mk
 
 THREADS ?= 8
 # SPEED GRADE
-# Release 4.0 is the 1,250 MHz grade: constraints/grade.sdc sets its clock,
+# Releases 4.0 and 5.0 are the 1,250 MHz grade: constraints/grade.sdc sets its clock,
 # and signoff/fsync_slice_1250.toml and signoff/fsync_top_1250.toml are its
 # sign-off configurations. The 1,125 MHz grade is release 3.0, which rebuilds
 # from its own commit.

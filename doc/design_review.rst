@@ -331,3 +331,72 @@ written from the fixed text.
      - Entries for Search count and SENSOR_RESULT under Shared resources;
        Search count follows the one-request paragraph.
      - Covered by the rows above.
+
+Release 5.0: memory clock gates
+-------------------------------
+
+The clock gates in front of the memories (release 5.0, under Clocks, resets
+and modes in :doc:`specification`) were reviewed against the requirements,
+the specification and the change alone, after the RTL was written. Each case
+was worked edge by edge at the memory pins and at the ports. Function held in
+every case worked: read data held over an edge without access, a register
+file read in the cycle of a write with the two port clocks gated apart (the
+bypass and the write mask cover every collision), the first cycles after
+reset, shift and capture with scan_en as the test enable. The findings below
+concern timing, test and checking, and none changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Each gate drives one memory clock pin. If the tree balanced the
+       gate's own clock pin, every memory would be clocked a gate delay after
+       the registers: the window's write pins, driven straight from the port
+       registers, would miss hold at FF, and the read data, which leaves at
+       the later edge, would lose that delay of setup at SS.
+     - medium
+     - The tree takes each gate as a sink with its memory behind it, and the
+       flow repairs hold at the memory pins at both corners. Memory clock
+       pins arrive 5.0 to 8.2 ps after the registers' mean at FF in the
+       slice and 11.4 to 12.9 ps at the top.
+     - ``make memory-clocks`` on the release layout (least hold at a memory
+       pin +17.2 ps in the slice and +18.5 ps at the top at FF, read data
+       into the window's output register +267.7 ps at SS, gate enables
+       +312.4 ps at SS); sign-off slack in func and shift at SS and FF
+       (``runs/release_5_0.rst``).
+   * - Scan cannot detect the gates' stuck-at faults. An enable or a test
+       enable stuck at 1 leaves a gate open and changes no value, a test
+       enable stuck at 0 matters only in shift, when no memory is observed,
+       and an enable stuck at 0 shows only at a second capture edge.
+     - low
+     - None in the design. The faults are listed as untestable by scan in
+       ``signoff/pending``. A gate shut for good is caught by the bench.
+     - ``make gate-mutants``: each kind of gate shut (window bank, score
+       table, register file read and write port) fails the workload run,
+       and a gate held open passes it.
+   * - No check shows that the gates ever close. A gate held open, or an
+       enable that synthesis folds to 1, passes the bench, equivalence,
+       scan and sign-off, and the IR analysis uses the memories' fixed
+       figures.
+     - low
+     - ``make clock-gating``, one of the own checks, compares the edges at
+       each memory clock pin on the sign-off's workload with the share of
+       cycles its access enable is high, and fails where a pin takes more.
+     - ``make clock-gating`` (``runs/release_5_0.rst``) and
+       ``make clock-gating-fails``, which fails it on an activity with every
+       memory clocked at every edge; the power goals of both levels.
+   * - The window model's check for a write without chip enable no longer
+       fires, since the same chip enable now gates the model's clock, so a
+       write dropped that way shows only as wrong data rows later.
+     - low
+     - None in the model, which sees only the gated clock. The window
+       derives we_in and ce_in from one write term. The sign-off's mutant
+       that holds a bank's we_in at 1 is now caught by the slice's own bench
+       alone, and is listed in ``signoff/pending``.
+     - ``make gate-mutants``: the window's chip enable without its write
+       term fails the workload run; sign-off ``mutants`` of the slice
+       (``runs/release_5_0.rst``).

@@ -370,14 +370,17 @@ hold are repaired at SS and FF together, with 10 ps in hand for each.
 
 The functional constraints hold scan_en at 0, so the flow frees it at every
 stage and gives its paths five functional cycles for setup and the usual
-edge for hold, which times its tree as shift does. Its hold at the top is
+edge for hold, which times its tree as shift does, into the sensor_clk
+registers too since release 5.0 (counted in clk's cycles at the launch). Its hold at the top is
 repaired against the 45 ps by which it may lead the mean arrival
 (:doc:`budgets`). Release 2.0 delayed the whole tree with three buffers at
 the top's port instead, because neither mode timed it. With the tree timed,
 the repair needs no such chain: a build with the chain ended with 2,012 hold
 buffers at the top, one without it 1,934, both meeting hold, so the
 chain is gone. With the sensor's capture nets kept from repair (above),
-release 3.0's top has 1,819, and release 4.0's, at 800 ps, 2,104.
+release 3.0's top has 1,819, release 4.0's, at 800 ps, 2,104, and release
+5.0's 2,121, with its outputs held 30 ps past the mean (``make
+hold-buffers`` gives each level's by place).
 
 Routing and power
 -----------------

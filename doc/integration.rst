@@ -111,13 +111,14 @@ straps of each net along their length.
 
 The static IR budget of 2.5% a rail is shared between the levels, since their
 drops add. The figures are at SS with the 0.63 V supply and the workload's
-221.8 mW for one copy at 800 ps, of which each slice draws 45.48 mW.
+178.5 mW for one copy at 800 ps, of which each slice draws 38.70 mW
+(release 5.0; 221.8 and 45.48 mW at release 4.0).
 
 =====================================  =====  ====================  =============================
 share                                  limit  measured              run
 =====================================  =====  ====================  =============================
-inside a slice                         0.75%  VDD 0.39%, VSS 0.32%  slice sign-off ``ir``
-top, from the M9 pins                  1.75%  VDD 1.22%, VSS 1.40%  top sign-off ``ir``
+inside a slice                         0.75%  VDD 0.31%, VSS 0.33%  slice sign-off ``ir``
+top, from the M9 pins                  1.75%  VDD 0.81%, VSS 0.51%  top sign-off ``ir``
 sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make sensor-ir``
 =====================================  =====  ====================  =============================
 
@@ -284,7 +285,7 @@ low, so it is on no scan chain. A fix in metal only, as ECO 2 was made
 
 ECO 2 used 23 of the top's spares at release 2.1 (``runs/eco_2.rst``).
 Since release 3.0 ECO 2's function is in the sources, so every group of
-both levels is full again, at release 4.0 too: 272 spare gates and flops at the top and 320 in each
+both levels is full again, at releases 4.0 and 5.0 too: 272 spare gates and flops at the top and 320 in each
 slice, all free, with their inputs tied.
 
 The spares are dont_touch, so repair in the fix's round leaves the unused
@@ -322,10 +323,25 @@ configuration port, and the south edge takes that port's budget
 
 Our own constraints add the spread of the timing model's clock tree paths
 around the mean arrival to two minimum delays, since the model bounds the
-mean only by them: every output holds 20 ps past the mean arrival, and
-scan_en may change 45 ps before it (:doc:`budgets`). Release 4.0's models
-lie at most 18.6 ps after the mean (FF) and 30.0 ps before it (SS), within
-both. The budgets the DSP times against stay those of the table.
+mean only by them: every output holds 30 ps past the mean arrival (20 ps
+before release 5.0), and scan_en may change 45 ps before it
+(:doc:`budgets`). Release 5.0's models lie at most 23.9 ps after the mean
+and 29.4 ps before it (both SS), within both. The budgets the DSP times
+against stay those of the table.
+
+Release 5.0 against release 4.0
+-------------------------------
+
+Release 5.0 gates each memory's clock by the memory's own access enable.
+For the DSP's integration nothing else changes: the abstract, the pin
+orders, the port budgets, the function and its registers and ID, the scan
+chains, the modes and the resets are release 4.0's. Power at the workload
+falls from 221.8 to 178.5 mW a copy (45.48 to 38.70 mW a slice), the top's
+drop from 1.22% / 1.40% to 0.81% / 0.51% of the rail and the slice's from
+0.39% / 0.32% to 0.31% / 0.33%; the drop at the sensor pins stays 0.49% /
+0.41%. The least margin of the top's models against the port budgets is
+10.5 ps (rx input hold at FF; 9.5 ps at release 4.0). The figures of both
+levels against release 4.0 are in ``runs/release_5_0.rst``.
 
 Release 4.0 against release 3.0
 -------------------------------
@@ -425,5 +441,8 @@ Power and IR take the macros at fixed figures, scaled with the clock to
 1,250 MHz from the specification's figures at 1,125 MHz: 4.45 mW for each
 256x64, 2.78 mW for the 256x32, 3.34 mW for each 128x64 (``[power]`` of the
 limits files), and 0.4 mW for the sensor (``signoff/fsync_top_common.toml``).
-The 221.8 mW of one copy and every drop figure above are estimates for that
-reason.
+The 178.5 mW of one copy and every drop figure above are estimates for that
+reason. Of the 43.3 mW that release 5.0 saves against release 4.0, 43.5 mW
+is the memories' view power on their clock pins (6.77 mW a slice and
+16.44 mW at the top), which rests on the typical-only views; the rest of
+the design draws 0.24 mW more (``runs/release_5_0.rst``).

@@ -225,3 +225,27 @@ Hand-off
 ``make handoff-fails`` passes a complete hand-off and fails on a missing
 view, an empty view and a top that is not signed off. The sensor's abstract
 (``make sensor-gds-fails``) fails on 10 broken LEFs and layer maps.
+
+Memory clock gating
+-------------------
+
+Release 5.0 puts a clock gate in front of every memory clock pin.
+``make clock-gating`` reads each level's routed netlist and the activity of
+its sign-off's workload, and tables by unit the registers behind a clock
+gate and the share of clock edges that reach them. It fails where a memory
+clock pin takes more edges than its access enable is high in cycles (with
+2 points of tolerance), or where a memory clock pin has no activity. On
+release 4.0's sign-off it fails every memory of both levels (the four
+banks at 100% of edges against enables high 49.0 to 50.3% of cycles; the
+score table and the register file ports likewise).
+``make clock-gating-fails`` runs the check on an activity with every memory
+clock pin set to clk's rate, and passes only if every memory pin then
+fails: it caught all four banks of the slice and all five memory clock pins
+of the top on release 5.0's runs.
+
+``make gate-mutants`` is part of ``make test``. It shuts each kind of
+memory clock gate for good (a window bank, the score table, a register
+file's read port and its write port) and drops the write term from a bank's
+chip enable, each in a copy of the sources, and the bench's workload run
+must fail on every one; a control that holds a bank's gate open must pass.
+All five were caught and the control passed.

@@ -75,3 +75,11 @@ release_4_0_record,fsync_slice,signoff,103.7,0,8.6,0,0,33420,5223.1,48.8,whole s
 release_4_0_record,fsync_top,signoff,60.1,0,9.0,0,0,18575,2480.5,83.7,whole sign-off with --record: SIGNOFF PASS fsync_top_1250 (221.8 mW; IR 1.22/1.40%); runs/signoff.csv rows written
 release_4_0,fsync_slice,signoff,103.7,0,8.6,0,0,33420,5223.1,48.8,SIGNOFF PASS with --release on a clean checkout of bd948b8 at 800 ps; see runs/release_4_0.rst
 release_4_0,fsync_top,signoff,60.1,0,9.0,0,0,18575,2480.5,83.7,SIGNOFF PASS with --release on a clean checkout of bd948b8 at 800 ps; 221.8 mW; own checks and hand-off pass; see runs/release_4_0.rst
+release_5_0_scan_en,fsync_top,final,74.0,0,7.7,0,0,21996,2564.8,83.7,release 4.0's top with scan_en timed into sensor_clk registers at five clk cycles (f617a24): flow's worst +29.3 to +74.0 ps; 117 fewer cells (rebuffer 1800 to 1476; hold 2104 to 1952); slice bit for bit release 4.0's; see runs/release_5_0.rst
+release_5_0_gates,fsync_slice,final,69.2,0,8.6,0,0,35951,5295.6,48.8,memory clock gates (653afe2): sign-off power alone 38.697 mW (45.485); bank views 14.08 to 7.31 mW; tree one level deeper (latency 245-251 ps against 212-219) and 1729 hold buffers (1457); see runs/release_5_0.rst
+release_5_0_gates,fsync_top,final,42.9,0,8.5,0,0,22185,2588.5,83.7,memory clock gates: sign-off power alone 23.639 mW without the slices (178.43 mW with four slices of 38.697); the top's memory views 17.20 to 0.76 mW; see runs/release_5_0.rst
+release_5_0_hold_at_route,fsync_slice,final,77.1,0,3.7,0,0,36013,5295.0,48.8,trial (not kept): hold repaired at global route only; 1792 hold buffers (1729) and +3.7 ps at FF by the flow; see runs/release_5_0.rst
+release_5_0_port_leaves,fsync_slice,final,76.7,0,7.7,0,0,35490,5260.8,48.6,trial (not kept): ten leaf buffers that clock mostly port registers moved up one level; 1538 hold buffers (1729) but port registers spread -20.4 to +18.1 ps about the mean at SS (-3.8 to +1.0); see runs/release_5_0.rst
+release_5_0_spread30,fsync_top,final,38.3,0,9.6,0,0,22304,2599.2,83.7,outputs hold 30 ps past the mean (674039c): 2121 hold buffers (1980); model clock tree paths 23.9 ps after the mean at SS (24.3 with 20 ps); least port arc 10.5 ps (3.1); see runs/release_5_0.rst
+release_5_0_record,fsync_slice,signoff,69.4,0,8.6,0,0,33734,5230.9,48.8,whole sign-off with --record: SIGNOFF PASS fsync_slice_1250 (38.70 mW; IR 0.31/0.33%); runs/signoff.csv rows written
+release_5_0_record,fsync_top,signoff,63.2,0,9.4,0,0,18766,2496.0,83.7,whole sign-off with --record on the 30 ps top: SIGNOFF PASS fsync_top_1250 (178.49 mW; IR 0.81/0.51%); runs/signoff.csv rows written
