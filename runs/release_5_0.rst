@@ -6,8 +6,91 @@ bench, clocks, outline and pins as release 4.0, with a clock gate in front of
 every memory. It is signed off against the grade's limits, which now carry a
 power goal at each level (at most 40 mW a slice and 185 mW for the top with
 its four slices, at SS on the workload at 800 ps), and release 3.0's bench,
-run at ``+period_ns=0.8``. The figures below are those of the recording
-runs on the way (below), on the layouts that the release commit builds.
+run at ``+period_ns=0.8``. Release 5.0 is commit 83c6a94. ``make signoff``
+ran on a clean checkout of it, with an empty build folder and eight threads,
+from 2026-12-25T05:24:48Z to 2026-12-25T06:08:42Z (44 minutes), and exited
+0. It built both levels from the RTL to GDS, ran the sign-off command with
+its release bars (``--release``) on the slice and then on the top, then
+every own check, and then wrote the hand-off.
+
+Verdicts
+--------
+
+::
+
+    figures: bench_search_cycles=32909 bench_confirm_cycles=1655 bench_throughput_gbps=320 synth_cells=29159 die_area_um2=16886 core_area_um2=16602 cell_area_um2=5230.9 wire_length_um=2.115e+05 power_mw=38.697 period_ns=0.8 setup_slack_ns=0.069373 hold_slack_ns=0.008618 timed_endpoints=28440 exceptions=3 excepted_endpoints=0
+    SIGNOFF PASS fsync_slice_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_search_cycles=32909 bench_confirm_cycles=1655 bench_throughput_gbps=320 synth_cells=10639 die_area_um2=85732 core_area_um2=85097 cell_area_um2=2496 wire_length_um=2.356e+05 power_mw=178.49 period_ns=0.8 setup_slack_ns=0.063185 hold_slack_ns=0.009419 timed_endpoints=19235 exceptions=3 excepted_endpoints=0
+    SIGNOFF PASS fsync_top_1250: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Both power goals pass (``goals``: 38.697 at most 40, 178.49 at most 185).
+The longest checks of each run, in seconds (side by side at -j 8):
+
+::
+
+    fsync_slice_1250: mutants 1001, gatesim 967, ir 909, drc 772, power 737, coverage 581
+    fsync_top_1250: drc 1106, mutants 1023, gatesim 571, ir 515, macros 509, coverage 462
+
+The layout stages of the clean checkout gave the same DEF and netlists of
+both levels, byte for byte, as the working tree's build that the recording
+runs signed off, and the ``record`` check passed 17 of 17 figures at each
+level against ``runs/signoff.csv``. The top's ``levels`` check found the
+slice's report on the same slice GDS, and its ``faults`` check caught the
+planted score-page fault with ``test=gaps``, as at release 4.0. The
+slice's mutant survivors by the top's bench, as the run lists them:
+
+::
+
+    survivor 3 (all): rtl/fsync_sram_256x64.sv:25: u_window.g_bank[1].u_sram.we_in stuck at 1 at pin we_in of u_window.g_bank[1].u_sram.u_macro
+    survivor 10 (all): rtl/fsync_slice.sv:203: 'eval_delay[2] <= '0' inverted, in the logic of eval_delay
+    survivor 30 (all): rtl/fsync_slice_accum.sv:75: bit 5 of 'data[c] ? row_h : '0' inverted, in the logic of g_slot[0].g_plain.u_accum.acc_next
+    survivor 93 (control): rtl/fsync_slice.sv:68: the value after 'if (!rst_n) begin' stuck at 1, in the logic of rd_en_q
+    survivor 99 (control): rtl/fsync_slice_window.sv:43: rd_en_q stuck at 1 in 'rd_pending <= 1'b0;', in the logic of u_window.rd_pending
+
+Own checks
+----------
+
+Each passed on the layouts of the release run:
+
+::
+
+    fsync_slice: PASS, 0 failed, chain lengths 2,760 2,761, 11,132 cycles, seed 1; trace 2 s, build 34 s, run 1 s, total 37 s
+    fsync_top: PASS, 0 failed, chain lengths 3,160 3,161 3,160 3,162 3,160 3,161 3,160 3,162, 12,736 cycles, seed 1; trace 2 s, build 89 s, run 4 s, total 95 s
+    scan shift: PASS in 132 s
+    PASS SS func: setup 45.55 ps (TNS 0.00, 0 violating), hold 24.94 ps (0 violating); into slice 94.08/104.53; out of slice 95.25/129.38; macro 128.03/62.83; 25488 flops and latches and 20 macros, 0 of 25508 clock pins unclocked; 152 s
+        slice pins: 1524; input latest 436.04 u_slice3/in_data[54], earliest 18.52 u_slice1/in_data[1]; output share 535.58 u_slice2/out_partial[14], hold required -47.60 u_slice3/out_rd_data[6] (ps after the mean)
+    PASS FF func: setup 165.42 ps (TNS 0.00, 0 violating), hold 8.64 ps (0 violating); into slice 223.48/41.29; out of slice 185.90/66.50; macro 313.99/17.24; 25488 flops and latches and 20 macros, 0 of 25508 clock pins unclocked; 155 s
+        slice pins: 1524; input latest 220.86 u_slice3/in_data[54], earliest 4.65 u_slice2/in_syn_xor; output share 287.45 u_slice2/out_partial[14], hold required -26.20 u_slice3/out_rd_data[6] (ps after the mean)
+    4 passed, 0 failed; 155 s with sta -no_init -no_splash -exit -threads 1; figures in build/flat_timing/figures.txt
+    PASS unbounded: none of 405 nets
+    PASS scoap: 0 failed (none), 3.3 s
+    sensor IR: PASS (VDD 0.49%, VSS 0.41%, limit 1.0%)
+    17 passed, 0 failed
+    36 passed, 0 failed
+    12 passed, 0 failed
+    NOTE SS: clock pin transition 31.0 ps, clock tree paths 293.0 to 346.3 ps
+    48 passed, 0 failed
+    total                                             5521   4928  89.3%  52.3%
+    total                                             3210    280   8.7%  99.2%
+
+The three counts are the floorplan check of the routed slice (17 rules) and
+of the routed top (36) and the top's abstract (12); 48 are the port arcs,
+and the two totals the registers behind a clock gate at each level, whose
+memory clock pins all passed ``make clock-gating``.
+
+Hand-off
+--------
+
+The hand-off comes from the release run: 30 views, both levels SIGNOFF
+PASS. The top's LEF (dd6b38b7f6725169) and both pin orders
+(2f6353d2d5db19d1, 8cffd473b8776287) keep release 1.0's hashes and the
+slice's LEF (c9031ec580a872ed) release 2.0's; no pin moved. The slice
+budgets (``budgets.rst``, 4dced7878dc20f3b) and the integration notes
+(``integration.rst``, c19435187fdb1bfa) changed with this release's
+figures.
+
+The figures below are those of the release run; the recording runs on the
+way gave the same.
 
 What changed from release 4.0
 -----------------------------
@@ -303,3 +386,38 @@ Runs on the way
   ``fsync_top_1250``, 178.49 mW; every own check and the hand-off passed.
   A comment in the top's port constraints changed after it; the top
   rebuilt from it gave the same DEF and netlist, byte for byte.
+
+CI
+--
+
+A rehearsal of CI on a clean clone of commit 83c6a94, the release's, with
+an empty HOME and four threads (``THREADS=4 .ci/run``, with only PATH and the
+kit's variables kept) on an otherwise idle machine, passed in 1,166 s
+(19.4 minutes; release 4.0's took 1,285 s): the bench in the simulator
+(12 of 12) at ``+period_ns=0.8``, the slice's bench (3 of 3), the model's
+tests (141), the memory clock gate mutants (5 of 5 caught), the source
+checks of both levels with the grade's configurations (mutants 381 s for
+the slice, 585 s for the top), both levels through placement, the
+floorplan checks and their failing cases, the slice's equivalence and the
+early sign-off.
+
+What failed or went unchecked
+-----------------------------
+
+* ``lock`` is N/A in the clean checkout, which stands apart from the locked
+  files; ``signoff lock`` in the working tree passes (20 locked files, no
+  pending row off the locked list).
+* The slice's mutants by the top's bench fell from 29 of 30 to 27 of 30:
+  the gates bring the we_in survivor, and the accumulator's bit 5 is a new
+  draw. Both are in ``signoff/pending``; neither the design nor the draw
+  was changed for them.
+* Scan cannot detect the gates' stuck-at faults (``doc/design_review.rst``,
+  Release 5.0); ``make scoap`` covers the sensor interface only.
+* The hold buffers grew from 7,932 to 9,037 in all, and their cause at the
+  slice's inputs stays (above). The slice's extra tree level was not
+  explained.
+* The top's idle registers were not gated, and the saving that gating
+  them would give was not measured.
+* Every memory power figure rests on the typical-only views and on the
+  specification's fixed figures, so the 43.5 mW that the gates save by
+  the views is an estimate.

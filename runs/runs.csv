@@ -83,3 +83,5 @@ release_5_0_port_leaves,fsync_slice,final,76.7,0,7.7,0,0,35490,5260.8,48.6,trial
 release_5_0_spread30,fsync_top,final,38.3,0,9.6,0,0,22304,2599.2,83.7,outputs hold 30 ps past the mean (674039c): 2121 hold buffers (1980); model clock tree paths 23.9 ps after the mean at SS (24.3 with 20 ps); least port arc 10.5 ps (3.1); see runs/release_5_0.rst
 release_5_0_record,fsync_slice,signoff,69.4,0,8.6,0,0,33734,5230.9,48.8,whole sign-off with --record: SIGNOFF PASS fsync_slice_1250 (38.70 mW; IR 0.31/0.33%); runs/signoff.csv rows written
 release_5_0_record,fsync_top,signoff,63.2,0,9.4,0,0,18766,2496.0,83.7,whole sign-off with --record on the 30 ps top: SIGNOFF PASS fsync_top_1250 (178.49 mW; IR 0.81/0.51%); runs/signoff.csv rows written
+release_5_0,fsync_slice,signoff,69.4,0,8.6,0,0,33734,5230.9,48.8,SIGNOFF PASS with --release on a clean checkout of 83c6a94 at 800 ps; 38.70 mW against the 40 mW goal; see runs/release_5_0.rst
+release_5_0,fsync_top,signoff,63.2,0,9.4,0,0,18766,2496.0,83.7,SIGNOFF PASS with --release on a clean checkout of 83c6a94 at 800 ps; 178.5 mW against the 185 mW goal; own checks and hand-off pass; see runs/release_5_0.rst

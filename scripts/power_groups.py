@@ -53,6 +53,7 @@ def main():
     leakage = defaultdict(float)
     count = defaultdict(int)
     instances = defaultdict(int)
+    units = defaultdict(float)
     with open(args.instances) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -67,6 +68,7 @@ def main():
                 continue
             group = group_of(name, cell)
             power[group] += float(fields[5]) * 1e3
+            units[name.split(".")[0] if "." in name else "(no unit in its name)"] += float(fields[5]) * 1e3
             leakage[group] += float(fields[4]) * 1e3
             count[group] += 1
 
@@ -98,6 +100,14 @@ def main():
     print(f"{'total':<22} {cells:>7} {total:>9.3f} {sum(leakage.values()):>11.3f}")
     if abs(sum(power.values()) - total) > 1e-6:
         sys.exit("power_groups: the groups do not add up to power_mw")
+
+    # UNITS
+    # Each instance's own row by its first name component, without the fixed
+    # figures and the slices' own runs, which the table does not hold.
+    print(f"\n{'unit (table rows only)':<32} {'mW':>9}")
+    for unit, milliwatts in sorted(units.items(), key=lambda item: -item[1]):
+        if milliwatts >= 0.01:
+            print(f"{unit:<32} {milliwatts:>9.3f}")
 
 
 if __name__ == "__main__":
