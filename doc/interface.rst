@@ -5,10 +5,19 @@ Everything here is seen at the ports of ``fsync_top``. All signals are
 synchronous to the rising edge of clk. A port sample means the value at a
 rising edge.
 
-This page describes release 2.1. Release 1.1 added the sensor event
-(SENSOR_CONTROL bit 8 and event code 5) and STATUS bit 2. Release 2.1 added
-SENSOR_RESULT bit 30 (overrun) and CONTROL bit 1 (clear the search count).
-Everything else is as in release 1.0.
+This page describes release 5.0, whose ports and function are release
+2.1's. Release 1.1 added the sensor event (SENSOR_CONTROL bit 8 and event
+code 5) and STATUS bit 2. Release 2.1 added SENSOR_RESULT bit 30 (overrun)
+and CONTROL bit 1 (clear the search count). Everything else is as in
+release 1.0.
+
+Besides P (Registers), T (Search count) and E (Resets), edges are named
+as follows. L is the first edge that samples tx_lock high, and F the first
+that samples it low after a lock. N is the edge at which the lock
+event or the confirmation-failed event enters the queue, so N = L for a
+lock. W is the edge that takes row 254 of a candidate's second block, its
+last verdict row (:doc:`specification`, Search), or of the later block of a
+pair scored while locked.
 
 Ports
 -----
@@ -45,7 +54,8 @@ Output row n - 512 leaves with tx_valid eight cycles after input row n, so
 tx_valid copies rx_valid with a delay of eight cycles once 512 rows are in.
 tx_data equals the input row exactly. tx_block_start is high only with
 tx_valid and tx_lock. tx_lock rises when lock is declared and falls on loss
-of lock, on a restart and in reset.
+of lock, on a restart and in reset. A restart by CONTROL forms no loss
+event, and tx_lock is first sampled low at P+4.
 
 Configuration packets
 ---------------------
@@ -83,9 +93,10 @@ header leaves at most 8 cycles after the request's header was taken.
 Each beat is offered for one cycle. A beat that is not taken at the edge
 after its offer begins is offered again from the edge after that, so
 cfg_out_valid is high in at most every second cycle. The data beat is
-offered from the edge after the one that takes the header. A beat offered
-before the first edge that samples rst_n low can still be taken at that
-edge.
+offered from the edge after the one that takes the header, and a SCORE
+response's data beat not before P+7, or P+8 when P is W+7 of a score write.
+A beat offered before the first edge that samples rst_n low can still be
+taken at that edge.
 
 Registers
 ---------
@@ -132,19 +143,29 @@ address      name             type  reset       fields
                                                 in the last search that tested it
 ===========  ===============  ====  ==========  =========================================
 
-Settings take effect at the next decision that uses them.
+Settings take effect at the next decision that uses them:
+
+* a search end uses THRESHOLD and MARGIN as written with P up to T-4 (a
+  write with P = T-3 is not used);
+* a confirmation uses CONFIRM_LIMIT as written with P up to N-5;
+* a pair scored while locked uses LOSS_THRESHOLD and LOSS_COUNT as written
+  with P up to W+7 of that pair.
 
 Let P be the edge at which cfg_in takes a request's last beat. A write
 changes its register at P+1. A read of a register other than SCORE returns
 it as it stands between P and P+1, and a bit that the read clears is
-cleared at P+1. SENSOR_CONTROL bits 1 and 2 pass a register on their way,
-so a read shows the interface as it stood between P-1 and P. SCORE reads follow the score table's rule (see Shared
-resources).
+cleared at P+1. STATUS bits 1:0, 15:8 and 23:16 pass a register on their
+way. They take a search's outcome for P from T-1, with the count. The state
+reads 2 exactly when edge P samples tx_lock high, and reads 0 from N of a
+confirmation-failed event. SENSOR_CONTROL bits 1 and 2 pass a register on
+their way, so a read shows the interface as it stood between P-1 and P.
+SCORE reads follow the score table's rule (see Shared resources).
 
 One request is open at a time. After P, cfg_in_ready stays low until the
 edge after the one at which cfg_out takes the request's response data beat,
-and rises at that edge at the earliest. cfg_in_ready is never high in two
-cycles in a row.
+and rises at that edge. It also rises at E and at the edge after the one
+that takes a write's header. While the port waits for a beat, it is high in
+every second cycle, never in two in a row.
 
 Search count
 ~~~~~~~~~~~~
@@ -162,9 +183,10 @@ search-end event. rst_n clears the count.
 
 A restart by CONTROL bit 0 ends the search in progress. A search whose T is
 P+3 of the restarting write or earlier still ends with its event and
-counts. One whose T would be P+4 or later forms no event and is not
-counted. After a write with bits 0 and 1 both set, STATUS bits 31:24
-therefore read 0 until the restarted search ends.
+counts. One whose T would be P+4 or later forms no event, is not counted
+and leaves STATUS bits 23:16 as they were. After a write with bits 0 and 1
+both set, STATUS bits 31:24 therefore read 0 until the restarted search
+ends.
 
 Events
 ------
@@ -263,9 +285,12 @@ start refused at once                       the interface is busy after P-1
                                             (a read with this P shows bit 1)
 otherwise the start is passed on and        taken unless the interface is in
 judged by the interface                     reset after P+2
-write response of a start passed on         waits from P+7, with bit 31 set
-                                            unless the interface is busy
-                                            after P+5
+write response of a start passed on         waits from P+7; bits 1 and 2
+                                            show the interface after P+5,
+                                            and bit 31 is set unless it is
+                                            busy then
+write response, no start passed on          bits 1 and 2 as a read with the
+                                            same P returns them
 start reaches the sensor (A)                first sensor_clk edge at or after
                                             P+4
 sensor's valid sampled (S)                  A+64
@@ -308,44 +333,44 @@ event was sent or dropped.
 Resets
 ------
 
-=============  ===========  =========================================================
-reset          least length what it does alone
-=============  ===========  =========================================================
-rst_n          4 cycles     resets the clk domain: search restarts at row 0, registers
-                            return to their reset values, pending requests, responses and
-                            events are dropped, tx_valid, tx_lock and tx_block_start
-                            fall, cfg_in_ready and cfg_out_valid are low. STATUS
-                            bits 31:24 and SENSOR_RESULT (bits 30 and 31 with it)
-                            read 0 for P from E on. A packet
-                            being sent is cut after the beats already taken and
-                            not sent again. The event queue is emptied, STATUS
-                            bit 2 and SENSOR_CONTROL bit 8 are cleared. The sensor_clk
-                            gate stays closed and restarts with a full eight-cycle
-                            period. The sensor interface stays in reset until edge
-                            E+64, so a conversion frozen by the reset drains and
-                            its valid is ignored. A start with P at E+62 or later
-                            is taken. SENSOR_CONTROL bit 2 reads 1 for P up to
-                            E+64.
-sensor_rst_n   64 cycles    resets the sensor interface only: a conversion in flight is
-                            dropped, SENSOR_RESULT reads 0, starts are refused while it
-                            lasts. Rows, lock and packets go on. Let X be the first
-                            edge that samples sensor_rst_n low and Y the first that
-                            samples it high again. A result taken at X or X+1 is
-                            taken as usual, with its event, and sets SENSOR_RESULT
-                            bit 30 if bit 31 is set. SENSOR_RESULT, bit 30 with
-                            it, is cleared at X+2 and reads 0 for P from X+2 on. A result
-                            that would be taken at X+2 or later is dropped, forms
-                            no event and leaves STATUS bit 2 as it was. Sensor
-                            events already queued or being sent leave as usual,
-                            with the values they were formed with. The reset
-                            leaves SENSOR_CONTROL bits 7:4 and 8 as they are.
-                            A start is refused for P from X-2 up to Y-3 and taken
-                            from Y-2 on. The write response of every start with P
-                            from X-4 up to Y-3 has bit 31 set. A start with P
-                            before X-4 is reported taken, and the reset drops its
-                            conversion. Busy falls at X+1. SENSOR_CONTROL bit 2 reads 1 for P from
-                            X+1 up to Y.
-=============  ===========  =========================================================
+=============  ============  =========================================================
+reset          least length  what it does alone
+=============  ============  =========================================================
+rst_n          4 cycles      resets the clk domain: search restarts at row 0, registers
+                             return to their reset values, pending requests, responses and
+                             events are dropped, tx_valid, tx_lock and tx_block_start
+                             fall, cfg_in_ready and cfg_out_valid are low. STATUS
+                             bits 31:24 and SENSOR_RESULT (bits 30 and 31 with it)
+                             read 0 for P from E on. A packet
+                             being sent is cut after the beats already taken and
+                             not sent again. The event queue is emptied, STATUS
+                             bit 2 and SENSOR_CONTROL bit 8 are cleared. The sensor_clk
+                             gate stays closed and restarts with a full eight-cycle
+                             period. The sensor interface stays in reset until edge
+                             E+64, so a conversion frozen by the reset drains and
+                             its valid is ignored. A start with P at E+62 or later
+                             is taken. SENSOR_CONTROL bit 2 reads 1 for P up to
+                             E+64.
+sensor_rst_n   64 cycles     resets the sensor interface only: a conversion in flight is
+                             dropped, SENSOR_RESULT reads 0, starts are refused while it
+                             lasts. Rows, lock and packets go on. Let X be the first
+                             edge that samples sensor_rst_n low and Y the first that
+                             samples it high again. A result taken at X or X+1 is
+                             taken as usual, with its event, and sets SENSOR_RESULT
+                             bit 30 if bit 31 is set. SENSOR_RESULT, bit 30 with
+                             it, is cleared at X+2 and reads 0 for P from X+2 on. A result
+                             that would be taken at X+2 or later is dropped, forms
+                             no event and leaves STATUS bit 2 as it was. Sensor
+                             events already queued or being sent leave as usual,
+                             with the values they were formed with. The reset
+                             leaves SENSOR_CONTROL bits 7:4 and 8 as they are.
+                             A start is refused for P from X-2 up to Y-3 and taken
+                             from Y-2 on. The write response of every start with P
+                             from X-4 up to Y-3 has bit 31 set. A start with P
+                             before X-4 is reported taken, and the reset drops its
+                             conversion. Busy falls at X+1. SENSOR_CONTROL bit 2 reads 1 for P from
+                             X+1 up to Y.
+=============  ============  =========================================================
 
 Reset acts at the first edge at which rst_n is sampled low. A request beat
 offered at that edge is dropped with everything pending, even though
@@ -361,9 +386,9 @@ Shared resources
 ----------------
 
 Score table
-  The scheduler writes a score when a candidate ends; a configuration read
-  of SCORE waits while the scheduler writes. A read in the cycle of a write to
-  the same address returns the new score.
+  The scheduler writes a score when a candidate ends, and a configuration
+  read of SCORE waits while it writes. A read with P from W+7 of a
+  candidate returns its new score, and one with P up to W+6 the old one.
 
 Syndrome words
   Corrections and absorbs to one accumulator word in one cycle all take

@@ -102,8 +102,11 @@ a row. The row with index 255 of the second block is row 0 of candidate q - 1,
 which the slot starts at once. The score of a candidate is the number of zero
 verdicts, 0 to 255.
 
-A search starts at a row n_s: the first valid row after reset, or the first
-valid row after the restart decision. With F = floor(256 / PHASES), slot s
+A search starts at a row n_s: the first valid row after reset; after a
+restart by CONTROL, the first valid row taken at P+2 or later of the
+restarting write (:doc:`interface`); after a loss or a failed confirmation,
+the first taken at or after the edge before the one at which its event
+enters the queue. With F = floor(256 / PHASES), slot s
 starts at row n_s + s F with candidate (n_s + s F) mod 256 and tests its
 candidates in descending order (mod 256): slot 0 tests 256 - (PHASES - 1) F of
 them and every other slot F. The search ends with the last verdict of any
@@ -156,13 +159,17 @@ file 1 share cleared.
 
 The confirmation counts failures: the nonzero words that fail to decode in R2
 and in C2. With at most CONFIRM_LIMIT failures, lock is declared; otherwise
-the confirmation-failed event is sent and the search restarts at the first
-valid row after the decision. A restart by CONTROL also takes the first valid
-row after the write.
+the confirmation-failed event is sent and the search restarts (Search gives
+its first row).
 
 At full rate confirmation takes at most 16 + 255 rows of wait, 768 rows of
 blocks and 3 x 256 cycles of passes plus pipelines, which is within 2,048
-cycles of the search-end event.
+cycles of the search-end event. The lock event or the confirmation-failed
+event enters the queue 827 to 848 edges after the edge that takes the last
+row of B(c): C1 starts 11 edges after it, or when R1 has drained (22 edges
+at full rate), each pass issues 256 words, an R pass drains in 12 edges and
+a C pass in 17, each 2 (R) or 3 (C) edges more when its last word makes a
+correction, and the event follows C2's drain by 2.
 
 Lock and loss
 -------------
@@ -175,8 +182,10 @@ slots 0 and 1 alternate: slot 0 accumulates block j and evaluates block j+1,
 slot 1 accumulates block j+1 and evaluates block j+2, and so on, so every
 block pair is scored over its rows 0 to 254. A pair score below
 LOSS_THRESHOLD is low. LOSS_COUNT consecutive low pairs declare loss of lock:
-tx_lock falls, the loss event is sent, and the search restarts at the next
-valid row. tx_lock is high exactly while the block is locked.
+tx_lock is first sampled low, and the loss event enters the queue, at W+11
+of the pair that declares it (:doc:`interface`), and the search restarts
+(Search gives its first row). tx_lock is high exactly while the block is
+locked.
 
 Output
 ------
