@@ -6,16 +6,16 @@ places four times, once for each FEC stream. Each copy holds four placements
 of the column slice, the spine between them and the thermal and droop sensor.
 It routes signals on M2 to M7 and its supply up to M9. The ports are
 specified in :doc:`interface`, and ``make handoff`` gathers the views.
-These notes describe release 4.0, the 1,250 MHz speed grade of the part:
+These notes describe release 5.0, the 1,250 MHz speed grade of the part:
 clk at 800 ps (320 Gb/s a stream), the sensor clock at clk/8 (6,400 ps) and
-scan shift at 5 ns. It is a drop-in for release 3.0, the 1,125 MHz grade:
-the same sources, function, outline, pins, abstract and pin orders, with
-the same port budgets in picoseconds. Its outline, pins, abstract and pin
-orders equal release 1.0's, and the slice's abstract equals release 2.0's.
-Measured figures come from the release run of release 4.0
-(``runs/release_4_0.rst``),
-which signed off both levels and ran the own checks on the same layouts,
-and geometry from
+scan shift at 5 ns. It is a drop-in for release 4.0 of the same grade and
+release 3.0, the 1,125 MHz grade: the same function, outline, pins,
+abstract and pin orders, with the same port budgets in picoseconds; the
+mean clock arrival at our registers moved (Release 5.0 against release
+4.0). Its outline, pins, abstract and pin orders equal release 1.0's, and
+the slice's abstract equals release 2.0's. Measured figures come from the
+release run of release 5.0 (``runs/release_5_0.rst``), which signed off
+both levels and ran the own checks on the same layouts, and geometry from
 ``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl`` and the floorplan check
 (``make check-floorplan``).
 
@@ -125,9 +125,10 @@ sensor supply pins, from the top grid  1.0%   VDD 0.49%, VSS 0.41%  ``make senso
 The slice and top shares are ``ir_drop_pct`` in
 ``signoff/fsync_slice_1250.limits.toml`` and
 ``signoff/fsync_top_1250.limits.toml``, and the sensor's limit stands in
-``scripts/sensor_ir.py``. The top's worst drop is 7.67 mV on VDD and
-8.84 mV on VSS, both at the register file
-``u_confirm.u_store.gen_share[0].u_regfile.u_macro`` (``runs/release_4_0.rst``).
+``scripts/sensor_ir.py``. The top's worst drop is 5.1 mV on VDD, at the
+buffer ``load_slew4408`` (116.397, 108.81) um, and 3.2 mV on VSS, at the
+register file ``u_confirm.u_store.gen_share[0].u_regfile.u_macro``
+(201.776, 130.752) um (``runs/release_5_0.rst``, Figures read again).
 The two shares spend the whole 2.5% from our M9 pins down to the cells, so
 any static drop in the DSP's grid above our pins is outside this budget and
 must come out of the DSP's own.
@@ -144,9 +145,9 @@ one cycle in eight.
 ===========================================  =========  =========  ====================================
 figure                                       SS (ps)    FF (ps)    source
 ===========================================  =========  =========  ====================================
-clk pin, shortest and longest clock tree     281.7,     167.1,     ``fsync_top_SS.lib`` and ``_FF.lib``
-path, at a BUFx4's edge (33.4 and 17.0 ps)   322.7      202.8      as ``make port-arcs`` reads them
-mean arrival at the top's registers          311.7      184.2      sign-off figures
+clk pin, shortest and longest clock tree     293.0,     181.0,     ``fsync_top_SS.lib`` and ``_FF.lib``
+path, at a BUFx4's edge (31.0 and 15.9 ps)   346.3      216.8      as ``make port-arcs`` reads them
+mean arrival at the top's registers          322.4      196.9      sign-off figures
                                                                    ``clock_arrival_clk_func_*``
 ===========================================  =========  =========  ====================================
 
@@ -154,8 +155,8 @@ The models carry the clock tree of the top and, through the slice models,
 of the slices. The DSP's tree should deliver its edge to our clk pin early by
 the mean arrival, so that our registers see the edge with the DSP's.
 
-The port budgets count from the mean arrival at our registers (311.7 ps at SS,
-184.2 ps at FF), and the DSP's registers that face our ports should see their
+The port budgets count from the mean arrival at our registers (322.4 ps at SS,
+196.9 ps at FF), and the DSP's registers that face our ports should see their
 edge at that time. Any offset between the two comes out of the budgets.
 
 Resets
@@ -220,8 +221,8 @@ chains      top flops  slice chain  slice flops  length
 ==========  =========  ===========  ===========  ======
 
 The spare flops are on no chain again (see Spare cells), and the chains are
-stitched by location from the rebuilt placement. Release 4.0's chains
-equal release 3.0's. Against release 2.1,
+stitched by location from the rebuilt placement. Release 5.0's chains
+have the lengths of releases 4.0 and 3.0. Against release 2.1,
 chain 3 is one flop longer and chain 4, which held ECO 2's spare flop, one
 shorter (3,161 and 3,161 there); against release 2.0 only chain 3 changed,
 by one flop.
@@ -240,9 +241,10 @@ are M4 bars fed by M5 straps of the top grid.
 
 The sensor calibrates its droop reference at its supply pins, so a droop
 reading is the supply at those pins. From our M9 pins to them the static
-limit is 1.0%. The sign-off layout reads 3.10 mV (0.49%) on VDD and 2.59 mV
-(0.41%) on VSS at the sensor's terminals, at (163.680, 130.202) and
-(163.680, 131.162) um (``make sensor-ir``, ``runs/own_checks.rst``). Drop in
+limit is 1.0%. The sign-off layout reads 3.095 mV (0.49%) on VDD and
+2.578 mV (0.41%) on VSS at the sensor's terminals, at (163.680, 130.202)
+and (163.680, 131.162) um (``make sensor-ir``, ``runs/release_5_0.rst``,
+Figures read again). Drop in
 the DSP's grid above our pins adds to what the sensor reads.
 
 Spare cells
@@ -332,7 +334,10 @@ against stay those of the table.
 Release 5.0 against release 4.0
 -------------------------------
 
-Release 5.0 gates each memory's clock by the memory's own access enable.
+Release 5.0 gates each memory's clock by the memory's own access enable,
+which moves the mean clock arrival at our registers 10.7 ps later at SS
+(311.7 to 322.4 ps) and 12.7 ps later at FF (184.2 to 196.9 ps), so the
+DSP's tree should deliver its edge to our clk pin that much earlier (Clock).
 For the DSP's integration nothing else changes: the abstract, the pin
 orders, the port budgets, the function and its registers and ID, the scan
 chains, the modes and the resets are release 4.0's. Power at the workload

@@ -210,31 +210,31 @@ figures. Release 4.0's figures are those of its release run's reports; its
 record (``runs/release_4_0.rst``) gives the slice's functional TT and FF
 setup as 146.1 and 166.7 ps, where its reports give 156.1 and 181.8 ps.
 
-=====================================  ====================  ====================  ====================  ====================
-figure                                 slice 4.0             slice 5.0             top 4.0               top 5.0
-=====================================  ====================  ====================  ====================  ====================
-cells placed, spares among them        33,420                33,734                18,575                18,766
-cells at all levels (sign-off)         -                     -                     127,256               127,265
-hold buffers                           1,457                 1,729                 2,104                 2,121
-registers behind a clock gate          89.3%                 89.3%                 8.7%                  8.7%
-memory clock edges, share of cycles    100%                  49.0 to 50.3%         100%                  1.4 to 4.2%
-cell area (sign-off)                   5,223.1 um2           5,230.9 um2           2,480.5 um2           2,496.0 um2
-SLVT share of cells                    0.1%                  0.2%                  2.7%                  3.7%
-mean clock arrival SS / TT / FF        196.6 / 148.5 / 122.1 224.2 / 168.2 / 136.5 311.7 / 230.1 / 184.2 322.4 / 242.0 / 196.9
-func SS setup / hold                   103.7 / 25.1          69.4 / 25.9           60.1 / 25.0           63.2 / 25.6
-func TT setup / hold                   156.1 / 15.7          132.2 / 15.9          136.5 / 16.0          142.3 / 15.8
-func FF setup / hold                   181.8 / 8.6           167.7 / 8.6           176.5 / 9.0           182.2 / 9.4
-shift SS setup / hold                  2,988.6 / 25.1        3,330.3 / 25.9        2,219.1 / 25.0        2,193.9 / 25.6
-shift TT setup / hold                  3,205.1 / 15.7        3,424.4 / 15.9        2,295.1 / 16.0        2,276.1 / 15.8
-shift FF setup / hold                  3,327.3 / 8.6         3,476.5 / 8.6         2,339.1 / 9.0         2,323.1 / 9.4
-timed endpoints (sign-off)             28,428                28,440                19,220                19,235
-power, workload at SS                  45.48 mW              38.70 mW              221.8 mW              178.5 mW
-IR drop VDD / VSS                      0.39% / 0.32%         0.31% / 0.33%         1.22% / 1.40%         0.81% / 0.51%
-IR drop at the sensor pins VDD / VSS   -                     -                     0.49% / 0.41%         0.49% / 0.41%
-scan chains                            2,760, 2,761          2,760, 2,761          3,160 to 3,162        3,160 to 3,162
-mutants, all / control                 29/30, 18/20          27/30, 18/20          29/30, 19/20          29/30, 19/20
-coverage, lines / branches             100% / 100%           100% / 100%           100% / 99.2%          100% / 99.2%
-=====================================  ====================  ====================  ====================  ====================
+=====================================  =====================  =====================  =====================  =====================
+figure                                 slice 4.0              slice 5.0              top 4.0                top 5.0
+=====================================  =====================  =====================  =====================  =====================
+cells placed, spares among them        33,420                 33,734                 18,575                 18,766
+cells at all levels (sign-off)         -                      -                      127,256                127,265
+hold buffers                           1,457                  1,729                  2,104                  2,121
+registers behind a clock gate          89.3%                  89.3%                  8.7%                   8.7%
+memory clock edges, share of cycles    100%                   49.0 to 50.3%          100%                   1.4 to 4.2%
+cell area (sign-off)                   5,223.1 um2            5,230.9 um2            2,480.5 um2            2,496.0 um2
+SLVT share of cells                    0.1%                   0.2%                   2.7%                   3.7%
+mean clock arrival SS / TT / FF        196.6 / 148.5 / 122.1  224.2 / 168.2 / 136.5  311.7 / 230.1 / 184.2  322.4 / 242.0 / 196.9
+func SS setup / hold                   103.7 / 25.1           69.4 / 25.9            60.1 / 25.0            63.2 / 25.6
+func TT setup / hold                   156.1 / 15.7           132.2 / 15.9           136.5 / 16.0           142.3 / 15.8
+func FF setup / hold                   181.8 / 8.6            167.7 / 8.6            176.5 / 9.0            182.2 / 9.4
+shift SS setup / hold                  2,988.6 / 25.1         3,330.3 / 25.9         2,219.1 / 25.0         2,193.9 / 25.6
+shift TT setup / hold                  3,205.1 / 15.7         3,424.4 / 15.9         2,295.1 / 16.0         2,276.1 / 15.8
+shift FF setup / hold                  3,327.3 / 8.6          3,476.5 / 8.6          2,339.1 / 9.0          2,323.1 / 9.4
+timed endpoints (sign-off)             28,428                 28,440                 19,220                 19,235
+power, workload at SS                  45.48 mW               38.70 mW               221.8 mW               178.5 mW
+IR drop VDD / VSS                      0.39% / 0.32%          0.31% / 0.33%          1.22% / 1.40%          0.81% / 0.51%
+IR drop at the sensor pins VDD / VSS   -                      -                      0.49% / 0.41%          0.49% / 0.41%
+scan chains                            2,760, 2,761           2,760, 2,761           3,160 to 3,162         3,160 to 3,162
+mutants, all / control                 29/30, 18/20           27/30, 18/20           29/30, 19/20           29/30, 19/20
+coverage, lines / branches             100% / 100%            100% / 100%            100% / 99.2%           100% / 99.2%
+=====================================  =====================  =====================  =====================  =====================
 
 The slice's mutant figures are those of the top's bench alone, which binds
 at a release; with the slice's extra bench the draw of release 5.0 is 30 of
@@ -400,6 +400,30 @@ checks of both levels with the grade's configurations (mutants 381 s for
 the slice, 585 s for the top), both levels through placement, the
 floorplan checks and their failing cases, the slice's equivalence and the
 early sign-off.
+
+Figures read again
+------------------
+
+The release run's record above keeps neither the top's worst drop in mV
+with its place, nor the clock pin transition of the FF model, which the
+integration notes give. On 2026-12-25 a new build folder took the layouts
+of both levels from the RTL to GDS again at eight threads, from sources
+that differ from 83c6a94 only in documents and report scripts; then
+``signoff run`` with ``--only power,ir`` on the slice and ``--only ir`` on
+the top (each into a folder of its own), ``make port-arcs`` and ``make
+sensor-ir`` on that top's voltage files. They gave the release's figures
+again (slice 38.697 mW and 0.31% / 0.33%, top 0.81% / 0.51%, port arcs 48
+of 48 with the least margin 10.5 ps), and these lines:
+
+::
+
+    NOTE SS: clock pin transition 31.0 ps, clock tree paths 293.0 to 346.3 ps
+    NOTE TT: clock pin transition 21.0 ps, clock tree paths 222.3 to 263.6 ps
+    NOTE FF: clock pin transition 15.9 ps, clock tree paths 181.0 to 216.8 ps
+    drop/VDD 0.80921 % (at most 1.75), 5.1 mV at load_slew4408 (116.397, 108.81)
+    drop/VSS 0.5073 % (at most 1.75), 3.2 mV at u_confirm.u_store.gen_share[0].u_regfile.u_macro (201.776, 130.752)
+    VDD: worst u_sensor/VDD at (163.680, 130.202) on pin shape 4 of 7, at a solver node, 0.626905 V, drop 3.095 mV = 0.49% pass
+    VSS: worst u_sensor/VSS at (163.680, 131.162) on pin shape 4 of 7, at a solver node, 0.002578 V, drop 2.578 mV = 0.41% pass
 
 What failed or went unchecked
 -----------------------------
